@@ -1,0 +1,622 @@
+==========================================
+Mimetite-RSP radar signal processor: plan
+==========================================
+
+1. Design
+=========
+
+Mimetite-RSP is the baseband processor of a two-channel 24 GHz MFSK
+blind-spot radar. One measurement interleaves two stepped ramps, A and B, of
+512 steps each, and the hub delivers one 64-bit sample word per step. The
+block windows each word, runs a 512-point complex FFT in place on the four
+spectra (channels 0 and 1 of ramps A and B), detects peaks with one CFAR
+detector per ramp, pairs the A and B peaks, turns the phase differences into
+angles with an iterative CORDIC and solves range, radial velocity and
+azimuth for every pair. Targets leave on a 64-bit valid/ready stream.
+Configuration and window load use APB3 on its own clock, and an IEEE 1149.1
+TAP runs MBIST and selects scan test mode.
+
+The block is implemented flat as one level, ``mimetite_rsp``, in IHP SG13G2
+with the kit's standard cells and twelve SRAM macros. Every other module
+carries the prefix ``rsp_``. The number of butterfly units U is the sizing
+parameter ``BUTTERFLY_UNITS`` (1 or 2) of the top module.
+
+The units are listed below with their planned sizes, counted without
+buffers and tie cells.
+
+=====================================  ===================================  ============
+Unit                                   Module                               Cells (est.)
+=====================================  ===================================  ============
+Butterfly, one per ramp                ``rsp_butterfly``                    2 x 5,500
+FFT address generator, twiddle ROM     ``rsp_fft_control``,                 2,500
+                                       ``rsp_twiddle_rom``
+Buffer port muxes                      ``rsp_buffer_port``                  2,500
+Memory wrappers, pin registers         ``rsp_sram_*``                       (in above)
+Input unit                             ``rsp_input``                        1,500
+CFAR detector, one per ramp            ``rsp_cfar``                         2 x 2,000
+Pairing                                ``rsp_pairing``                      1,200
+CORDIC                                 ``rsp_cordic``                       1,500
+Solver                                 ``rsp_solver``                       2,500
+Target list and output stream          ``rsp_output``                       500
+Sequencer and status                   ``rsp_sequencer``                    800
+APB bridge and register file           ``rsp_apb_bridge``,                  2,000
+                                       ``rsp_registers``
+TAP                                    ``rsp_tap``                          600
+MBIST controller                       ``rsp_mbist``                        2,400
+Total                                                                       33,000
+=====================================  ===================================  ============
+
+Clock gates (``rsp_clock_gate``, around ``sg13g2_slgcp_1``), synchronizers
+(``rsp_sync``) and reset synchronizers (``rsp_reset_sync``) are wrapper
+modules. Ports, pin order and registers are given in the interface
+specification (Mimetite-RSP interface, sections 2 to 5).
+
+2. Clocks and modes
+===================
+
+The block has three clocks, mutually asynchronous in function.
+
+=========  ======  ==========================  ============  =====================================
+Clock      Port    Period (func, capture,      Period        Contents
+                   mbist)                      (shift)
+=========  ======  ==========================  ============  =====================================
+``clk``    clk     7.5 ns (133 MHz)            40 ns         datapath, memories, MBIST, clk side
+                                                             of the APB bridge, registers
+``pclk``   pclk    20 ns (50 MHz)              40 ns         pclk side of the APB bridge, ``irq``
+``tck``    tck     50 ns (20 MHz)              40 ns         TAP controller and data registers
+=========  ======  ==========================  ============  =====================================
+
+Setup uncertainty is 0.23 ns and hold uncertainty 0.05 ns on every clock in
+every mode, with 5% OCV early and late on cells and nets. Signed-off corners
+are the kit's slow (1.08 V, 125 C) with maximum RC, typical, and fast
+(1.32 V, -40 C) with minimum RC.
+
+The block is timed in four modes, one SDC each.
+
+===========  ===============================  ===============================================
+Mode         Clocks                           Held by case analysis
+===========  ===============================  ===============================================
+``func``     clk 7.5, pclk 20, tck 50 ns      scan_en = 0, scan-mode bit = 0, MBIST bit = 0
+``mbist``    clk 7.5, pclk 20, tck 50 ns      scan_en = 0, scan-mode bit = 0, MBIST bit = 1
+``shift``    all three at 40 ns, one phase    scan_en = 1, scan-mode bit = 1
+``capture``  clk 7.5, pclk 20, tck 50 ns      scan_en = 0, scan-mode bit = 1
+===========  ===============================  ===============================================
+
+Crossings between the asynchronous clocks are bounded by
+``set_max_delay -ignore_clock_latency`` of one period of the faster clock
+with ``set_false_path -hold``. No clock groups and no blanket false paths
+are used. Every crossing goes through an ``rsp_sync`` two-stage synchronizer
+or is held data qualified by one (section 11.4).
+
+3. Resets
+=========
+
+Each domain has its own active-low reset. The table gives the minimum
+asserted length, which covers every clock and handshake that the reset must
+clear.
+
+===========  ==========  ====================================  ======================
+Reset        Domain      Synchronization                       Minimum length
+===========  ==========  ====================================  ======================
+``rst_n``    clk         assertion and release synchronized    120 ns (16 clk cycles,
+                         (three clk stages)                    6 pclk cycles)
+``presetn``  pclk        asserted asynchronously, released     80 ns (4 pclk cycles,
+                         through two pclk stages               10 clk cycles)
+``trst_n``   tck         direct, no synchronizer               200 ns (4 tck cycles)
+===========  ==========  ====================================  ======================
+
+3.1 Core reset
+--------------
+
+``rst_n`` passes a three-stage chain clocked by ``clk``. The second stage
+(``mem_enable``) blocks every macro enable at its pin register, and the
+third stage clears the rest of the domain one cycle later through the
+flip-flops' asynchronous reset pins. An APB window write that is at the
+macro when ``rst_n`` falls therefore completes or never starts, and no
+macro sees its address change while its enable is high. Reset takes effect
+three ``clk`` edges after ``rst_n`` falls and ends three edges after it
+rises. In scan mode both outputs follow ``rst_n`` directly, so that the
+tester controls the reset.
+
+A core reset alone clears the sequencer, every datapath unit, the target
+list pointers, the output skid buffer (``tgt_valid`` falls), the register
+file and the MBIST controller. Macro contents are kept, the window included.
+The pclk side of the APB bridge sees the reset through a synchronizer
+within three ``pclk`` cycles. An access that it issued before then
+completes after the reset ends, with its own data. An access that starts
+while the reset is visible completes with ``apb_pslverr`` and no effect.
+The 6 pclk cycles of the minimum length make the reset visible to the pclk
+side in every phase. The TAP is not affected.
+
+3.2 APB reset
+-------------
+
+``presetn`` clears the pclk side of the bridge: ``apb_pready`` and ``irq``
+fall at once, and the request line falls. A request that was already with
+the clk side completes there with full effect, and the pclk side issues no
+new request until it sees the acknowledge low. An access whose setup phase
+falls while ``presetn`` is still being synchronized waits with
+``apb_pready`` low and is then served.
+
+3.3 TAP reset
+-------------
+
+``trst_n`` resets the TAP controller to Test-Logic-Reset, the instruction
+register to IDCODE, and the scan-mode and MBIST bits to 0, with no
+synchronizer. The TAP follows ``tms`` from the first rising edge of ``tck``
+after ``trst_n`` rises. ``trst_n`` must be driven low at chip power-up,
+because the test-mode bits live in the TAP. Clearing the MBIST bit stops a
+running MBIST as in section 6.4.
+
+4. Data path
+============
+
+4.1 Input
+---------
+
+A sample word carries both channels of one ramp step. Channel 0 is in the
+upper half (I in bits 63:48, Q in bits 47:32), channel 1 in the lower half
+(I in bits 31:16, Q in bits 15:0). All components are two's complement.
+``smp_tag[0]`` selects the ramp (0 = A, 1 = B), and ``smp_tag[1]`` marks
+the first step of a measurement.
+
+While the control bit ``RUN`` is set and the buffers are free, a word with
+``smp_tag[1]`` opens a measurement. It is step 0 of its ramp, and the step
+counters of both ramps restart. Every further word of a ramp takes the next
+step n of that ramp. Each component x is windowed with the unsigned 16-bit
+coefficient w, where w = window[n] for n < 256 and w = window[511 - n]
+above:
+
+    x_w = (x * w + 2^15) >>> 16
+
+The result always fits 16 bits. One multiplier serves the four components,
+so words must be at least 4 ``clk`` cycles apart. The windowed word of each
+channel, {I_w, Q_w}, is written to that channel's buffer of the ramp at
+point address p = bitrev9(n). When both ramps hold 512 words, the FFT
+starts.
+
+4.2 Spectrum buffers
+--------------------
+
+Each of the four buffers (ch0a, ch1a, ch0b, ch1b) holds 512 complex words
+(I in bits 31:16, Q in bits 15:0) in two 256x32 banks. Point p is stored in
+bank parity(p) (the XOR of its nine bits; 0 = even bank) at row p[8:1]. The
+two operands of a radix-2 butterfly differ in exactly one address bit, so
+they always lie in different banks. Port A of each bank reads and port B
+writes. Both are registered at the macro pins, so a read requested in
+cycle n returns its word in a register in cycle n + 3, and a write
+requested in cycle n changes the macro at the end of cycle n + 1.
+
+4.3 FFT
+-------
+
+The FFT is a 512-point radix-2 decimation-in-time transform. The input is
+stored in bit-reversed order, and the spectrum comes out in natural order,
+bin k at point k. Stage s (0 to 8) has butterflies of span h = 2^s; for
+group g and j in 0 to h - 1 the operands are top = g * 2h + j and
+bot = top + h, with twiddle index k = j * 2^(8 - s).
+
+The twiddle ROM holds, for k = 0 to 255,
+
+    wr[k] = floor(32767 * cos(2 pi k / 512) + 0.5)
+    wi[k] = -floor(32767 * sin(2 pi k / 512) + 0.5)
+
+A butterfly on operands a and b computes, with exact integer products,
+
+    pr = br * wr - bi * wi          tr = (pr + 2^14) >>> 15
+    pi = br * wi + bi * wr          ti = (pi + 2^14) >>> 15
+    top' = a + t                    bot' = a - t
+
+on each component. If bit s of the working scale schedule is set, each
+result v becomes (v + 1) >>> 1. Every result is then saturated to 16 bits,
+and a saturation sets the sticky status bit ``FFT_OVERFLOW``. The reset
+schedule 0x1FF halves every stage, so the output is the transform divided
+by 512 and never saturates.
+
+Each butterfly unit processes one ramp and alternates between its two
+channel buffers stage by stage (ch0 stage 0, ch1 stage 0, ch0 stage 1 and
+so on), one butterfly per cycle. A buffer's next stage therefore starts 256
+cycles after its last read, and the write-backs of at most 12 cycles have
+always landed. At U = 1 the one unit runs the four buffers in the order
+ch0a, ch1a, ch0b, ch1b in every stage. Both units of U = 2 run in lockstep
+from one address generator and one twiddle ROM.
+
+4.4 CFAR
+--------
+
+Each detector works on the two channels of its ramp. For bin k the
+magnitude of a word z = {I, Q} is
+
+    mag(z) = max(|I|, |Q|) + (min(|I|, |Q|) >> 1)
+
+and the cell value is M[k] = mag(X0[k]) + mag(X1[k]) (17 bits). The
+reference sum S[k] adds the 16 cells on each side beyond 2 guard cells,
+M[k - 18] to M[k - 3] and M[k + 3] to M[k + 18], with indices modulo 512.
+Bin k is a peak when all of the following hold, with the working values of
+``CFAR_FACTOR`` (F, in steps of 1/8) and ``CFAR_FLOOR``:
+
+* 8 * M[k] > F * (S[k] >> 5)
+* M[k] >= CFAR_FLOOR
+* M[k] > M[k - 1] and M[k] >= M[k + 1] (indices modulo 512)
+
+The detector reads bins in the order 494 to 511, 0 to 511, 0 to 17 (548
+reads), so that every circular window is complete and peaks are found in
+bin order 0 to 511. It writes each peak to its ramp's peak list as
+{38'b0, M[k], k}. The first 64 peaks in bin order are kept; a 65th sets the
+sticky bit ``PEAKS_A_OVERFLOW`` or ``PEAKS_B_OVERFLOW`` and is dropped.
+
+4.5 Pairing
+-----------
+
+Each peak is used in at most one pair, so a measurement has at most 64
+targets. Pairing runs two passes over the lists:
+
+1. Equal bins. Every bin present in both lists forms a pair, in ascending
+   bin order.
+2. Neighbours. Each A peak that pass 1 left unpaired, in ascending bin
+   order, pairs with an unpaired B peak at bin (a - 1) mod 512 if one
+   exists, else with an unpaired B peak at (a + 1) mod 512 if one exists.
+
+Bins 511 and 0 are therefore neighbours. Targets are numbered in pair order,
+pass 1 first. For each pair (a, b) the unit reads X0a[a], X1a[a], X0b[b] and
+X1b[b] from the four buffers and hands them, with a and b, to the CORDIC.
+
+4.6 CORDIC
+----------
+
+Two phase differences are formed from each pair with exact products:
+
+    z_ab = X0a * conj(X0b) + X1a * conj(X1b)      (ramp A to ramp B)
+    z_ch = X0a * conj(X1a) + X0b * conj(X1b)      (channel 0 to channel 1)
+
+Each is a 34-bit complex value (re, im). It is normalized by the smallest
+shift s >= 0 for which re >>> s and im >>> s both lie in [-2^21, 2^21 - 1],
+giving (x, y). Angles are 16-bit binary angles, where 2^15 is pi and
+arithmetic wraps modulo 2^16. The vectoring CORDIC starts with
+(x, y, z) = (x, y, 0), or (-x, -y, 2^15) when x < 0, and then makes one
+micro-rotation per cycle for i = 0 to 15:
+
+    y >= 0:  x' = x + (y >>> i),  y' = y - (x >>> i),  z' = z + T[i]
+    y <  0:  x' = x - (y >>> i),  y' = y + (x >>> i),  z' = z - T[i]
+
+with T[i] = floor(atan(2^-i) * 2^15 / pi + 0.5). The final z is the angle,
+``phase_ab`` for z_ab and ``phase_ch`` for z_ch.
+
+4.7 Solver
+----------
+
+The half-bin position uses both peaks. With d = (b - a) mod 512 taken as
+-1, 0 or +1 (511 is -1), h = 2a + d, and hs = h for h < 512, h - 1024
+otherwise. With the working solver constants (signed 16 bits each) and
+saturation to signed 16 bits:
+
+    range    = sat16((RANGE_BIN * hs + RANGE_PHASE * phase_ab) >>> 12)
+    velocity = sat16((VELOCITY_BIN * hs + VELOCITY_PHASE * phase_ab) >>> 12)
+    azimuth  = sat16((AZIMUTH_GAIN * phase_ch) >>> 14)
+
+The target word is {range, velocity, azimuth, a[8:0], index[5:0], last},
+where index counts the targets of the measurement from 0 and last marks its
+final target (Mimetite-RSP interface, section 3.2).
+
+4.8 Target list and output
+--------------------------
+
+The solver writes each target word into the 64-entry target list, which is
+a FIFO to the output. The list macro has one port. The solver's write wins
+a collision, and the output's read is retried in the next cycle. The output
+is a two-entry skid buffer: ``tgt_valid`` and ``tgt_data`` come straight
+from flip-flops, and ``tgt_ready`` drives only the load enables and select
+of those registers in the same cycle, so a word is never presented twice or
+withdrawn. When the list is full the solver waits, and pairing waits behind
+it.
+
+5. Pipeline and latency
+=======================
+
+5.1 Butterfly path
+------------------
+
+The path from bank read address to write-back is at most 12 cycles, which
+the stage hand-over of section 4.3 and the latency budget rely on. Nine
+stages are built and three are kept for wire stages that placement may call
+for.
+
+=====  ==========================================================
+Stage  Work
+=====  ==========================================================
+1      read address at the macro pin register
+2      macro access
+3      read data pin register
+4      operand select (even or odd bank is the top operand)
+5-7    complex multiply, three stages
+8      add and subtract
+9      round, scale, saturate and write data at the pin register
+=====  ==========================================================
+
+5.2 Latency budget
+------------------
+
+The budget from the last sample word to the last target accepted, with
+``tgt_ready`` held high, is 9,216 / U + 3,500 cycles: 8,108 at U = 2 and
+12,716 at U = 1. The planned use is given below.
+
+==============================================================  ======  ======
+Step                                                            U = 2   U = 1
+==============================================================  ======  ======
+Last sample windowed and written                                8       8
+FFT, 9 stages x 256 butterflies x 2 (4) buffers per unit, drain 4,620   9,228
+CFAR, 548 reads and pipeline                                    575     575
+First pair out of pairing                                       40      40
+64 targets x (2 CORDIC passes of 18 cycles + 2)                 2,432   2,432
+Last target through solver, list and output register            20      20
+Total                                                           7,695   12,303
+Budget                                                          8,108   12,716
+==============================================================  ======  ======
+
+The bench's workload run measures the figure ``latency_cycles`` on a full
+measurement with 64 paired targets.
+
+6. Errors, limits and mode changes
+==================================
+
+6.1 Input errors
+----------------
+
+Every dropped word adds one to the saturating 16-bit ``DROP_COUNT``, and
+its cause sets a sticky status bit.
+
+===================================================  =========================
+Word                                                 Outcome
+===================================================  =========================
+arrives while the FFT, CFAR or pairing holds the     dropped, ``OVERRUN``
+buffers, or fewer than 4 cycles after the last
+accepted word
+``smp_tag[1]`` before 512 words of each ramp         partial measurement
+                                                     discarded,
+                                                     ``EARLY_START``; the word
+                                                     opens a new measurement
+beyond 512 in its ramp, or with no measurement       dropped, ``EXCESS``
+open
+any word while ``RUN`` is 0, or during MBIST         ignored, not counted
+===================================================  =========================
+
+6.2 Working configuration
+-------------------------
+
+The scale schedule, the CFAR factor and floor and the five solver constants
+are copied into working registers when a measurement opens. A write during
+a measurement applies from the next one, so both channels and both ramps of
+a measurement always use one setting.
+
+6.3 Lists
+---------
+
+More than 64 peaks in a ramp keeps the first 64 in bin order and sets that
+ramp's overflow bit. The target list never loses a target. A stalled
+consumer can hold the buffers past the pause, and the next measurement's
+words are then dropped as overruns.
+
+6.4 MBIST start and end
+-----------------------
+
+Setting the MBIST bit in the TAP aborts the measurement. Within 4 ``clk``
+cycles of the bit reaching the core, the sequencer, pipelines and output
+read stop, every macro port is idle for at least one cycle before
+``BIST_EN`` rises, the peak and target lists are emptied, and the targets
+that were in the target list are added to ``DISCARD_COUNT``. A target
+already in the output skid buffer stays presented until it is accepted.
+``STATUS.MBIST_ABORT`` is set if a measurement was open or a target was
+discarded. ``CTRL.RUN`` is cleared, because MBIST leaves test patterns in
+every memory and the window must be loaded again. Clearing the MBIST bit
+lowers ``BIST_EN`` after an idle cycle, and function resumes one idle cycle
+later. While MBIST runs, every APB window access completes with
+``apb_pslverr`` and no effect, and sample words are ignored.
+
+7. Test
+=======
+
+7.1 Scan
+--------
+
+Scan flops are swapped in by the flow before the power grid is built and
+stitched after global placement into eight chains whose lengths differ by
+at most 1%, in placement order. A lockup latch (``sg13g2_dllrq_1``) is
+inserted wherever a chain changes clock domain. The stages of a
+synchronizer are stitched as one unit, so that a first stage feeds only its
+own second stage, and no chain ends on a first stage. Falling-edge flops
+head their chains. The TAP state machine, instruction register and the
+scan-mode and MBIST bits are kept out of the chains.
+
+The scan enable is gated inside the block by the scan-mode bit. Each
+``scan_out`` is the chain's last flop ANDed with the gated scan enable, so
+it is constant in every mode but ``shift``. In scan mode the reset
+synchronizers are bypassed, clock gates are opened by the gated scan
+enable, and each memory wrapper loads its read register with its write data
+XORed with its address and enable pin registers, so that capture observes
+the macro inputs and never reads an unknown macro output.
+
+7.2 MBIST
+---------
+
+MBIST runs March C- on all twelve macros in parallel at 133 MHz through
+their BIST ports, with the solid backgrounds all-0 and all-1:
+
+    up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)
+
+A read and the following write of one element take separate cycles, so a
+run takes 2,560 cycles plus pipeline, about 19.3 us. A 2P macro is written
+through port B and read through port A. The 64-row macros skip addresses
+64 to 255. A comparator in each memory wrapper compares the read register
+with the expected word. The controller keeps the 12-bit fail vector, the
+first failing macro and its address, and reports them through the TAP's
+MBIST_STATUS register. Macro indices are listed in section 11.2.
+
+8. Floorplan
+============
+
+8.1 Outline
+-----------
+
+The width is set by the macros. A row of two buffer banks is
+2 x 702.83 + 20 = 1,425.7 um, a list macro is 784.5 um, and a 50 um opening
+is kept between them, so the core is 2,260 um wide. The twelve macros take
+949,700 um2 (8 x 96,267 + 28,127 + 3 x 50,489). Cells with scan, clock tree
+and repair are estimated at 0.75 mm2, so 52% utilization gives a core of
+about 3.27 mm2 and a height of about 1,447 um, a ratio of 1.56. The outline
+is fixed at RTL freeze from the measured cell area.
+
+8.2 Macro placement
+-------------------
+
+The buffer banks stand in four rows of two at the west side, with 20 um
+between the banks of a row. Each pair of rows faces one logic band, so every
+macro of a ramp faces the band that holds its butterfly and CFAR. The
+macro pins are on one long edge, so the orientation sets which band a row
+serves.
+
+=========================================  =========================  ===========  ==========
+Row, from north                            Macros                     Orientation  Pins face
+=========================================  =========================  ===========  ==========
+1, flush with the north and west edges     ch0a even, odd             R0           south
+Band A, about 290 um                       butterfly A, CFAR A
+2                                          ch1a even, odd             MX           north
+3, 10 um below row 2                       ch0b even, odd             R0           south
+Band B, about 290 um                       butterfly B, CFAR B
+4                                          ch1b even, odd             MX           north
+South strip, about 300 um                  TAP, MBIST, APB,
+                                           sequencer, input unit
+=========================================  =========================  ===========  ==========
+
+The east column, about 784 um wide, joins the south strip with both bands
+through their east ends and carries every bus between them. The 20 um gap
+between the banks of a row gives 41 vertical tracks on each of Metal2 and
+Metal4, so it carries no planned bus. Peak list A sits flush with the north
+and east edges above pairing, peak list B beside band B with its pins over
+open logic, and the target list at the south end of the column above the
+output unit, all R0. FFT control and the twiddle ROM sit between the bands'
+east ends, CORDIC and solver between pairing and the target list. The
+window macro sits in the south strip under row 4 (R0), beside the input
+unit.
+
+8.3 Pins
+--------
+
+The hub's signals (220 pins) are on the south edge in the hub's order
+(Mimetite-RSP interface, section 2.2), which puts ``clk`` at about 900 um,
+under the east half of the buffer stack where most clock sinks are. TAP and
+scan pins are on the west edge within the south strip.
+
+9. Clock tree and skew plan
+===========================
+
+The trees keep the kit's fanout limit of 8 (leaf clusters of 8 at most).
+Macro clock pins are placed about 0.7 ns ahead of their pin registers at
+the slow corner. The macro input hold times are 0.85 to 1.05 ns at slow and
+0.34 to 0.40 ns at fast, so with balanced clocks each of the 1,340 macro
+inputs would need one or two delay cells, about 70% of the hold-buffer
+budget. With the early macro clock the pin registers' clock-to-output and
+the early arrival cover the hold time, and the macro input setup side,
+which has several nanoseconds to spare, absorbs the skew. The read path
+gains the 0.7 ns: the slow-corner clock-to-output of 5.25 to 5.55 ns leaves
+about 1 ns of slack before the read pin register.
+
+Hold buffers must stay under 8% of the cell area, about 60,000 um2 at the
+planned 0.75 mm2. With macro inputs needing none, the budget serves the
+fast-corner hold of the scan chains, whose shift paths cross the three
+domains through lockup latches.
+
+10. Power grid and IR drop
+==========================
+
+The grid has Metal1 followpins, horizontal Metal5 straps and vertical
+TopMetal1 straps, with the block's power pins on TopMetal1. Metal5 straps
+cross the macros' Metal4 supply pins (VDD!, VDDARRAY! and VSS!) in a macro
+grid. The block draws no TopMetal2, which belongs to the chip, and signals
+route on Metal1 to Metal5.
+
+The chip feeds each rail through six taps from its TopMetal2 straps, in a
+3 x 2 array at 1/6, 1/2 and 5/6 of the core width and 1/4 and 3/4 of its
+height. Static drop must stay within 2% per rail at 1.25 times the FFT-phase
+power. Drop is linear in current, so the limit is 1.6% (19.2 mV at 1.2 V)
+at the FFT-phase power itself, measured on the workload run between the
+figures ``fft_start_ns`` and ``fft_end_ns``. The FFT-phase current is
+estimated at 50 to 85 mA, about 32 mW of it in the eight buffers.
+
+11. Unit interfaces
+===================
+
+11.1 Distribution
+-----------------
+
+``rsp_reset_sync`` gives ``mem_enable`` and the core reset of section 3.1.
+The TAP gives ``scan_mode`` and ``mbist_bit``, and the top forms
+``scan_en_gated = scan_en & scan_mode``, which drives the clock gates' test
+enable and gates ``scan_out``. The sequencer gives ``phase`` (INPUT, FFT,
+DETECT, PAIR) and ``abort``. Units clear their state machines and pipeline
+valid bits synchronously while ``abort`` is high.
+
+11.2 Memory wrappers
+--------------------
+
+The twelve wrappers are instantiated in the top under the names below, and
+the floorplan finds their macros by these names. A functional request
+(enable, address, data) is presented in cycle n from a register of the
+client and registered at the macro pins; read data is in the wrapper's read
+register in cycle n + 3. BIST commands (``bist_rd``, ``bist_wr``,
+``bist_addr``, ``bist_data``) are applied to the macro directly in cycle n,
+and ``bist_compare`` with ``bist_expect`` in cycle n + 2 compares the read
+register; ``bist_fail`` is combinational from it.
+
+=====  =========================  ==============================  ============
+Index  Instance                   Wrapper                         Role
+=====  =========================  ==============================  ============
+0      ``u_mem_ch0a_even``        ``rsp_sram_2p_256x32``          buffer ch0a
+1      ``u_mem_ch0a_odd``         ``rsp_sram_2p_256x32``          buffer ch0a
+2      ``u_mem_ch1a_even``        ``rsp_sram_2p_256x32``          buffer ch1a
+3      ``u_mem_ch1a_odd``         ``rsp_sram_2p_256x32``          buffer ch1a
+4      ``u_mem_ch0b_even``        ``rsp_sram_2p_256x32``          buffer ch0b
+5      ``u_mem_ch0b_odd``         ``rsp_sram_2p_256x32``          buffer ch0b
+6      ``u_mem_ch1b_even``        ``rsp_sram_2p_256x32``          buffer ch1b
+7      ``u_mem_ch1b_odd``         ``rsp_sram_2p_256x32``          buffer ch1b
+8      ``u_mem_window``           ``rsp_sram_1p_256x16``          window
+9      ``u_mem_peaks_a``          ``rsp_sram_1p_64x64``           peak list A
+10     ``u_mem_peaks_b``          ``rsp_sram_1p_64x64``           peak list B
+11     ``u_mem_targets``          ``rsp_sram_1p_64x64``           target list
+=====  =========================  ==============================  ============
+
+11.3 Buffer ports
+-----------------
+
+One ``rsp_buffer_port`` per buffer (``u_port_ch0a`` and so on) selects the
+client of its two banks by phase: the input unit's point writes in INPUT,
+the butterfly's row reads and writes on both banks in FFT, CFAR point reads
+in DETECT and pairing point reads in PAIR. A point read in cycle n returns
+the word in cycle n + 3, selected from the bank that holds the point.
+
+11.4 Crossings
+--------------
+
+=====================  ==========  ==========  ====================================
+Signal                 From        To          Scheme
+=====================  ==========  ==========  ====================================
+APB request            pclk        clk         four-phase, ``rsp_sync``
+APB address, data      pclk        clk         held, qualified by the request
+APB acknowledge        clk         pclk        four-phase, ``rsp_sync``
+APB read data, error   clk         pclk        held, qualified by the acknowledge
+core reset visible     clk         pclk        ``rsp_sync``
+interrupt              clk         pclk        ``rsp_sync`` of the level
+MBIST bit              tck         clk         ``rsp_sync``
+MBIST done, running    clk         tck         ``rsp_sync``
+MBIST result           clk         tck         held, qualified by done
+scan-mode bit          tck         all         static in every mode
+=====================  ==========  ==========  ====================================
+
+12. Sign-off
+============
+
+Sign-off runs the installed ``signoff`` command on
+``signoff/mimetite_rsp.toml``, which includes the specification's limits in
+``signoff/mimetite_rsp.limits.toml``. The project's own scripts measure
+utilization, chain lengths and lockup latches, hold-buffer area, clock skew
+and insertion delay, the MBIST and scan simulations on the final netlist,
+and a four-state reset simulation.
