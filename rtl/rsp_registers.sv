@@ -234,8 +234,10 @@ module rsp_registers (
           read_cycles_q <= 2'd0;
           if (window_abandon) begin
             access_q <= ACCESS_IDLE;
+          end else if (window_go && write) begin
+            access_q <= ACCESS_IDLE;
           end else if (window_go) begin
-            access_q <= write ? ACCESS_IDLE : ACCESS_READ;
+            access_q <= ACCESS_READ;
           end else if (window_request) begin
             access_q <= ACCESS_PENDING;
           end

@@ -1,0 +1,23 @@
+// ============================================================================
+// sg13g2_slgcp_1.v    Zero-delay model of the kit scan clock gate
+// ============================================================================
+
+module sg13g2_slgcp_1 (
+  input  CLK,
+  input  GATE,
+  input  SCE,
+  output GCLK
+);
+
+  reg enable_latch;
+
+  // Enable latch, open while CLK is low
+  always @(CLK or GATE or SCE) begin
+    if (!CLK) begin
+      enable_latch = GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
