@@ -199,10 +199,11 @@ module rsp_tap (
 
   logic tdo_q;
 
-  always_ff @(negedge tck or negedge trst_n) begin
-    if (!trst_n) begin
-      tdo_q <= 1'b0;
-    end else if (state_q == SHIFT_IR) begin
+  // No trst_n on this flop: trst_n arrives with the 25 ns TAP budget, so its
+  // release could never meet recovery at the falling edge. The controller is
+  // held in Test-Logic-Reset meanwhile, which loads 0 at the next fall.
+  always_ff @(negedge tck) begin
+    if (state_q == SHIFT_IR) begin
       tdo_q <= ir_shift_q[0];
     end else if (state_q == SHIFT_DR) begin
       tdo_q <= dr_shift_q[0];
