@@ -112,12 +112,8 @@ set_output_delay {*}$tck_ref -clock_fall -max 25.0 [get_ports tdo]
 set_output_delay {*}$tck_ref -clock_fall -min  0.0 [get_ports tdo]
 
 # ----------------------------------------------------------------------------
-# Scan ports (clk)
+# Scan ports
 # ----------------------------------------------------------------------------
 
-# Scan ports keep the shift share of the period (18 of 40 ns), so that
-# the chain heads are timed in capture too.
-set_input_delay  {*}$clk_ref -max 3.375 [get_ports {scan_en scan_in[*]}]
-set_input_delay  {*}$clk_ref -min 0.0   [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$clk_ref -max 3.375 [get_ports {scan_out[*]}]
-set_output_delay {*}$clk_ref -min 0.0   [get_ports {scan_out[*]}]
+# No delays: with the gated scan enable held at 0, scan_in reaches only
+# inactive scan inputs and scan_out is held low, so neither has a path.

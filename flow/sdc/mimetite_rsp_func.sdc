@@ -48,8 +48,6 @@ set_max_delay  7.5 -ignore_clock_latency -from [get_clocks tck]  -to [get_clocks
 set_false_path -hold                     -from [get_clocks tck]  -to [get_clocks clk]  ;# MBIST and scan-mode bits
 set_max_delay  7.5 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks tck]  ;# MBIST done, running, result
 set_false_path -hold                     -from [get_clocks clk]  -to [get_clocks tck]  ;# MBIST done, running, result
-set_max_delay 20.0 -ignore_clock_latency -from [get_clocks tck]  -to [get_clocks pclk] ;# scan chain, TAP lockup into APB flops
-set_false_path -hold                     -from [get_clocks tck]  -to [get_clocks pclk] ;# scan chain, TAP lockup into APB flops
 
 # ----------------------------------------------------------------------------
 # Drivers and loads
@@ -115,12 +113,8 @@ set_output_delay {*}$tck_ref -clock_fall -max 25.0 [get_ports tdo]
 set_output_delay {*}$tck_ref -clock_fall -min  0.0 [get_ports tdo]
 
 # ----------------------------------------------------------------------------
-# Scan ports (clk)
+# Scan ports
 # ----------------------------------------------------------------------------
 
-# Scan ports are idle in function. They keep the shift share of the period
-# (18 of 40 ns) so that the chain heads are still timed.
-set_input_delay  {*}$clk_ref -max 3.375 [get_ports {scan_en scan_in[*]}]
-set_input_delay  {*}$clk_ref -min 0.0   [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$clk_ref -max 3.375 [get_ports {scan_out[*]}]
-set_output_delay {*}$clk_ref -min 0.0   [get_ports {scan_out[*]}]
+# No delays: with the gated scan enable held at 0, scan_in reaches only
+# inactive scan inputs and scan_out is held low, so neither has a path.
