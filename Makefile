@@ -50,7 +50,7 @@ FLOORPLAN_INPUTS = $(BUILD)/synth.odb flow/config.mk \
 PLACE_INPUTS     = $(BUILD)/floorplan.odb flow/config.mk $(FLOW_SDC) $(MODE_SDCS) \
                    flow/scripts/scan_stitch.tcl flow/scripts/post_place.tcl \
                    flow/scripts/fastroute.tcl flow/scripts/check_place.tcl \
-                   flow/scripts/place_report.tcl
+                   flow/scripts/place_report.tcl flow/scripts/route_capacity.tcl
 
 .PHONY: synth floorplan place check-floorplan check-floorplan-selftest FORCE
 
@@ -128,3 +128,10 @@ check-floorplan-selftest: $(BUILD)/placed.odb
 	@echo "check_floorplan failed on the flipped macro, as it must"
 
 FORCE:
+
+# ============================================================================
+# Own checks and continuous integration
+# ============================================================================
+
+include mk/checks.mk
+include mk/ci.mk
