@@ -44,8 +44,6 @@ set_max_delay  7.5 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks
 set_false_path -hold                     -from [get_clocks pclk] -to [get_clocks clk]  ;# APB request, address, data
 set_max_delay  7.5 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks pclk] ;# APB acknowledge, read data, reset, irq
 set_false_path -hold                     -from [get_clocks clk]  -to [get_clocks pclk] ;# APB acknowledge, read data, reset, irq
-set_max_delay  7.5 -ignore_clock_latency -from [get_clocks tck]  -to [get_clocks clk]  ;# MBIST and scan-mode bits
-set_false_path -hold                     -from [get_clocks tck]  -to [get_clocks clk]  ;# MBIST and scan-mode bits
 set_max_delay  7.5 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks tck]  ;# MBIST done, running, result
 set_false_path -hold                     -from [get_clocks clk]  -to [get_clocks tck]  ;# MBIST done, running, result
 
@@ -116,5 +114,8 @@ set_output_delay {*}$tck_ref -clock_fall -min  0.0 [get_ports tdo]
 # Scan ports
 # ----------------------------------------------------------------------------
 
-# No delays: with the gated scan enable held at 0, scan_in reaches only
-# inactive scan inputs and scan_out is held low, so neither has a path.
+# Idle here: the gated scan enable is held at 0, so scan_in reaches only
+# inactive scan inputs and scan_out is held low. scan_in keeps the shift
+# share of the period (18 of 40 ns) so that every input has a delay.
+set_input_delay {*}$clk_ref -max 3.375 [get_ports {scan_in[*]}]
+set_input_delay {*}$clk_ref -min 0.0   [get_ports {scan_in[*]}]
