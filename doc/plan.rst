@@ -21,30 +21,36 @@ with the kit's standard cells and twelve SRAM macros. Every other module
 carries the prefix ``rsp_``. The number of butterfly units U is the sizing
 parameter ``BUTTERFLY_UNITS`` (1 or 2) of the top module.
 
-The units are listed below with their planned sizes, counted without
-buffers and tie cells.
+The units are listed below with their planned sizes and the sizes that
+the first hierarchical synthesis gave (run 01), both counted without
+buffers and tie cells. The count at U = 2, 33,260 cells, is the nearer to
+the planned 33,000, so U = 2 is kept (a flat synthesis at U = 1 gave about
+27,200).
 
-=====================================  ===================================  ============
-Unit                                   Module                               Cells (est.)
-=====================================  ===================================  ============
-Butterfly, one per ramp                ``rsp_butterfly``                    2 x 5,500
-FFT address generator, twiddle ROM     ``rsp_fft_control``,                 2,500
-                                       ``rsp_twiddle_rom``
-Buffer port muxes                      ``rsp_buffer_port``                  2,500
-Memory wrappers, pin registers         ``rsp_sram_*``                       (in above)
-Input unit                             ``rsp_input``                        1,500
-CFAR detector, one per ramp            ``rsp_cfar``                         2 x 2,000
-Pairing                                ``rsp_pairing``                      1,200
-CORDIC                                 ``rsp_cordic``                       1,500
-Solver                                 ``rsp_solver``                       2,500
-Target list and output stream          ``rsp_output``                       500
-Sequencer and status                   ``rsp_sequencer``                    800
-APB bridge and register file           ``rsp_apb_bridge``,                  2,000
+=====================================  =========================  ============  ===========
+Unit                                   Module                     Planned       Synthesized
+=====================================  =========================  ============  ===========
+Butterflies, FFT control, twiddle ROM  ``rsp_fft``                13,500        12,166
+Buffer ports, memory wrappers          ``rsp_buffer_port``,       2,500         3,149
+                                       ``rsp_sram_*``
+Input unit                             ``rsp_input``              1,500         2,230
+CFAR detectors, two                    ``rsp_cfar``               4,000         5,977
+Pairing                                ``rsp_pairing``            1,200         1,556
+CORDIC                                 ``rsp_cordic``             1,500         3,734
+Solver                                 ``rsp_solver``             2,500         1,778
+Target list and output stream          ``rsp_output``             500           692
+Sequencer and status                   ``rsp_sequencer``          800           54
+APB bridge and register file           ``rsp_apb_bridge``,        2,000         1,309
                                        ``rsp_registers``
-TAP                                    ``rsp_tap``                          600
-MBIST controller                       ``rsp_mbist``                        2,400
-Total                                                                       33,000
-=====================================  ===================================  ============
+TAP                                    ``rsp_tap``                600           271
+MBIST controller                       ``rsp_mbist``              2,400         315
+Top level and reset synchronizer       ``mimetite_rsp``           (none)        29
+Total                                                             33,000        33,260
+=====================================  =========================  ============  ===========
+
+The CORDIC is larger than planned because its byte-serial multiplier forms
+the eight exact products of each target. The MBIST comparators sit in the
+memory wrappers, and the status registers in the register file.
 
 Clock gates (``rsp_clock_gate``, around ``sg13g2_slgcp_1``), synchronizers
 (``rsp_sync``) and reset synchronizers (``rsp_reset_sync``) are wrapper
@@ -318,20 +324,25 @@ it.
 
 The path from bank read address to write-back is at most 12 cycles, which
 the stage hand-over of section 4.3 and the latency budget rely on. Nine
-stages are built and three are kept for wire stages that placement may call
-for.
+cycles are built, from the read request register to the write pin
+register, and three are kept for wire stages that placement may call for.
+The table gives the built stages.
 
-=====  ==========================================================
-Stage  Work
-=====  ==========================================================
+=====  ==============================================================
+Cycle  Work
+=====  ==============================================================
+0      read request register in the address generator
 1      read address at the macro pin register
 2      macro access
 3      read data pin register
-4      operand select (even or odd bank is the top operand)
-5-7    complex multiply, three stages
-8      add and subtract
-9      round, scale, saturate and write data at the pin register
-=====  ==========================================================
+4      operand select (even or odd bank is the top operand), Booth
+       recoding of the twiddle
+5      Booth partial products and carry-save tree
+6      carry-propagate add of the products
+7      rounding with the scale increment folded in, bank routing
+8      add or subtract, halve, saturate, write data register
+9      write data and address at the macro pin register
+=====  ==============================================================
 
 5.2 Latency budget
 ------------------
@@ -354,7 +365,11 @@ Budget                                                          8,108   12,716
 ==============================================================  ======  ======
 
 The bench's workload run measures the figure ``latency_cycles`` on a full
-measurement with 64 paired targets.
+measurement with 64 paired targets: 7,414 cycles at U = 2 (bench run
+``test=workload``). The units' own benches measured 10 cycles for the last
+sample, 4,617 cycles for the FFT at U = 2 and 9,225 at U = 1, 557 cycles
+for a CFAR pass, and 34 cycles per target through the CORDIC with 12 to
+about 150 cycles to the first pair.
 
 6. Errors, limits and mode changes
 ==================================

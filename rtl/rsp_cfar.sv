@@ -65,8 +65,8 @@ module rsp_cfar (
   // Pipeline control
   // --------------------------------------------------------------------------
 
-  // Three read cycles, max and min, cell value
-  logic [2:0] read_pipe;
+  // Three read cycles, input register, max and min, cell value
+  logic [3:0] read_pipe;
   logic       order_valid;
   logic       cell_valid;
   logic       decide_valid;
@@ -78,22 +78,22 @@ module rsp_cfar (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_pipe    <= 3'd0;
+      read_pipe    <= 4'd0;
       order_valid  <= 1'b0;
       cell_valid   <= 1'b0;
       decide_valid <= 1'b0;
       test_valid   <= 1'b0;
       fill         <= 6'd0;
     end else if (abort | start) begin
-      read_pipe    <= 3'd0;
+      read_pipe    <= 4'd0;
       order_valid  <= 1'b0;
       cell_valid   <= 1'b0;
       decide_valid <= 1'b0;
       test_valid   <= 1'b0;
       fill         <= 6'd0;
     end else begin
-      read_pipe    <= {read_pipe[1:0], cfar_rd_en};
-      order_valid  <= read_pipe[2];
+      read_pipe    <= {read_pipe[2:0], cfar_rd_en};
+      order_valid  <= read_pipe[3];
       cell_valid   <= order_valid;
       decide_valid <= cell_valid & window_full;
       test_valid   <= decide_valid;
@@ -113,10 +113,14 @@ module rsp_cfar (
   logic [15:0] larger [2];
   logic [14:0] smaller_half [2];
 
-  assign component[0] = rd_data_ch0[31:16];
-  assign component[1] = rd_data_ch0[15:0];
-  assign component[2] = rd_data_ch1[31:16];
-  assign component[3] = rd_data_ch1[15:0];
+  // The spectrum words arrive from the far macro edge, so they are
+  // registered here before the magnitude logic.
+  always_ff @(posedge clk) begin
+    component[0] <= rd_data_ch0[31:16];
+    component[1] <= rd_data_ch0[15:0];
+    component[2] <= rd_data_ch1[31:16];
+    component[3] <= rd_data_ch1[15:0];
+  end
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
