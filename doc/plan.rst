@@ -171,7 +171,7 @@ While the control bit ``RUN`` is set and the buffers are free, a word with
 counters of both ramps restart. Every further word of a ramp takes the next
 step n of that ramp. Each component x is windowed with the unsigned 16-bit
 coefficient w, where w = window[n] for n < 256 and w = window[511 - n]
-above:
+above::
 
     x_w = (x * w + 2^15) >>> 16
 
@@ -202,12 +202,12 @@ bin k at point k. Stage s (0 to 8) has butterflies of span h = 2^s; for
 group g and j in 0 to h - 1 the operands are top = g * 2h + j and
 bot = top + h, with twiddle index k = j * 2^(8 - s).
 
-The twiddle ROM holds, for k = 0 to 255,
+The twiddle ROM holds, for k = 0 to 255::
 
     wr[k] = floor(32767 * cos(2 pi k / 512) + 0.5)
     wi[k] = -floor(32767 * sin(2 pi k / 512) + 0.5)
 
-A butterfly on operands a and b computes, with exact integer products,
+A butterfly on operands a and b computes, with exact integer products::
 
     pr = br * wr - bi * wi          tr = (pr + 2^14) >>> 15
     pi = br * wi + bi * wr          ti = (pi + 2^14) >>> 15
@@ -231,7 +231,7 @@ from one address generator and one twiddle ROM.
 --------
 
 Each detector works on the two channels of its ramp. For bin k the
-magnitude of a word z = {I, Q} is
+magnitude of a word z = {I, Q} is::
 
     mag(z) = max(|I|, |Q|) + (min(|I|, |Q|) >> 1)
 
@@ -270,7 +270,7 @@ X1b[b] from the four buffers and hands them, with a and b, to the CORDIC.
 4.6 CORDIC
 ----------
 
-Two phase differences are formed from each pair with exact products:
+Two phase differences are formed from each pair with exact products::
 
     z_ab = X0a * conj(X0b) + X1a * conj(X1b)      (ramp A to ramp B)
     z_ch = X0a * conj(X1a) + X0b * conj(X1b)      (channel 0 to channel 1)
@@ -280,7 +280,7 @@ shift s >= 0 for which re >>> s and im >>> s both lie in [-2^21, 2^21 - 1],
 giving (x, y). Angles are 16-bit binary angles, where 2^15 is pi and
 arithmetic wraps modulo 2^16. The vectoring CORDIC starts with
 (x, y, z) = (x, y, 0), or (-x, -y, 2^15) when x < 0, and then makes one
-micro-rotation per cycle for i = 0 to 15:
+micro-rotation per cycle for i = 0 to 15::
 
     y >= 0:  x' = x + (y >>> i),  y' = y - (x >>> i),  z' = z + T[i]
     y <  0:  x' = x - (y >>> i),  y' = y + (x >>> i),  z' = z - T[i]
@@ -294,7 +294,7 @@ with T[i] = floor(atan(2^-i) * 2^15 / pi + 0.5). The final z is the angle,
 The half-bin position uses both peaks. With d = (b - a) mod 512 taken as
 -1, 0 or +1 (511 is -1), h = 2a + d, and hs = h for h < 512, h - 1024
 otherwise. With the working solver constants (signed 16 bits each) and
-saturation to signed 16 bits:
+saturation to signed 16 bits::
 
     range    = sat16((RANGE_BIN * hs + RANGE_PHASE * phase_ab) >>> 12)
     velocity = sat16((VELOCITY_BIN * hs + VELOCITY_PHASE * phase_ab) >>> 12)
@@ -351,21 +351,21 @@ The budget from the last sample word to the last target accepted, with
 ``tgt_ready`` held high, is 9,216 / U + 3,500 cycles: 8,108 at U = 2 and
 12,716 at U = 1. The planned use is given below.
 
-==============================================================  ======  ======
-Step                                                            U = 2   U = 1
-==============================================================  ======  ======
-Last sample windowed and written                                8       8
-FFT, 9 stages x 256 butterflies x 2 (4) buffers per unit, drain 4,620   9,228
-CFAR, 548 reads and pipeline                                    575     575
-First pair out of pairing                                       40      40
-64 targets x (2 CORDIC passes of 18 cycles + 2)                 2,432   2,432
-Last target through solver, list and output register            20      20
-Total                                                           7,695   12,303
-Budget                                                          8,108   12,716
-==============================================================  ======  ======
+==================================================================  ======  ======
+Step                                                                U = 2   U = 1
+==================================================================  ======  ======
+Last sample windowed and written                                    8       8
+FFT, 9 stages x 256 butterflies x 2 (4) buffers per unit, drain     4,620   9,228
+CFAR, 548 reads and pipeline                                        575     575
+First pair out of pairing                                           40      40
+64 targets x (2 CORDIC passes of 18 cycles + 2)                     2,432   2,432
+Last target through solver, list and output register                20      20
+Total                                                               7,695   12,303
+Budget                                                              8,108   12,716
+==================================================================  ======  ======
 
 The bench's workload run measures the figure ``latency_cycles`` on a full
-measurement with 64 paired targets: 7,414 cycles at U = 2 (bench run
+measurement with 64 paired targets: 7,415 cycles at U = 2 (bench run
 ``test=workload``). The units' own benches measured 10 cycles for the last
 sample, 4,617 cycles for the FFT at U = 2 and 9,225 at U = 1, 557 cycles
 for a CFAR pass, and 34 cycles per target through the CORDIC with 12 to
@@ -454,7 +454,7 @@ the macro inputs and never reads an unknown macro output.
 ---------
 
 MBIST runs March C- on all twelve macros in parallel at 133 MHz through
-their BIST ports, with the solid backgrounds all-0 and all-1:
+their BIST ports, with the solid backgrounds all-0 and all-1::
 
     up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)
 
