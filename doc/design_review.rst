@@ -68,8 +68,8 @@ The second set of cases is listed below.
 =====  ==========================================  ========  ==============================================  =========================================
 ID     Failing case                                Severity  Fix                                             Cover
 =====  ==========================================  ========  ==============================================  =========================================
-DR-21  ``rst_n`` asserted asynchronously just      serious   Reset assertion synchronized: macro enables     bench run ``test=reset_core``
-       before a clock edge can switch the window              blocked one cycle before the domain clears
+DR-21  ``rst_n`` asserted asynchronously just      serious   Reset assertion synchronized: macro enables     bench run ``test=reset_core``, all
+       before a clock edge can switch the window              blocked one cycle before the domain clears      window rows read back
        address while its write enable is high
 DR-22  Functional address and enable nets of       serious   In scan mode each wrapper folds its address     scan shift simulation (open)
        every macro are observed by neither MBIST              and enable pin registers into the word that
@@ -77,7 +77,7 @@ DR-22  Functional address and enable nets of       serious   In scan mode each w
 DR-23  A peak with several matches pairs           serious   Each peak used once: equal bins first, then     bench case ``multimatch``
        differently in model and RTL, and up to                neighbours a - 1 before a + 1
        147 pairs break the latency limit
-DR-24  A configuration write between the two       minor     Configuration copied into working registers     bench run ``test=errors``
+DR-24  A configuration write between the two       minor     Configuration copied into working registers     bench run ``test=scenes``
        channels' passes of one FFT stage gives                when a measurement opens
        them different scaling
 DR-25  An APB window write during MBIST is         minor     Window accesses during MBIST complete with      bench run ``test=mbist``

@@ -183,7 +183,11 @@ in the access phase after the request has crossed to ``clk``, been served
 and been acknowledged. Counted in ``pclk`` cycles from the first cycle with
 ``apb_penable`` high to the cycle with ``apb_pready`` high, an access takes
 4 to 6 cycles in function, and a window access that meets an input-unit
-read takes at most one more. A register write takes effect in the core
+read takes at most one more. An access that follows another with
+``apb_psel`` held high between them can take one more cycle again, because
+the request line must return to zero first. An access whose setup phase
+falls while the core reset is visible completes with ``apb_pslverr`` in the
+first cycle with ``apb_penable`` high. A register write takes effect in the core
 before ``apb_pready`` rises, and a read returns the value of the core cycle
 in which it was served.
 

@@ -296,6 +296,129 @@ def case_multimatch():
     return case_planned(3003, plan, config, 30.0, 24000)
 
 
+# Each boundary tone is (bin, ramp, cell below the floor, channel 0 angle,
+# channel 1 angle), angles in degrees at the tone bin. Every tone has a strong
+# partner at the same bin of the other ramp, so it decides one target.
+FLOOR_TONES = [
+    (40,  "A", 0, 20,  60),
+    (90,  "A", 1, 160, 120),
+    (140, "A", 0, 110, 200),
+    (190, "A", 1, 250, 340),
+    (240, "B", 0, 340, 240),
+    (290, "B", 1, 200, 300),
+    (340, "B", 0, 60,  20),
+    (390, "B", 1, 300, 160),
+]
+
+
+def angle_magnitude(degrees):
+    i = abs(math.cos(math.radians(degrees)))
+    q = abs(math.sin(math.radians(degrees)))
+    return max(i, q) + min(i, q) / 2
+
+
+def cells_from(rule):
+    def magnitude(z):
+        i, q = abs(z[0]), abs(z[1])
+        return rule(max(i, q), min(i, q), i, q)
+    return lambda s0, s1: [magnitude(s0[k]) + magnitude(s1[k])
+                           for k in range(model.POINTS)]
+
+
+def cells_halves(halves):
+    def cells(s0, s1):
+        values = []
+        for k in range(model.POINTS):
+            parts = [sorted((abs(z[k][0]), abs(z[k][1]))) for z in (s0, s1)]
+            values.append(parts[0][1] + parts[1][1]
+                          + halves(parts[0][0] >> 1, parts[1][0] >> 1))
+        return values
+    return cells
+
+
+def plain(big, small, i, q):
+    return big + (small >> 1)
+
+
+# Magnitude and cell rules that differ from the detector's by one decision
+WRONG_CELLS = {
+    "larger halved":          cells_from(lambda big, small, i, q: small + (big >> 1)),
+    "smaller not halved":     cells_from(lambda big, small, i, q: big + small),
+    "larger only":            cells_from(lambda big, small, i, q: big),
+    "I taken as larger":      cells_from(lambda big, small, i, q: i + (q >> 1)),
+    "Q taken as larger":      cells_from(lambda big, small, i, q: q + (i >> 1)),
+    "channel 0 twice":        lambda s0, s1: cells_from(plain)(s0, s0),
+    "channel 1 twice":        lambda s0, s1: cells_from(plain)(s1, s1),
+    "channel 0 half in both": cells_halves(lambda half0, half1: 2 * half0),
+    "channel 1 half in both": cells_halves(lambda half0, half1: 2 * half1),
+    "channel 0 half lost":    cells_halves(lambda half0, half1: half1),
+    "channel 1 half lost":    cells_halves(lambda half0, half1: half0),
+}
+
+
+def targets_with_cells(config, samples, cells):
+    saved = model.cells
+    model.cells = cells
+    try:
+        result, _ = simulate(config, samples)
+    finally:
+        model.cells = saved
+    return result.targets
+
+
+def case_floor():
+    floor = 2000
+    config = make_config(cfar_factor=24, cfar_floor=floor, **REALISTIC_SOLVER)
+    gain_ch = 0.9
+
+    tones = []
+    wanted = []
+    for k, ramp, below, angle0, angle1 in FLOOR_TONES:
+        target = floor - below
+        gain = 0.5 * (angle_magnitude(angle0)
+                      + gain_ch * angle_magnitude(angle1))
+        tones.append(Tone(k, k, target / gain, phase=math.radians(angle0),
+                          phase_ch=math.radians(angle1 - angle0),
+                          gain_ch=gain_ch, ramps=ramp))
+        wanted.append((k, 0 if ramp == "A" else 1, target))
+    partners = [Tone(k, k, 1.5 * tones[i].amplitude, phase=1.0 + i,
+                     phase_ch=0.7 * i, gain_ch=1.1,
+                     ramps="B" if ramp == "A" else "A")
+                for i, (k, ramp, _, _, _) in enumerate(FLOOR_TONES)]
+    tones += partners + [Tone(460, 460, 2000.0, phase=0.3, phase_ch=2.0)]
+
+    # Trim the boundary amplitudes until every cell sits exactly on its value.
+    # The noise is drawn from one seed on every pass, so only the trimmed
+    # amplitudes move the cells.
+    rng = random.Random(4005)
+    for attempt in range(60):
+        samples = synthesize(random.Random(4004), tones, 8.0)
+        result, status = simulate(config, samples)
+        cells = [model.cells(result.spectra[0], result.spectra[1]),
+                 model.cells(result.spectra[2], result.spectra[3])]
+        misses = [(i, target - cells[ramp][k])
+                  for i, (k, ramp, target) in enumerate(wanted)
+                  if cells[ramp][k] != target]
+        if not misses:
+            break
+        for i, _ in misses:
+            k, ramp, target = wanted[i]
+            nudge = rng.uniform(-0.4, 0.4) if attempt >= 20 else 0.0
+            tones[i].amplitude *= (target + nudge) / cells[ramp][k]
+    else:
+        raise RuntimeError("floor scene not found")
+
+    # Exactly the cells at the floor are detected, every target depends on them
+    found = [peak_bins(result.peaks_a), peak_bins(result.peaks_b)]
+    for k, ramp, target in wanted:
+        if (k in found[ramp]) != (target == floor):
+            raise RuntimeError("bin %d decided by more than the floor" % k)
+    for name, cells in WRONG_CELLS.items():
+        if targets_with_cells(config, samples, cells) == result.targets:
+            raise RuntimeError("floor scene blind to '%s'" % name)
+    return config, samples, result, status
+
+
 CASES = {
     "workload":   case_workload,
     "random1":    lambda: case_random(11, 0x1FF, 0, False, False),
@@ -305,6 +428,7 @@ CASES = {
     "edge_low":   lambda: case_edge(511.6, 511.4, 55),
     "overflow":   case_overflow,
     "multimatch": case_multimatch,
+    "floor":      case_floor,
 }
 
 # ----------------------------------------------------------------------------

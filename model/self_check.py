@@ -301,12 +301,18 @@ def case_names():
     return names
 
 
-def check_case(name):
+def read_case_inputs(name):
     base = str(CASE_DIR / name)
     writes = [(value >> 32, value & 0xFFFFFFFF)
               for value in read_hex(base + ".cfg.hex")]
     samples = [(value >> 64, value & ((1 << 64) - 1))
                for value in read_hex(base + ".smp.hex")]
+    return writes, samples
+
+
+def check_case(name):
+    base = str(CASE_DIR / name)
+    writes, samples = read_case_inputs(name)
     expected = read_hex(base + ".exp.hex")
 
     assert writes[-1] == (model.ADDR_CTRL, 1)
@@ -361,6 +367,41 @@ def case_edges():
 def case_status_bits():
     assert check_case("random3")[1] & model.STATUS_FFT_OVERFLOW
     assert check_case("overflow")[1] & model.STATUS_PEAKS_A_OVERFLOW
+
+
+# Cells on both sides of the floor, with each channel order of |I| and |Q|
+@check
+def case_floor():
+    result, _ = check_case("floor")
+    floor = result.config["cfar_floor"]
+    factor = result.config["cfar_factor"]
+    seen = set()
+    ramps = ((result.peaks_a, result.spectra[0], result.spectra[1]),
+             (result.peaks_b, result.spectra[2], result.spectra[3]))
+    for ramp, (peaks, spectrum0, spectrum1) in enumerate(ramps):
+        m = model.cells(spectrum0, spectrum1)
+        found = [k for k, _ in peaks]
+        for k in range(model.POINTS):
+            if m[k] not in (floor, floor - 1):
+                continue
+            if not model.is_peak(m, k, factor, floor - 1):
+                continue
+            assert (k in found) == (m[k] == floor), k
+            orders = tuple(abs(z[k][0]) > abs(z[k][1])
+                           for z in (spectrum0, spectrum1))
+            assert orders in ((True, False), (False, True)), k
+            seen.add((ramp, m[k] - floor, orders))
+    assert len(seen) == 8, sorted(seen)
+
+    # A detector that halves the larger component loses targets
+    saved = model.magnitude
+    model.magnitude = lambda z: (min(abs(z[0]), abs(z[1]))
+                                 + (max(abs(z[0]), abs(z[1])) >> 1))
+    try:
+        results, _, _ = model.run(*read_case_inputs("floor"))
+    finally:
+        model.magnitude = saved
+    assert results[0].targets != result.targets
 
 
 @check

@@ -353,11 +353,13 @@ module mimetite_rsp_tb;
     apb_idle();
   endtask
 
-  // Access time is counted over the access phase, the ready cycle included
-  task automatic check_access_time(input logic [11:0] addr, input int cycles);
+  // Access time is counted over the access phase, the ready cycle included.
+  // Back-to-back, a request waits for the previous acknowledge to fall, and
+  // the caller allows one more cycle than the stated range.
+  task automatic check_access_time(input logic [11:0] addr, input int cycles, input int extra = 0);
     int limit;
 
-    limit = (addr >= REG_WINDOW && samples_active > 0) ? 7 : 6;
+    limit = ((addr >= REG_WINDOW && samples_active > 0) ? 7 : 6) + extra;
     if (cycles < apb_cycles_min) apb_cycles_min = cycles;
     if (cycles > apb_cycles_max) apb_cycles_max = cycles;
     if (apb_strict > 0 && (cycles < 4 || cycles > limit)) begin
@@ -414,6 +416,58 @@ module mimetite_rsp_tb;
       fail($sformatf("APB %s %03h: expected apb_pslverr", write ? "write" : "read", addr));
     end
   endtask
+
+  // A burst keeps apb_psel high from each access phase into the next setup phase
+  localparam int BURST_MAX = 32;
+
+  logic        burst_write  [BURST_MAX];
+  logic [11:0] burst_addr   [BURST_MAX];
+  logic [31:0] burst_wdata  [BURST_MAX];
+  logic [31:0] burst_rdata  [BURST_MAX];
+  logic        burst_error  [BURST_MAX];
+  int          burst_cycles [BURST_MAX];
+
+  task automatic apb_burst(input int count);
+    @(posedge pclk);
+    #1.0;
+    for (int i = 0; i < count; i++) begin
+      int cycles;
+
+      apb_psel    = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite  = burst_write[i];
+      apb_paddr   = burst_addr[i];
+      apb_pwdata  = burst_write[i] ? burst_wdata[i] : 32'h0;
+      @(posedge pclk);
+      #1.0;
+      apb_penable = 1'b1;
+
+      cycles = 0;
+      forever begin
+        @(negedge pclk);
+        cycles++;
+        if (apb_pready) break;
+        if (cycles >= 80) begin
+          fail($sformatf("burst access %0d to %03h: no apb_pready after %0d cycles", i, burst_addr[i], cycles));
+          apb_idle();
+          return;
+        end
+      end
+      burst_rdata[i]  = apb_prdata;
+      burst_error[i]  = apb_pslverr;
+      burst_cycles[i] = cycles;
+      @(posedge pclk);
+      #1.0;
+    end
+    apb_idle();
+  endtask
+
+  // A response outside an access phase would complete an access that was never issued
+  always @(negedge pclk) begin
+    if (judge && presetn && apb_pready && !(apb_psel && apb_penable)) begin
+      fail("apb_pready high outside an access phase");
+    end
+  end
 
   // ==========================================================================
   // Sample source
@@ -654,7 +708,8 @@ module mimetite_rsp_tb;
     tap_shift_dr(32'h0, 32, status);
   endtask
 
-  // Polls until done and checks a clean result
+  // Polls until done and checks a clean result. The caller starts MBIST just
+  // before, so the first poll must already find it running.
   task automatic mbist_wait_pass(input string label);
     logic [31:0] status;
     int          polls;
@@ -665,16 +720,22 @@ module mimetite_rsp_tb;
       tap_shift_dr(32'h0, 32, status);
       polls++;
       if (status[MBIST_DONE]) break;
-      if ((status & ~(32'h1 << MBIST_RUNNING)) != 32'h0) begin
-        fail($sformatf("%s: MBIST_STAT %08h before done", label, status));
+      if (status !== (32'h1 << MBIST_RUNNING)) begin
+        fail($sformatf("%s: MBIST_STAT %08h before done, expected running only", label, status));
       end
       if (polls > 40) begin
         fail($sformatf("%s: MBIST not done, MBIST_STAT %08h", label, status));
         return;
       end
     end
+    if (polls < 2) fail($sformatf("%s: MBIST done at the first poll, running never seen", label));
     if (status[MBIST_FAIL] || status[13:2] != 12'h0 || status[MBIST_RUNNING]) begin
       fail($sformatf("%s: MBIST_STAT %08h, expected done without fail", label, status));
+    end
+
+    tap_shift_dr(32'h0, 32, status);
+    if (status[MBIST_DONE] !== 1'b1 || status[MBIST_RUNNING] !== 1'b0) begin
+      fail($sformatf("%s: MBIST_STAT %08h on the poll after done", label, status));
     end
   endtask
 
@@ -725,13 +786,31 @@ module mimetite_rsp_tb;
 
   int meas_expected;
 
-  task automatic apply_config(input int with_window);
+  task automatic apply_config(input int with_window, input int with_fields = 1);
     for (int i = 0; i < cfg_count; i++) begin
       logic [11:0] addr;
 
       addr = cfg_lines[i][43:32];
-      if (with_window > 0 || addr < REG_WINDOW) apb_write(addr, cfg_lines[i][31:0]);
+      if (addr >= REG_WINDOW ? with_window > 0 : (addr == REG_CTRL || with_fields > 0)) begin
+        apb_write(addr, cfg_lines[i][31:0]);
+      end
     end
+  endtask
+
+  // Working configuration fields, SCALE to AZIMUTH_GAIN
+  logic [31:0] staged_fields [8];
+
+  task automatic stage_case_fields();
+    for (int i = 0; i < cfg_count; i++) begin
+      logic [11:0] addr;
+
+      addr = cfg_lines[i][43:32];
+      if (addr >= REG_SCALE && addr <= REG_AZIMUTH_GAIN) staged_fields[(addr - REG_SCALE) >> 2] = cfg_lines[i][31:0];
+    end
+  endtask
+
+  task automatic write_fields(input logic [31:0] fields [8]);
+    foreach (fields[i]) apb_write(REG_SCALE + 12'(4 * i), fields[i]);
   endtask
 
   task automatic expect_case_targets();
@@ -814,13 +893,45 @@ module mimetite_rsp_tb;
   // scenes
   // --------------------------------------------------------------------------
 
+  // Every case but the first gets its configuration fields during the FFT of
+  // the one before, and every case sees stray values written while its words
+  // arrive. Neither write may reach the measurement in progress.
   task automatic test_scenes();
-    string names [7];
+    string       names [8];
+    logic [31:0] stray [8];
+    logic [31:0] status;
 
-    names = '{"random1", "random2", "random3", "edge", "edge_low", "overflow", "multimatch"};
+    names = '{"random1", "random2", "overflow", "random3", "edge", "edge_low", "multimatch", "floor"};
+    stray = '{32'h000, 32'hFF, 32'h1FFFF, 32'h1234, 32'h8000, 32'h7FFF, 32'hC3C3, 32'h0001};
     ready_mode = READY_HIGH;
     foreach (names[i]) begin
-      run_case(names[i], 3 * LATENCY_BUDGET);
+      if (i + 1 < $size(names)) begin
+        load_case(names[i + 1]);
+        stage_case_fields();
+      end
+      load_case(names[i]);
+      apply_config(1, i == 0);
+      expect_case_targets();
+      words_sent = 0;
+      fork
+        send_samples(0, smp_count, 0);
+        begin
+          while (words_sent < 300) clk_step();
+          write_fields(stray);
+          apb_read(REG_STATUS, status);
+          if ((status & ST_OPEN) == 0) fail($sformatf("stray fields not written during input, STATUS %08h", status));
+        end
+      join
+
+      if (i + 1 < $size(names)) begin
+        clk_wait(100);
+        write_fields(staged_fields);
+        apb_read(REG_STATUS, status);
+        if ((status & ST_BUSY) == 0) fail($sformatf("next fields not written during the FFT, STATUS %08h", status));
+      end
+      wait_measurement(3 * LATENCY_BUDGET);
+      meas_expected++;
+      check_result(exp_sticky, 0, exp_target_count);
       clear_status();
     end
   endtask
@@ -1029,6 +1140,9 @@ module mimetite_rsp_tb;
       pclk_wait(10);
     end
     apb_expect(REG_ID, ID_VALUE);
+
+    // Rows not written in the loop above keep their old coefficients
+    for (int i = 0; i < 256; i++) apb_expect(REG_WINDOW + 12'(4 * i), {16'h0, window_image[i]});
   endtask
 
   // --------------------------------------------------------------------------
@@ -1282,8 +1396,55 @@ module mimetite_rsp_tb;
     int          drained;
     int          base_meas;
 
-    // Clean memories
+    // Requests cut short by trst_n, from before the core sees them to past the start
     tap_goto_idle();
+    for (int delay = 0; delay < 24; delay++) begin
+      mbist_set(1'b1);
+      #(5.0 * delay);
+      trst_n = 1'b0;
+      #(TRST_LOW_NS);
+      @(negedge tck);
+      #5.0;
+      trst_n = 1'b1;
+      mbist_read_status(status);
+      if (status !== 32'h0) fail($sformatf("MBIST_STAT %08h after a request of %0d ns", status, 5 * delay));
+    end
+
+    // Run stopped halfway, then a full run
+    mbist_set(1'b1);
+    mbist_read_status(status);
+    if (status !== (32'h1 << MBIST_RUNNING)) fail($sformatf("MBIST_STAT %08h after start", status));
+    clk_wait(1000);
+    mbist_read_status(status);
+    if (status !== (32'h1 << MBIST_RUNNING)) fail($sformatf("MBIST_STAT %08h in mid-run", status));
+    mbist_set(1'b0);
+    mbist_read_status(status);
+    if (status !== 32'h0) fail($sformatf("MBIST_STAT %08h after a stop in mid-run", status));
+    clk_wait(3000);
+    mbist_read_status(status);
+    if (status !== 32'h0) fail($sformatf("MBIST_STAT %08h long after a stop in mid-run", status));
+
+    // Stops spread over the run and packed around its end. A stop that meets
+    // the end may find March C- finished, which must then read as a pass.
+    begin
+      int finished;
+
+      finished = 0;
+      for (int point = 0; point < 110; point++) begin
+        logic previous;
+
+        mbist_set(1'b1);
+        clk_wait((point < 30) ? 97 * point : 2430 + (point - 30));
+        tap_set_bit(IR_MBIST_CTRL, 1'b0, previous);
+        if (previous !== 1'b1) fail("MBIST bit lost during the run");
+        mbist_read_status(status);
+        if (status === 32'h1) finished++;
+        else if (status !== 32'h0) fail($sformatf("MBIST_STAT %08h after stop %0d", status, point));
+      end
+      note($sformatf("MBIST stopped at 110 points, %0d found it finished", finished));
+      if (finished < 5 || finished > 100) fail("MBIST stops do not straddle the end of the run");
+    end
+
     mbist_set(1'b1);
     mbist_wait_pass("first run");
     mbist_set(1'b0);
@@ -1573,6 +1734,63 @@ module mimetite_rsp_tb;
     apb_expect(REG_SCALE, 32'h1FF);
     apb_expect(REG_WINDOW, {16'h0, window_image[0]});
     apb_expect(REG_WINDOW + 12'h3FC, {16'h0, window_image[255]});
+
+    // Back-to-back bursts of mixed reads and writes against a register image
+    for (int round = 0; round < 6; round++) begin
+      logic [31:0] image [10];
+      int          count;
+
+      for (int i = 2; i < 10; i++) image[i] = rw_reset[i];
+      for (int i = 2; i < 10; i++) apb_write(rw_addr[i], image[i]);
+      count = (round == 0) ? 8 : BURST_MAX;
+      for (int i = 0; i < count; i++) begin
+        int slot;
+        int window_index;
+
+        // Round 0 writes one register twice and reads it back between and after
+        slot         = (round == 0) ? 2 : int'($urandom_range(0, 10));
+        window_index = int'($urandom_range(0, 255));
+        burst_write[i] = (round == 0) ? (i % 3 != 1) : ($urandom_range(0, 1) == 1);
+        burst_wdata[i] = $urandom;
+        if (slot < 2) begin
+          burst_write[i] = 1'b0;
+          burst_addr[i]  = (slot == 0) ? REG_ID : REG_MEAS_COUNT;
+        end else if (slot == 10) begin
+          burst_addr[i]  = REG_WINDOW + 12'(4 * window_index);
+        end else begin
+          burst_addr[i]  = rw_addr[slot];
+        end
+      end
+      apb_burst(count);
+
+      for (int i = 0; i < count; i++) begin
+        logic [31:0] expected;
+        int          slot;
+
+        slot = -1;
+        for (int j = 2; j < 10; j++) if (burst_addr[i] == rw_addr[j]) slot = j;
+        if (burst_addr[i] >= REG_WINDOW) begin
+          if (burst_write[i]) window_image[burst_addr[i][9:2]] = burst_wdata[i][15:0];
+          expected = {16'h0, window_image[burst_addr[i][9:2]]};
+        end else if (slot >= 0) begin
+          if (burst_write[i]) image[slot] = burst_wdata[i] & rw_mask[slot];
+          expected = image[slot];
+        end else begin
+          expected = (burst_addr[i] == REG_ID) ? ID_VALUE : 32'h0;
+        end
+        if (burst_error[i]) fail($sformatf("burst %0d access %0d to %03h got apb_pslverr", round, i, burst_addr[i]));
+        if (!burst_write[i] && burst_rdata[i] !== expected) begin
+          fail($sformatf("burst %0d read %0d of %03h: expected %08h, seen %08h",
+                         round, i, burst_addr[i], expected, burst_rdata[i]));
+        end
+        check_access_time(burst_addr[i], burst_cycles[i], 1);
+      end
+      for (int i = 2; i < 10; i++) apb_expect(rw_addr[i], image[i]);
+      for (int i = 0; i < count; i++) begin
+        if (burst_addr[i] >= REG_WINDOW) apb_expect(burst_addr[i], {16'h0, window_image[burst_addr[i][9:2]]});
+      end
+    end
+    for (int i = 2; i < 10; i++) apb_write(rw_addr[i], rw_reset[i]);
 
     // Window traffic against the input unit, with the window unchanged
     load_case("workload");
