@@ -187,8 +187,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       set name scan_lockup_${chain}_$lockups
       set latch [odb::dbInst_create $block $latch_master $name]
       set tie   [odb::dbInst_create $block $tie_master ${name}_tie]
-      set high  [odb::dbNet_create $block ${name}_tie]
-      set out   [odb::dbNet_create $block $name]
+      set high  [odb::dbNet_create $block ${name}_high]
+      set out   [odb::dbNet_create $block ${name}_q]
       [$tie findITerm L_HI]      connect $high
       [$latch findITerm RESET_B] connect $high
       [$latch findITerm D]       connect $previous_net
