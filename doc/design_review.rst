@@ -50,7 +50,7 @@ DR-12  A one-cycle ``apb_pready`` delay on a       minor     Access time stated 
 DR-13  The latency limit fails at U = 1            minor     The limit follows the U that synthesis fixes    synthesis count record
 DR-14  Test-mode bits rely on ``trst_n`` at        minor     None in the design: the integration notes       integration notes
        power-up                                               require ``trst_n`` low at power-up
-DR-15  A falling-edge flop in mid-chain passes     minor     Falling-edge flops head their chains            scan shift simulation (open)
+DR-15  A falling-edge flop in mid-chain passes     minor     Falling-edge flops head their chains            scan shift simulation, run 02
        two bits in one shift
 DR-16  BIST clock pins timed apart from the        minor     BIST clock pins on the functional clock nets    memory wrappers
        functional clock pins
@@ -71,7 +71,7 @@ ID     Failing case                                Severity  Fix                
 DR-21  ``rst_n`` asserted asynchronously just      serious   Reset assertion synchronized: macro enables     bench run ``test=reset_core``, all
        before a clock edge can switch the window              blocked one cycle before the domain clears      window rows read back
        address while its write enable is high
-DR-22  Functional address and enable nets of       serious   In scan mode each wrapper folds its address     scan shift simulation (open)
+DR-22  Functional address and enable nets of       serious   In scan mode each wrapper folds its address     scan capture check, run 02
        every macro are observed by neither MBIST              and enable pin registers into the word that
        nor scan                                               its read register captures
 DR-23  A peak with several matches pairs           serious   Each peak used once: equal bins first, then     bench case ``multimatch``
