@@ -16,11 +16,11 @@ ci:
 	  if "$$@" > $(CI_DIR)/$$name.log 2>&1; then echo "PASS $$name" | tee -a $(CI_DIR)/results; \
 	  else echo "FAIL $$name" | tee -a $(CI_DIR)/results; fi; \
 	  tail -n 25 $(CI_DIR)/$$name.log; }; \
-	step function signoff run signoff/mimetite_rsp.toml --only lock,design,bench,coverage,mutants \
+	step function signoff run signoff/mimetite_rsp.toml -j 8 --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/ci-function; \
 	step reset $(MAKE) --no-print-directory check-reset check-reset-selftest; \
 	step place $(MAKE) --no-print-directory place; \
-	step early signoff run signoff/mimetite_rsp.toml --early $(BUILD)/placed.odb \
+	step early signoff run signoff/mimetite_rsp.toml -j 8 --early $(BUILD)/placed.odb \
 	  --out build/signoff/ci-early; \
 	step floorplan $(MAKE) --no-print-directory check-floorplan check-floorplan-selftest; \
 	passed=$$(grep -c '^PASS' $(CI_DIR)/results || true); \
