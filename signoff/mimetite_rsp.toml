@@ -2,14 +2,26 @@
 # mimetite_rsp.toml    Sign-off configuration of the block
 # ============================================================================
 
-include = "signoff/mimetite_rsp.limits.toml"
-design  = "design.json"
+include  = "signoff/mimetite_rsp.limits.toml"
+design   = "design.json"
 patience = 4
 
+# ----------------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------------
+
+# The ECO round writes a flow variant of its own. Once it has run, the
+# sign-off target passes -D variant=eco. Trials on an earlier database
+# use -D odb=build/mimetite_rsp/placed.odb.
+[vars]
+variant = "base"
+odb     = "build/mimetite_rsp/orfs/results/ihp-sg13g2/mimetite_rsp/$variant/6_final.odb"
+gds     = "build/mimetite_rsp/orfs/results/ihp-sg13g2/mimetite_rsp/$variant/6_final.gds"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/mimetite_rsp/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/mimetite_rsp/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/mimetite_rsp/base/6_final.gds"
+synth = "build/mimetite_rsp/synth.v"
+odb   = "$odb"
+gds   = "$gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -45,6 +57,129 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 # ----------------------------------------------------------------------------
+# Power feeds
+# ----------------------------------------------------------------------------
+
+# The chip taps each rail from its TopMetal2 straps at 1/6, 1/2 and 5/6 of
+# the core width and 1/4 and 3/4 of its height. The core spans x = 10.08 to
+# 2,269.92 um and y = 11.34 to 1,455.30 um, which puts the taps at x = 386.72,
+# 1,140.00 and 1,893.28 um and y = 372.33 and 1,094.31 um. Each feed is
+# placed on the centre line of the nearest TopMetal1 strap of its own net
+# (6 um wide, 75.6 um pitch), at most 26 um from the tap.
+[power.sources]
+VDD = [["TopMetal1",  369.18,  372.33], ["TopMetal1",  369.18, 1094.31],
+       ["TopMetal1", 1125.18,  372.33], ["TopMetal1", 1125.18, 1094.31],
+       ["TopMetal1", 1881.18,  372.33], ["TopMetal1", 1881.18, 1094.31]]
+VSS = [["TopMetal1",  406.98,  372.33], ["TopMetal1",  406.98, 1094.31],
+       ["TopMetal1", 1162.98,  372.33], ["TopMetal1", 1162.98, 1094.31],
+       ["TopMetal1", 1918.98,  372.33], ["TopMetal1", 1918.98, 1094.31]]
+
+# ----------------------------------------------------------------------------
+# Crossings, functional
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_bridge.request_q", "u_apb_bridge.ack_q"]
+reason = "four-phase APB request and acknowledge, each through its own rsp_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_reset.g_sync_assert.stage3"]
+reason = "the synchronized core reset is sampled as a level into pclk so that the bus side can answer with an error while it is low"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_registers.irq_level"]
+reason = "interrupt level, synchronized into pclk as irq"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tap.mbist_bit", "u_mbist.done", "u_mbist.running"]
+reason = "MBIST request into clk and MBIST status into tck, each bit through rsp_sync"
+
+# The window write-data pin register loads every cycle with no enable. The
+# macro takes the word only under the write enable, which rises two clk
+# cycles after the held APB data has settled.
+[[crossing]]
+scheme = "other"
+from   = ["u_apb_bridge.reg_wdata"]
+to     = ["u_mem_window.wr_data_q"]
+reason = "held APB data sampled every cycle and written only under the qualified write enable"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge.reg_addr", "u_apb_bridge.reg_wdata", "u_apb_bridge.reg_write"]
+reason = "APB address, data and direction are held from the setup phase until the acknowledge and are used only while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge.rdata_hold_q", "u_apb_bridge.err_hold_q"]
+reason = "read data and error are held from the register access and are loaded on the pclk side only by the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_mbist.fail_vector", "u_mbist.first_macro", "u_mbist.first_address"]
+reason = "MBIST results are stable once done is set and are captured in tck only while the synchronized done is valid"
+
+# The scan-mode bit (u_tap.scan_mode) is static and needs no entry. Every
+# mode holds it by case analysis, so it forms no crossing to list.
+
+# ----------------------------------------------------------------------------
+# Crossings, resets
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.stage1"]
+modes  = ["func", "mbist"]
+reason = "core reset, asserted and released through three clk stages"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_apb_bridge.u_reset_sync_pclk.stage1", "u_apb_bridge.u_reset_sync_pclk.stage2"]
+modes  = ["func", "mbist"]
+reason = "APB reset, asserted at once and released through two pclk stages"
+
+# In scan mode both reset synchronizers are bypassed, so rst_n and presetn
+# reach every register of their domains directly.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "presetn"]
+modes  = ["capture"]
+reason = "in scan mode the tester drives the resets directly and holds them inactive through shift and capture"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches (sg13g2_dllrq_1) where a scan chain changes clock domain"
+
+[[allow]]
+what   = "constant_output"
+names  = ["apb_prdata[18]", "apb_prdata[19]", "apb_prdata[21]", "apb_prdata[23]",
+          "apb_prdata[25]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[31]"]
+reason = "above bit 17 only the ID register drives read data, and these bits are 0 in 0x4D525350"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_penable"]
+reason = "the bridge starts a request in the setup phase and raises pready only in a later access phase, so penable adds nothing"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]",
+          "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]",
+          "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]",
+          "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no writable field lies above bit 16, and reserved bits ignore writes"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
@@ -53,3 +188,15 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
+
+# ----------------------------------------------------------------------------
+# Scan ports outside shift
+# ----------------------------------------------------------------------------
+
+# The specification budgets scan ports in shift only. Elsewhere scan_in is
+# idle behind the gated scan enable and keeps the shift share of the clk
+# period (18 of 40 ns, 3.375 of 7.5 ns), so that every input has a delay.
+[[timing.port]]
+name     = ["scan_in*"]
+modes    = ["func", "mbist", "capture"]
+input_ns = [0.0, 3.375]
