@@ -127,6 +127,150 @@ check-floorplan-selftest: $(BUILD)/placed.odb
 	grep -q '^FAIL macro: u_mem_ch1a_odd.u_macro is R0, not MX' $(BUILD)/selftest_check.log
 	@echo "check_floorplan failed on the flipped macro, as it must"
 
+# ============================================================================
+# Physical flow from the clock tree to GDS
+# ============================================================================
+
+FAST_LIB_FILES := $(shell $(ORFS_QUERY) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p')
+TYP_LIB_FILES  := $(shell $(ORFS_QUERY) print-TYP_LIB_FILES | sed -n 's/^TYP_LIB_FILES: //p')
+
+REPORT = SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
+           TYP_LIB_FILES="$(TYP_LIB_FILES)" PLATFORM_DIR=$(PLATFORM_DIR) \
+           QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(NUM_CORES) -exit
+
+CTS_INPUTS   = $(BUILD)/placed.odb flow/config.mk $(FLOW_SDC) \
+               flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
+GRT_INPUTS   = $(BUILD)/cts.odb flow/config.mk flow/scripts/pre_grt.tcl \
+               flow/scripts/route_capacity.tcl flow/scripts/fastroute.tcl \
+               flow/scripts/post_grt.tcl
+ROUTE_INPUTS = $(BUILD)/grt.odb flow/config.mk
+FINAL_INPUTS = $(BUILD)/routed.odb flow/config.mk flow/scripts/extract.tcl
+
+.PHONY: cts grt route final
+
+cts:   $(BUILD)/cts.odb $(BUILD)/cts_timing.rpt
+grt:   $(BUILD)/grt.odb $(BUILD)/grt_timing.rpt
+route: $(BUILD)/routed.odb
+final: $(BUILD)/final.gds $(BUILD)/final_timing.rpt
+
+$(eval $(call stamp,cts,$(CTS_INPUTS),,$(BUILD)/placed.odb))
+$(eval $(call stamp,grt,$(GRT_INPUTS),,$(BUILD)/cts.odb))
+$(eval $(call stamp,route,$(ROUTE_INPUTS),,$(BUILD)/grt.odb))
+$(eval $(call stamp,final,$(FINAL_INPUTS),,$(BUILD)/routed.odb))
+
+# Clock trees with early macro clocks, repair at both corners
+$(BUILD)/cts.odb: $(BUILD)/cts.hash
+	$(ORFS) clean_cts
+	$(ORFS) cts
+	cp $(ORFS_REPORTS)/macro_clocks.rpt $(BUILD)/macro_clocks.rpt
+	cp $(ORFS_RESULTS)/4_cts.odb $@
+
+# Global route with the gap capacities, repair and antenna diodes
+$(BUILD)/grt.odb: $(BUILD)/grt.hash
+	$(ORFS) clean_route
+	$(ORFS) grt
+	cp $(ORFS_REPORTS)/congestion.rpt $(BUILD)/grt_congestion.rpt
+	cp $(ORFS_REPORTS)/grt_antennas.log $(BUILD)/grt_antennas.log
+	cp $(ORFS_RESULTS)/5_1_grt.odb $@
+
+# Detailed route and fill cells
+$(BUILD)/routed.odb: $(BUILD)/route.hash
+	rm -f $(ORFS_RESULTS)/5_2_route.odb $(ORFS_RESULTS)/5_3_fillcell.odb $(ORFS_RESULTS)/5_route.odb
+	$(ORFS) route
+	cp $(ORFS_REPORTS)/5_route_drc.rpt $(BUILD)/route_drc.rpt
+	cp $(ORFS_REPORTS)/drt_antennas.log $(BUILD)/route_antennas.log
+	cp $(ORFS_RESULTS)/5_route.odb $@
+
+# Final database and GDS, extraction per corner and the timing report
+$(BUILD)/final.gds: $(BUILD)/final.hash
+	$(ORFS) clean_finish
+	QT_QPA_PLATFORM=offscreen $(ORFS) finish
+	DB=$(ORFS_RESULTS)/6_final.odb OUT=$(BUILD)/final \
+	  $(REPORT) -log $(BUILD)/final_extract.log flow/scripts/extract.tcl
+	cp $(ORFS_RESULTS)/6_final.odb $(BUILD)/final.odb
+	cp $(ORFS_RESULTS)/6_final.v $(BUILD)/final.v
+	cp $(ORFS_RESULTS)/6_final.gds $@
+
+# ----------------------------------------------------------------------------
+# Stage reports
+# ----------------------------------------------------------------------------
+
+# Slack per clock and corner, register clock arrivals, macro clock lead and
+# hold-buffer area, with the flow constraints
+$(BUILD)/cts_timing.rpt: $(BUILD)/cts.odb flow/scripts/stage_report.tcl
+	DB=$< SDC=$(FLOW_SDC) STAGE=cts PARASITICS=placement OUT=$@ \
+	  $(REPORT) -log $(BUILD)/cts_report.log flow/scripts/stage_report.tcl
+
+$(BUILD)/grt_timing.rpt: $(BUILD)/grt.odb flow/scripts/stage_report.tcl
+	DB=$< SDC=$(FLOW_SDC) STAGE=grt PARASITICS=global_routing OUT=$@ \
+	  $(REPORT) -log $(BUILD)/grt_report.log flow/scripts/stage_report.tcl
+
+$(BUILD)/final_timing.rpt: $(BUILD)/final.gds flow/scripts/stage_report.tcl
+	DB=$(BUILD)/final.odb SDC=$(FLOW_SDC) STAGE=final PARASITICS=spef \
+	  SPEF_SLOW=$(BUILD)/final_slow.spef SPEF_FAST=$(BUILD)/final_fast.spef OUT=$@ \
+	  $(REPORT) -log $(BUILD)/final_report.log flow/scripts/stage_report.tcl
+
+# ----------------------------------------------------------------------------
+# ECO round on the routed block
+# ----------------------------------------------------------------------------
+
+# The ECO database is a flow variant of its own, so that the flow's final
+# report and GDS steps run on it unchanged
+ECO_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/mimetite_rsp/eco
+ECO_INPUTS  = $(BUILD)/final.gds flow/config.mk $(FLOW_SDC) \
+              flow/scripts/eco.tcl flow/scripts/extract.tcl
+
+.PHONY: eco
+
+eco: $(BUILD)/eco.gds $(BUILD)/eco_timing.rpt
+
+$(eval $(call stamp,eco,$(ECO_INPUTS),,$(BUILD)/final.gds))
+
+$(BUILD)/eco.gds: $(BUILD)/eco.hash
+	$(ORFS) FLOW_VARIANT=eco clean_finish
+	mkdir -p $(ECO_RESULTS)
+	DB=$(BUILD)/final.odb SDC=$(FLOW_SDC) SPEF_SLOW=$(BUILD)/final_slow.spef SPEF_FAST=$(BUILD)/final_fast.spef \
+	  OUT_DIR=$(ECO_RESULTS) $(REPORT) -log $(BUILD)/eco.log flow/scripts/eco.tcl
+	QT_QPA_PLATFORM=offscreen $(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	DB=$(ECO_RESULTS)/6_final.odb OUT=$(BUILD)/eco \
+	  $(REPORT) -log $(BUILD)/eco_extract.log flow/scripts/extract.tcl
+	cp $(ECO_RESULTS)/6_final.odb $(BUILD)/eco.odb
+	cp $(ECO_RESULTS)/6_final.v $(BUILD)/eco.v
+	cp $(ECO_RESULTS)/6_final.gds $@
+
+$(BUILD)/eco_timing.rpt: $(BUILD)/eco.gds flow/scripts/stage_report.tcl
+	DB=$(BUILD)/eco.odb SDC=$(FLOW_SDC) STAGE=eco PARASITICS=spef \
+	  SPEF_SLOW=$(BUILD)/eco_slow.spef SPEF_FAST=$(BUILD)/eco_fast.spef OUT=$@ \
+	  $(REPORT) -log $(BUILD)/eco_report.log flow/scripts/stage_report.tcl
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Views come from the ECO database where one exists, else from the final
+VIEWS      = $(BUILD)/views
+VIEW_STAGE = $(if $(wildcard $(BUILD)/eco.gds),eco,final)
+VIEW_SDC   = flow/sdc/mimetite_rsp_func.sdc
+
+.PHONY: views
+
+views: $(VIEWS)/mimetite_rsp.lef
+
+$(eval $(call stamp,views,$(BUILD)/$(VIEW_STAGE).odb $(VIEW_SDC) flow/scripts/timing_view.tcl flow/scripts/abstract.tcl,$(VIEW_STAGE),$(BUILD)/$(VIEW_STAGE).gds))
+
+# Each timing view is written in a session with only its own corner loaded
+$(VIEWS)/mimetite_rsp.lef: $(BUILD)/views.hash
+	mkdir -p $(VIEWS)
+	DB=$(BUILD)/$(VIEW_STAGE).odb CORNER=slow LIB_FILES="$(SLOW_LIB_FILES)" SPEF=$(BUILD)/$(VIEW_STAGE)_slow.spef \
+	  SDC=$(VIEW_SDC) OUT=$(VIEWS)/mimetite_rsp_slow.lib $(REPORT) -log $(VIEWS)/slow.log flow/scripts/timing_view.tcl
+	DB=$(BUILD)/$(VIEW_STAGE).odb CORNER=typ LIB_FILES="$(TYP_LIB_FILES)" SPEF=$(BUILD)/$(VIEW_STAGE)_typ.spef \
+	  SDC=$(VIEW_SDC) OUT=$(VIEWS)/mimetite_rsp_typ.lib $(REPORT) -log $(VIEWS)/typ.log flow/scripts/timing_view.tcl
+	DB=$(BUILD)/$(VIEW_STAGE).odb CORNER=fast LIB_FILES="$(FAST_LIB_FILES)" SPEF=$(BUILD)/$(VIEW_STAGE)_fast.spef \
+	  SDC=$(VIEW_SDC) OUT=$(VIEWS)/mimetite_rsp_fast.lib $(REPORT) -log $(VIEWS)/fast.log flow/scripts/timing_view.tcl
+	for corner in slow typ fast; do cp $(BUILD)/$(VIEW_STAGE)_$$corner.spef $(VIEWS)/mimetite_rsp_$$corner.spef; done
+	cp $(BUILD)/$(VIEW_STAGE).v $(VIEWS)/mimetite_rsp.v
+	DB=$(BUILD)/$(VIEW_STAGE).odb OUT=$@ $(REPORT) -log $(VIEWS)/abstract.log flow/scripts/abstract.tcl
+
 FORCE:
 
 # ============================================================================
@@ -134,4 +278,5 @@ FORCE:
 # ============================================================================
 
 include mk/checks.mk
+include mk/signoff.mk
 include mk/ci.mk

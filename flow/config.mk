@@ -13,7 +13,11 @@ export PLATFORM        = ihp-sg13g2
 # Sources and views
 # ----------------------------------------------------------------------------
 
-RTL_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c "import json; print(*json.load(open('$(PROJECT_ROOT)/design.json'))['files'])"))
+# Expanded once, because the flow expands its exported variables for every
+# command it runs
+ifndef RTL_FILES
+RTL_FILES := $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c "import json; print(*json.load(open('$(PROJECT_ROOT)/design.json'))['files'])"))
+endif
 
 export VERILOG_FILES      = $(RTL_FILES)
 export SYNTH_HDL_FRONTEND = slang
@@ -61,11 +65,11 @@ CORE_HEIGHT ?= 1447
 MARGIN_X = 10.08
 MARGIN_Y = 11.34
 
-export DIE_AREA  = 0 0 $(shell echo "$(CORE_WIDTH) + 2 * $(MARGIN_X)" | bc) \
-                       $(shell echo "$(CORE_HEIGHT) + 2 * $(MARGIN_Y)" | bc)
-export CORE_AREA = $(MARGIN_X) $(MARGIN_Y) \
-                   $(shell echo "$(CORE_WIDTH) + $(MARGIN_X)" | bc) \
-                   $(shell echo "$(CORE_HEIGHT) + $(MARGIN_Y)" | bc)
+export DIE_AREA  := 0 0 $(shell echo "$(CORE_WIDTH) + 2 * $(MARGIN_X)" | bc) \
+                        $(shell echo "$(CORE_HEIGHT) + 2 * $(MARGIN_Y)" | bc)
+export CORE_AREA := $(MARGIN_X) $(MARGIN_Y) \
+                    $(shell echo "$(CORE_WIDTH) + $(MARGIN_X)" | bc) \
+                    $(shell echo "$(CORE_HEIGHT) + $(MARGIN_Y)" | bc)
 
 export MAKE_TRACKS   = $(PROJECT_ROOT)/flow/scripts/make_tracks.tcl
 export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/fastroute.tcl
@@ -92,9 +96,21 @@ export POST_DETAIL_PLACE_TCL  = $(PROJECT_ROOT)/flow/scripts/post_place.tcl
 # Clock tree and repair
 # ----------------------------------------------------------------------------
 
-export CTS_CLUSTER_SIZE  = 8
-export CTS_BUF_DISTANCE  = 100
-export HOLD_SLACK_MARGIN = 0.05
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/scripts/pre_cts.tcl
+export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/scripts/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SETUP_SLACK_MARGIN     = 0.05
+export HOLD_SLACK_MARGIN      = 0.05
+
+# The flow drops SDC_FILE before the tree hook, which reads the
+# constraints again once the tree exists
+export RSP_FLOW_SDC = $(PROJECT_ROOT)/flow/sdc/mimetite_rsp_flow.sdc
+
+# The flow's metrics reports are left out, and the stage reports of the
+# project's Makefile are used instead
+export SKIP_REPORT_METRICS = 1
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -102,3 +118,27 @@ export HOLD_SLACK_MARGIN = 0.05
 
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_ROOT)/flow/scripts/pre_grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/post_grt.tcl
+
+# The global route keeps a result with overflow, so that its hot spots can
+# be read before detailed routing is judged. Timing-driven net ordering
+# made each rip-up round take 10 s, against 4 s without.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -critical_nets_percentage 0 \
+                           -allow_congestion -verbose
+
+# Repair at global routing is left out, because repair_design took over a
+# minute per 1,000 nets with global-route parasitics. Slew, capacitance,
+# setup and hold are repaired after the tree, and antennas in the hook
+# with a ratio margin.
+export SKIP_INCREMENTAL_REPAIR      = 1
+export SKIP_ANTENNA_REPAIR          = 1
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+
+# Plain fill only, because the kit's decap cells break Metal1 spacing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

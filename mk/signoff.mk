@@ -33,7 +33,8 @@ CHECK_CLOCKS = SDC=$(CLOCK_SDC) $(OPENROAD)
 # so that make -n runs no part.
 SIGNOFF_FAILED = build/signoff/failed_parts
 
-signoff:
+# The whole flow runs first, the ECO round on the final layout included
+signoff: eco
 	@mkdir -p build/signoff
 	@rm -f $(SIGNOFF_FAILED)
 	signoff run signoff/mimetite_rsp.toml -D variant=$(LAYOUT_VARIANT) \

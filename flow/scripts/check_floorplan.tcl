@@ -169,10 +169,12 @@ if {$opening >= 49} {
 } else {
   fail macro "opening to the east column [format %.2f $opening] um"
 }
-if {[same [$peaks_b xMax] [$core xMax]] && [$peaks_b yMax] > [$row4w yMax] && [$peaks_b yMin] < [$row3w yMin]} {
-  pass macro "peak list B in the east column beside band B"
+set list_middle [expr {([$peaks_b yMin] + [$peaks_b yMax]) / 2.0}]
+set band_middle [expr {([$row4w yMax] + [$row3w yMin]) / 2.0}]
+if {[same [$peaks_b xMax] [$core xMax]] && abs($list_middle - $band_middle) <= 10 * $dbu} {
+  pass macro "peak list B in the east column at the middle of band B"
 } else {
-  fail macro "peak list B not beside band B"
+  fail macro "peak list B [um [expr {$list_middle - $band_middle}]] um off the middle of band B"
 }
 if {[same [$targets xMax] [$core xMax]] && [$targets yMax] < [$row4w yMin]} {
   pass macro "target list at the south end of the east column"

@@ -74,7 +74,12 @@ place_memory $block $dbu u_mem_ch1b_odd.u_macro  MX $east_x $row4_y
 set list_x [expr {$core_east - $list_width}]
 
 place_memory $block $dbu u_mem_peaks_a.u_macro R0 $list_x [expr {$core_north - $list_height}]
-place_memory $block $dbu u_mem_peaks_b.u_macro R0 $list_x [expr {$row3_y - $list_height}]
+
+# Peak list B stands at the middle of band B's height. Nets between the
+# south strip and band A then pass it through the open band on its west
+# side, instead of through the 50 um opening beside rows 2 and 3.
+set band_b_middle [expr {$row4_y + $bank_height + $band_height / 2.0}]
+place_memory $block $dbu u_mem_peaks_b.u_macro R0 $list_x [expr {$band_b_middle - $list_height / 2.0}]
 place_memory $block $dbu u_mem_targets.u_macro R0 $list_x [expr {$core_south + 100.0}]
 
 set window_x [expr {$east_x + $bank_width - $window_width}]

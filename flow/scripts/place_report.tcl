@@ -78,8 +78,9 @@ foreach net [$block getNets] {
   }
 }
 
-# Global route with few rip-up rounds, for the load of the gaps
-source [file dirname [info script]]/fastroute.tcl
+# Global route with the routing stage's capacities and few rip-up rounds,
+# for the load of the gaps
+source [file dirname [info script]]/route_capacity.tcl
 global_route -verbose -allow_congestion -congestion_iterations 10 \
   -congestion_report_file $out/place_congestion.rpt
 

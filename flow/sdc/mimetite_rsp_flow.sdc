@@ -120,3 +120,9 @@ set_input_delay  {*}$clk_ref -max 3.375 [get_ports {scan_en scan_in[*]}]
 set_input_delay  {*}$clk_ref -min 0.0   [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$clk_ref -max 3.375 [get_ports {scan_out[*]}]
 set_output_delay {*}$clk_ref -min 0.0   [get_ports {scan_out[*]}]
+
+# scan_en reaches the SCE pin of every scan flop and clock gate through one
+# enable tree and switches only between shift and capture. Its paths are
+# bounded at 22 ns with the port delay included, within the 22 ns that
+# shift leaves after its own port delay, and not at the clk period.
+set_max_delay 22.0 -from [get_ports scan_en]   ;# scan enable tree, timed as in shift

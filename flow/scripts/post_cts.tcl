@@ -1,0 +1,273 @@
+# ============================================================================
+# post_cts.tcl    Early macro clocks, timing repair and legalization
+# ============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# STA pin of an instance pin. The database escapes the brackets of bus
+# names, and the timer's names carry no escapes.
+proc ::sta_pin {inst pin} {
+  return [get_pins [string map {\\ ""} "[$inst getName]/$pin"]]
+}
+
+proc ::late_arrival {inst pin} {
+  return [get_property [::sta_pin $inst $pin] arrival_max_rise]
+}
+
+# ----------------------------------------------------------------------------
+# Clock tree nets
+# ----------------------------------------------------------------------------
+
+# Every net of a tree below its root, with the buffer that drives it
+proc ::tree_nets {root} {
+  set found [list [list $root ""]]
+  for {set index 0} {$index < [llength $found]} {incr index} {
+    set net [lindex $found $index 0]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] ne "A" || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      set next [[$inst findITerm X] getNet]
+      if {$next ne "NULL" && ![string match macro_clock_* [$inst getName]]} {
+        lappend found [list $next $inst]
+      }
+    }
+  }
+  return $found
+}
+
+proc ::fanout {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Registers of a wrapper that drive its macro, through buffers
+proc ::pin_registers {macro wrapper} {
+  set found [dict create]
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isInputSignal] || [string match *CLK [[$iterm getMTerm] getName]]} continue
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+      set driver ""
+      foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+          set driver $term
+        }
+      }
+      if {$driver eq ""} break
+      set inst [$driver getInst]
+      if {[$inst findITerm CLK] ne "NULL"} {
+        if {[string match $wrapper.* [$inst getName]]} {
+          dict set found $inst 1
+        }
+        break
+      }
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+  return [dict keys $found]
+}
+
+# ----------------------------------------------------------------------------
+# Early macro clocks
+# ----------------------------------------------------------------------------
+
+# Each macro gets a buffer of its own beside its clock pins, fed from the
+# tree net whose sinks arrive about 0.7 ns before the macro's pin
+# registers. The choice is measured and corrected up to four times,
+# because the estimate of the new wire and buffer is rough.
+set macro_lead      0.7
+set buffer_delay    0.12
+set wire_delay      0.0002
+set driver_master   [[ord::get_db] findMaster sg13g2_buf_4]
+set halo            [expr {12 * $dbu}]
+
+set macro_pins [dict create]
+set best_error [dict create]
+foreach entry $::macro_clock_pins {
+  lassign $entry name pin net
+  dict lappend macro_pins $name $pin
+  dict set macro_root $name $net
+}
+
+set macro_index 0
+foreach name [dict keys $macro_pins] {
+  set macro [$block findInst $name]
+  set box   [$macro getBBox]
+
+  # Registers and target arrival
+  set registers [::pin_registers $macro [string map {.u_macro ""} $name]]
+  if {![llength $registers]} {
+    utl::error FLW 942 "post_cts: no pin registers found for $name"
+  }
+  set total 0.0
+  foreach register $registers {
+    set total [expr {$total + [::late_arrival $register CLK]}]
+  }
+  dict set register_mean $name [expr {$total / [llength $registers]}]
+  dict set target $name [expr {[dict get $register_mean $name] - $macro_lead}]
+
+  # Buffer beside the clock pins, outside the keep-out
+  set xs {}
+  set ys {}
+  foreach pin [dict get $macro_pins $name] {
+    set pin_box [[$macro findITerm $pin] getBBox]
+    lappend xs [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    lappend ys [$pin_box yMin]
+  }
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set pin_y [lindex $ys 0]
+  if {$pin_y - [$box yMin] < [$box yMax] - $pin_y} {
+    set y [expr {max([$box yMin] - $halo - 4 * $dbu, [[$block getCoreArea] yMin])}]
+  } else {
+    set y [expr {[$box yMax] + $halo}]
+  }
+  set buffer [odb::dbInst_create $block $driver_master macro_clock_$macro_index]
+  # The net takes a suffix, because Yosys and Verilator reject a netlist in
+  # which a net and an instance share a name
+  set output [odb::dbNet_create $block macro_clock_${macro_index}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm X] connect $output
+  foreach pin [dict get $macro_pins $name] {
+    [$macro findITerm $pin] connect $output
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  dict set macro_buffer $name $buffer
+  dict set correction $name 0.0
+  incr macro_index
+}
+
+# Pick the feeding net, measure, correct
+for {set round 0} {$round < 5} {incr round} {
+  foreach name [dict keys $macro_pins] {
+    set buffer [dict get $macro_buffer $name]
+    lassign [$buffer getLocation] x y
+    set input [$buffer findITerm A]
+    set current [$input getNet]
+    if {$current ne "NULL"} {
+      $input disconnect
+    }
+
+    set best ""
+    set best_cost 1e9
+    foreach entry [::tree_nets [$block findNet [dict get $macro_root $name]]] {
+      set net [lindex $entry 0]
+      if {[::fanout $net] >= 8} continue
+      set distance 1e9
+      set arrival 0.0
+      foreach sink [$net getITerms] {
+        if {![$sink isInputSignal]} continue
+        lassign [$sink getAvgXY] found sink_x sink_y
+        if {!$found} continue
+        set length [expr {double(abs($sink_x - $x) + abs($sink_y - $y)) / $dbu}]
+        if {$length < $distance} {
+          set distance $length
+          set arrival [::late_arrival [$sink getInst] [[$sink getMTerm] getName]]
+        }
+      }
+      if {$distance >= 1e9} continue
+      set predicted [expr {$arrival + $buffer_delay + $wire_delay * $distance + [dict get $correction $name]}]
+      set cost [expr {abs($predicted - [dict get $target $name]) + $wire_delay * $distance}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best $net
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 943 "post_cts: no tree net can feed the clock of $name"
+    }
+    $input connect $best
+  }
+
+  estimate_parasitics -placement
+  set settled 1
+  foreach name [dict keys $macro_pins] {
+    set macro [$block findInst $name]
+    set arrival [::late_arrival $macro [lindex [dict get $macro_pins $name] 0]]
+    set error [expr {$arrival - [dict get $target $name]}]
+    if {![dict exists $best_error $name] || abs($error) < [dict get $best_error $name]} {
+      dict set best_error $name [expr {abs($error)}]
+      dict set best_net $name [[[dict get $macro_buffer $name] findITerm A] getNet]
+    }
+    if {abs($error) > 0.1} {
+      dict set correction $name [expr {[dict get $correction $name] + $error}]
+      set settled 0
+    }
+  }
+  if {$settled} break
+}
+
+# Best feed of every round
+foreach name [dict keys $macro_pins] {
+  set input [[dict get $macro_buffer $name] findITerm A]
+  if {[$input getNet] ne [dict get $best_net $name]} {
+    $input disconnect
+    $input connect [dict get $best_net $name]
+  }
+}
+estimate_parasitics -placement
+foreach name [dict keys $macro_pins] {
+  set macro [$block findInst $name]
+  dict set achieved $name [::late_arrival $macro [lindex [dict get $macro_pins $name] 0]]
+}
+
+set report [open $::env(REPORTS_DIR)/macro_clocks.rpt w]
+puts $report "Macro clock pins against their pin registers, slow corner, after the tree (ns)\n"
+puts $report [format "%-26s %9s %9s %9s %9s %6s  %s" macro registers "reg mean" target "macro" lead "fed from"]
+foreach name [dict keys $macro_pins] {
+  set buffer [dict get $macro_buffer $name]
+  set lead [expr {[dict get $register_mean $name] - [dict get $achieved $name]}]
+  puts $report [format "%-26s %9d %9.3f %9.3f %9.3f %6.3f  %s" $name \
+    [llength [::pin_registers [$block findInst $name] [string map {.u_macro ""} $name]]] \
+    [dict get $register_mean $name] [dict get $target $name] [dict get $achieved $name] $lead \
+    [[[$buffer findITerm A] getNet] getName]]
+}
+close $report
+
+# ----------------------------------------------------------------------------
+# Constraints with the built tree
+# ----------------------------------------------------------------------------
+
+# The port budgets count from the mean register arrival, which exists
+# only now. SDC_FILE is gone from the environment at this stage.
+set ::clock_tree_built 1
+source $::env(RSP_FLOW_SDC)
+
+# ----------------------------------------------------------------------------
+# Repair and legalization
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design -verbose
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold  -hold_margin  $::env(HOLD_SLACK_MARGIN) -verbose
+
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Default rules on the tree
+# The global router drops the non-default rule of one clock net at a time
+# when it meets overflow, and reroutes everything after each. The tree
+# keeps the default width and spacing instead.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
+estimate_parasitics -placement
+
+report_tns
+report_wns
+report_worst_slack -min

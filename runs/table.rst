@@ -1,0 +1,27 @@
+================
+Runs at a glance
+================
+
+The table lists each run of the physical flow with its last stage and main
+figures. Slack is the worst of all clocks at the slow corner for setup and
+at the fast corner for hold, with the flow constraints after the tree and
+placement parasitics. Overflow is that of a global route with 30 rip-up
+rounds, and the cell area excludes macros and fill.
+
+===  =========  ========  ========  ========  ========  =====  ===========
+Run  Stage      WNS, ns   TNS, ns   Hold WNS  Overflow  DRC    Cell area,
+                                    ns                         um2
+===  =========  ========  ========  ========  ========  =====  ===========
+03   place      -0.526    -12.19    --        1,935     --     789,583
+04   cts        +0.039    0.00      +0.048    1,311     --     873,225
+05   cts        -2.544    -25.58    +0.048    1,925     --     876,822
+06   grt        +0.039    0.00      +0.048    --        --     873,225
+07   grt (1)    +0.039    0.00      +0.048    2,525     --     --
+===  =========  ========  ========  ========  ========  =====  ===========
+
+Run 03 was read with ideal clocks and the function constraints. The
+overflow of runs 03 to 05 comes from a global route of the placement
+before the tree, that of run 07 from the routing stage with the tree.
+Run 06 was stopped in global routing. Run 07 (1) was still in antenna
+repair at the end of the global route stage, and its slack is that of
+the tree. No run reached detailed routing.
