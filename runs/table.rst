@@ -12,6 +12,7 @@ rounds, and the cell area excludes macros and fill.
 Run  Stage      WNS, ns   TNS, ns   Hold WNS  Overflow  DRC    Cell area,
                                     ns                         um2
 ===  =========  ========  ========  ========  ========  =====  ===========
+01   place      -1.134    -1.18     --        5,113     --     788,569
 03   place      -0.526    -12.19    --        1,935     --     789,583
 04   cts        +0.039    0.00      +0.048    1,311     --     873,225
 05   cts        -2.544    -25.58    +0.048    1,925     --     876,822
@@ -19,7 +20,7 @@ Run  Stage      WNS, ns   TNS, ns   Hold WNS  Overflow  DRC    Cell area,
 07   grt (1)    +0.039    0.00      +0.048    2,525     --     --
 ===  =========  ========  ========  ========  ========  =====  ===========
 
-Run 03 was read with ideal clocks and the function constraints. The
+Runs 01 and 03 were read with ideal clocks and the function constraints. The worst slack of run 01 is ``tck`` (a recovery check into the ``tdo`` flop, removed in the RTL afterwards), and its clk setup slack was +0.128 ns. Its overflow comes from 10 rip-up rounds at an adjustment of 0.3 on every layer. Run 02 is a simulation and has no row. The
 overflow of runs 03 to 05 comes from a global route of the placement
 before the tree, that of run 07 from the routing stage with the tree.
 Run 06 was stopped in global routing. Run 07 (1) was still in antenna
