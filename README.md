@@ -39,7 +39,7 @@ specification against the latest measured figure and the run that made it.
 | Utilization | 52% | 53% at placement, 56% after the tree | runs 03 and 04 |
 | Scan chains | 8 within 1% | 771 to 772 flops | run 01, shift simulation run 02 |
 | MBIST on the synthesized netlist | pass, report a fault | pass, fault at macro 5 row 0x5A found | `make check-mbist` |
-| Global-route overflow | 0 | about 1,300 | runs 05 and 06 |
+| Global-route overflow | 0 | 2,525 with the tree, 1,311 before it | runs 07 and 04 |
 | Static IR drop, DRC, LVS, timing in every mode | sign-off | not run | |
 
 Open items stand in `signoff/pending` with their figures. The mutant bar
