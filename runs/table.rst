@@ -18,6 +18,7 @@ Run  Stage      WNS, ns   TNS, ns   Hold WNS  Overflow  DRC    Cell area,
 05   cts        -2.544    -25.58    +0.048    1,925     --     876,822
 06   grt        +0.039    0.00      +0.048    --        --     873,225
 07   grt (1)    +0.039    0.00      +0.048    2,525     --     --
+08   place (2)  --        --        --        --        --     --
 ===  =========  ========  ========  ========  ========  =====  ===========
 
 Runs 01 and 03 were read with ideal clocks and the function constraints. The worst slack of run 01 is ``tck`` (a recovery check into the ``tdo`` flop, removed in the RTL afterwards), and its clk setup slack was +0.128 ns. Its overflow comes from 10 rip-up rounds at an adjustment of 0.3 on every layer. Run 02 is a simulation and has no row. The
@@ -25,4 +26,4 @@ overflow of runs 03 to 05 comes from a global route of the placement
 before the tree, that of run 07 from the routing stage with the tree.
 Run 06 was stopped in global routing. Run 07 (1) was still in antenna
 repair at the end of the global route stage, and its slack is that of
-the tree. No run reached detailed routing.
+the tree. Run 08 (2) stopped in global placement (``RSZ-2008``). No run reached detailed routing.
