@@ -30,35 +30,35 @@ DR-2   A ready acted on one cycle late accepts a   serious   Two-entry skid buff
 DR-3   ``trst_n`` through a synchronizer loses     serious   TAP state, IR and test bits reset by            bench run ``test=reset_all``
        the first two ``tck`` edges                            ``trst_n`` directly, timed as a TAP input       (IDCODE from the first edge)
 DR-4   A lockup latch after a synchronizer's       serious   Synchronizer stages stitched as one unit        CI floorplan and scan check; crossings
-       first stage gives it two loads                                                                         after layout (open)
+       first stage gives it two loads                                                                         check on the clock tree database
 DR-5   ``scan_out`` toggles in capture against     serious   ``scan_out`` gated by the gated scan enable     early and full sign-off in ``capture``
        an 18 ns budget
 DR-6   MBIST start sends test patterns out as      serious   Abort, idle ports around ``BIST_EN``, empty     bench run ``test=mbist``
        targets and breaks the idle-cycle rule                 lists, count discarded targets
 DR-7   ``rst_n`` clears the held read word while   serious   Held words have no reset and load only on a     bench runs ``test=reset_core`` and
        the acknowledge is in the synchronizer                 new request                                     ``test=reset_apb``
-DR-8   The 20 um bank gap carries about 97 nets    serious   Every bus runs through the east column          first placement record, CI floorplan
-       on 49 usable tracks                                                                                    check
-DR-9   Stacked peak lists squeeze 146 nets past    serious   List A north-east, list B beside band B,        first placement record, CI floorplan
-       each other through 50 um                               target list south                               check
+DR-8   The 20 um bank gap carries about 97 nets    serious   Every bus runs through the east column, gaps    runs 01 and 03 (10 nets a gap), CI
+       on 49 usable tracks                                    capped at half their tracks                     floorplan check
+DR-9   Stacked peak lists squeeze 146 nets past    serious   List A north-east, list B at mid-band B,        runs 01 and 03 (overflow near list B
+       each other through 50 um                               target list south                               2,534 to 145), CI floorplan check
 DR-10  Pairing misses a target at -0.4 bin         minor     Bins compared modulo 512                        bench case ``edge``
        across bins 511 and 0
 DR-11  One CFAR pass cannot close the circular     minor     Read order 494 to 511, 0 to 511, 0 to 17        bench cases against the model
        windows and write in bin order
 DR-12  A one-cycle ``apb_pready`` delay on a       minor     Access time stated as a range of ``pclk``       bench run ``test=registers``
        window collision cannot be checked                     cycles, a collision adds at most one
-DR-13  The latency limit fails at U = 1            minor     The limit follows the U that synthesis fixes    synthesis count record
+DR-13  The latency limit fails at U = 1            minor     The limit follows the U that synthesis fixes    synthesis count, run 01 (U = 2)
 DR-14  Test-mode bits rely on ``trst_n`` at        minor     None in the design: the integration notes       integration notes
        power-up                                               require ``trst_n`` low at power-up
 DR-15  A falling-edge flop in mid-chain passes     minor     Falling-edge flops head their chains            scan shift simulation, run 02
        two bits in one shift
 DR-16  BIST clock pins timed apart from the        minor     BIST clock pins on the functional clock nets    memory wrappers
        functional clock pins
-DR-17  Balanced macro clocks need delay cells on   minor     Macro clocks planned 0.7 ns early at slow       clock tree run (open)
-       1,340 macro inputs
+DR-17  Balanced macro clocks need delay cells on   minor     Macro clocks planned 0.7 ns early at slow       run 04 (lead 0.64 to 0.82 ns, hold
+       1,340 macro inputs                                                                                     buffers 0.84% of cell area)
 DR-18  A 2,214 um outline cannot hold two banks,   minor     Width 2,260 um, height from 52%                 CI floorplan check
        a list macro and an opening
-DR-19  Unit sizes summed to 34,000 cells           minor     Butterfly estimate 5,500, total 33,000          synthesis count record
+DR-19  Unit sizes summed to 34,000 cells           minor     Butterfly estimate 5,500, total 33,000          synthesis count, run 01 (33,260)
 DR-20  ``clk`` at mid-edge conflicts with the      minor     Pin order APB, clocks, samples, targets         CI floorplan check
        pin order
 =====  ==========================================  ========  ==============================================  =========================================

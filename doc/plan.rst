@@ -541,7 +541,10 @@ gains the 0.7 ns: the slow-corner clock-to-output of 5.25 to 5.55 ns leaves
 about 1 ns of slack before the read pin register.
 
 Hold buffers must stay under 8% of the cell area, about 60,000 um2 at the
-planned 0.75 mm2. With macro inputs needing none, the budget serves the
+planned 0.75 mm2. After the first complete tree (run 04) the macro clock
+pins led their pin registers by 0.64 to 0.82 ns at the slow corner and
+0.29 to 0.44 ns at the fast corner, and hold repair used 450 buffers of
+7,348 um2, 0.84% of the cell area. With macro inputs needing none, the budget serves the
 fast-corner hold of the scan chains, whose shift paths cross the three
 domains through lockup latches.
 
