@@ -13,7 +13,7 @@ NUM_CORES   := 8
 FLOW_HOME   ?= /opt/orfs/flow
 BUILD       ?= build/mimetite_rsp
 RTL_FILES   ?= $(shell python3 -c "import json; print(*json.load(open('design.json'))['files'])")
-CORE_HEIGHT ?= 1447
+CORE_HEIGHT ?= 1551
 
 ORFS_WORK    = $(abspath $(BUILD))/orfs
 ORFS_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/mimetite_rsp/base

@@ -477,8 +477,12 @@ The width is set by the macros. A row of two buffer banks is
 is kept between them, so the core is 2,260 um wide. The twelve macros take
 949,700 um2 (8 x 96,267 + 28,127 + 3 x 50,489). Cells with scan, clock tree
 and repair are estimated at 0.75 mm2, so 52% utilization gives a core of
-about 3.27 mm2 and a height of about 1,447 um, a ratio of 1.56. The outline
-is fixed at RTL freeze from the measured cell area.
+about 3.27 mm2 and a height of about 1,447 um, a ratio of 1.56. After the
+first clock tree the cells took 0.873 mm2 (run 04), so 52% calls for a core
+of 3.51 mm2 and a height of 1,551 um, a ratio of 1.46. The flow uses that
+height from run 09 on. The extra height goes to the south strip, because
+the rows and bands are placed from the north edge. The outline is fixed at
+RTL freeze from the measured cell area.
 
 8.2 Macro placement
 -------------------

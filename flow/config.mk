@@ -58,7 +58,7 @@ export SYNTH_HIERARCHICAL     = 0
 # ----------------------------------------------------------------------------
 
 CORE_WIDTH  ?= 2260
-CORE_HEIGHT ?= 1447
+CORE_HEIGHT ?= 1551
 
 # Margins of one site pitch multiple, so that the core corner sits on the
 # row grid (0.48 x 3.78 um)

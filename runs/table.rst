@@ -19,6 +19,7 @@ Run  Stage      WNS, ns   TNS, ns   Hold WNS  Overflow  DRC    Cell area,
 06   grt        +0.039    0.00      +0.048    --        --     873,225
 07   grt (1)    +0.039    0.00      +0.048    2,525     --     --
 08   place (2)  --        --        --        --        --     --
+09   grt (1)    +0.000    0.00      +0.05     913       --     --
 ===  =========  ========  ========  ========  ========  =====  ===========
 
 Runs 01 and 03 were read with ideal clocks and the function constraints. The worst slack of run 01 is ``tck`` (a recovery check into the ``tdo`` flop, removed in the RTL afterwards), and its clk setup slack was +0.128 ns. Its overflow comes from 10 rip-up rounds at an adjustment of 0.3 on every layer. Run 02 is a simulation and has no row. The

@@ -62,17 +62,17 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 # The chip taps each rail from its TopMetal2 straps at 1/6, 1/2 and 5/6 of
 # the core width and 1/4 and 3/4 of its height. The core spans x = 10.08 to
-# 2,269.92 um and y = 11.34 to 1,455.30 um, which puts the taps at x = 386.72,
-# 1,140.00 and 1,893.28 um and y = 372.33 and 1,094.31 um. Each feed is
+# 2,269.92 um and y = 11.34 to 1,561.14 um, which puts the taps at x = 386.72,
+# 1,140.00 and 1,893.28 um and y = 398.79 and 1,173.69 um. Each feed is
 # placed on the centre line of the nearest TopMetal1 strap of its own net
 # (6 um wide, 75.6 um pitch), at most 26 um from the tap.
 [power.sources]
-VDD = [["TopMetal1",  369.18,  372.33], ["TopMetal1",  369.18, 1094.31],
-       ["TopMetal1", 1125.18,  372.33], ["TopMetal1", 1125.18, 1094.31],
-       ["TopMetal1", 1881.18,  372.33], ["TopMetal1", 1881.18, 1094.31]]
-VSS = [["TopMetal1",  406.98,  372.33], ["TopMetal1",  406.98, 1094.31],
-       ["TopMetal1", 1162.98,  372.33], ["TopMetal1", 1162.98, 1094.31],
-       ["TopMetal1", 1918.98,  372.33], ["TopMetal1", 1918.98, 1094.31]]
+VDD = [["TopMetal1",  369.18,  398.79], ["TopMetal1",  369.18, 1173.69],
+       ["TopMetal1", 1125.18,  398.79], ["TopMetal1", 1125.18, 1173.69],
+       ["TopMetal1", 1881.18,  398.79], ["TopMetal1", 1881.18, 1173.69]]
+VSS = [["TopMetal1",  406.98,  398.79], ["TopMetal1",  406.98, 1173.69],
+       ["TopMetal1", 1162.98,  398.79], ["TopMetal1", 1162.98, 1173.69],
+       ["TopMetal1", 1918.98,  398.79], ["TopMetal1", 1918.98, 1173.69]]
 
 # ----------------------------------------------------------------------------
 # Crossings, functional

@@ -8,7 +8,7 @@ solves range, radial velocity and azimuth for up to 64 targets per
 measurement. It is implemented flat in IHP SG13G2 at 133 MHz with twelve
 SRAM macros, eight scan chains and March C- MBIST under an IEEE 1149.1 TAP.
 
-![Placed block with its clock tree, run 04](runs/04_placed.png)
+![Placed block, run 09](runs/09_placed.png)
 
 The specification is in `doc/`: the plan (`doc/plan.rst`), the ports and
 registers (`doc/interface.rst`), the design review table
@@ -33,13 +33,13 @@ specification against the latest measured figure and the run that made it.
 | Gate simulation, synthesized and tree netlists | all runs pass | 20 of 20 | `signoff --only gatesim`, clock tree database |
 | Equivalence and RTL match | proved | pass | `signoff --only equiv,rtl`, clock tree database |
 | Clock-domain crossings | all listed | 17 of 17 | `signoff --only crossings`, clock tree database |
-| Setup, slow corner, after the tree | 0 ns | +0.039 ns (clk) | run 04, placement parasitics |
-| Hold, fast corner, after the tree | 0 ns | +0.048 ns (clk) | run 04, placement parasitics |
+| Setup, slow corner, after the tree | 0 ns | met (+0.039 ns on clk in run 04) | runs 09 and 04, placement parasitics |
+| Hold, fast corner, after the tree | 0 ns | +0.05 ns | runs 09 and 04, placement parasitics |
 | Hold buffers | under 8% of cell area | 0.84% | run 04 |
-| Utilization | 52% | 53% at placement, 56% after the tree | runs 03 and 04 |
+| Utilization | 52% | 49.9% at placement on the 1,551 um core (56% after the tree on the first, 1,444 um core) | runs 09 and 04 |
 | Scan chains | 8 within 1% | 771 to 772 flops | run 01, shift simulation run 02 |
 | MBIST on the synthesized netlist | pass, report a fault | pass, fault at macro 5 row 0x5A found | `make check-mbist` |
-| Global-route overflow | 0 | 2,525 with the tree, 1,311 before it | runs 07 and 04 |
+| Global-route overflow | 0 | 913 with the tree (2,525 on the first core) | runs 09 and 07 |
 | Static IR drop, DRC, LVS, timing in every mode | sign-off | not run | |
 
 Open items stand in `signoff/pending` with their figures. The mutant bar
