@@ -50,7 +50,8 @@ FLOORPLAN_INPUTS = $(BUILD)/synth.odb flow/config.mk \
 PLACE_INPUTS     = $(BUILD)/floorplan.odb flow/config.mk $(FLOW_SDC) $(MODE_SDCS) \
                    flow/scripts/scan_stitch.tcl flow/scripts/post_place.tcl \
                    flow/scripts/fastroute.tcl flow/scripts/check_place.tcl \
-                   flow/scripts/place_report.tcl flow/scripts/route_capacity.tcl
+                   flow/scripts/place_report.tcl flow/scripts/route_capacity.tcl \
+                   flow/scripts/layer_rc.tcl
 
 .PHONY: synth floorplan place check-floorplan check-floorplan-selftest FORCE
 
@@ -223,7 +224,7 @@ $(BUILD)/final_timing.rpt: $(BUILD)/final.gds flow/scripts/stage_report.tcl
 # report and GDS steps run on it unchanged
 ECO_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/mimetite_rsp/eco
 ECO_INPUTS  = $(BUILD)/final.gds flow/config.mk $(FLOW_SDC) \
-              flow/scripts/eco.tcl flow/scripts/extract.tcl
+              flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/layer_rc.tcl
 
 .PHONY: eco
 

@@ -72,6 +72,11 @@ export CORE_AREA := $(MARGIN_X) $(MARGIN_Y) \
                     $(shell echo "$(CORE_WIDTH) + $(MARGIN_X)" | bc) \
                     $(shell echo "$(CORE_HEIGHT) + $(MARGIN_Y)" | bc)
 
+# Layer RC fitted to the sign-off extraction of a routed layout, in place
+# of the platform's, whose Metal5 capacitance is under half the extracted
+# figure (run 13)
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/scripts/layer_rc.tcl
+
 export MAKE_TRACKS   = $(PROJECT_ROOT)/flow/scripts/make_tracks.tcl
 export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/fastroute.tcl
 

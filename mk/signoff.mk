@@ -49,6 +49,22 @@ signoff: eco
 	@echo "PASS signoff: sign-off run and every own check"
 
 # ----------------------------------------------------------------------------
+# Layer RC from the sign-off extraction
+# ----------------------------------------------------------------------------
+
+# Rewrites the committed flow/scripts/layer_rc.tcl from the layout and
+# parasitics of the last sign-off run. Not part of the build.
+RC_SOURCE ?= the sign-off extraction of the last run
+
+.PHONY: layer-rc
+
+layer-rc:
+	FIT_ODB=build/signoff/mimetite_rsp/layout/final.odb \
+	FIT_SPEFS="slow=$$(ls build/signoff/mimetite_rsp/parasitics/slow_*.spef) fast=$$(ls build/signoff/mimetite_rsp/parasitics/fast_*.spef)" \
+	FIT_OUT=flow/scripts/layer_rc.tcl FIT_SOURCE="$(RC_SOURCE)" \
+	  openroad -python -exit flow/scripts/fit_layer_rc.py
+
+# ----------------------------------------------------------------------------
 # Layout checks
 # ----------------------------------------------------------------------------
 

@@ -40,9 +40,13 @@ module rsp_sram_1p_256x16 (
     end
   end
 
+  // The write data comes from the held APB word and loads only under the
+  // write request, which follows the synchronized APB request.
   always_ff @(posedge clk) begin
-    addr_q    <= addr;
-    wr_data_q <= wr_data;
+    addr_q <= addr;
+    if (wr_en) begin
+      wr_data_q <= wr_data;
+    end
   end
 
   // Macro

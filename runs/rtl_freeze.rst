@@ -46,3 +46,20 @@ cross buffer rows 2 and 3, and from synthesis sharing logic between the
 two butterflies, which stand in different bands. If floorplan and tree
 work cannot close them, an RTL change with that reason (for example a
 copy of a control register for each band) may follow.
+
+3. Changes after freeze
+=======================
+
+One RTL change followed the freeze. The table gives it with its reason.
+
+=============================  ==============================================
+Change                         Reason
+=============================  ==============================================
+Window write-data pin          The register sampled the held APB word every
+register loads only under      ``clk`` cycle, which made it a crossing of
+the window write request       scheme ``other`` that ``signoff`` does not
+                               verify. Loaded under the write request, which
+                               follows the synchronized APB request, it is a
+                               qualified crossing. The bench passes 10 of 10
+                               and the mutant draw keeps its five survivors.
+=============================  ==============================================

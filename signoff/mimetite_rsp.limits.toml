@@ -120,3 +120,9 @@ max    = 8108
 [[goal]]
 figure = "macro_area_um2"
 min    = 949700
+
+# Outline fixed at RTL freeze: 52% utilization of the measured cell area
+# gives a 2,260 x 1,551 um core in a 2,280.16 x 1,573.68 um die (ratio 1.45)
+[[goal]]
+figure = "die_area_um2"
+max    = 3590000

@@ -98,19 +98,10 @@ scheme = "synchroniser"
 from   = ["u_tap.mbist_bit", "u_mbist.done", "u_mbist.running"]
 reason = "MBIST request into clk and MBIST status into tck, each bit through rsp_sync"
 
-# The window write-data pin register loads every cycle with no enable. The
-# macro takes the word only under the write enable, which rises two clk
-# cycles after the held APB data has settled.
-[[crossing]]
-scheme = "other"
-from   = ["u_apb_bridge.reg_wdata"]
-to     = ["u_mem_window.wr_data_q"]
-reason = "held APB data sampled every cycle and written only under the qualified write enable"
-
 [[crossing]]
 scheme = "qualified"
 from   = ["u_apb_bridge.reg_addr", "u_apb_bridge.reg_wdata", "u_apb_bridge.reg_write"]
-reason = "APB address, data and direction are held from the setup phase until the acknowledge and are used only while the synchronized request is high"
+reason = "APB address, data and direction are held from the setup phase until the acknowledge and are used only while the synchronized request is high. The window write-data pin register loads only under that request."
 
 [[crossing]]
 scheme = "qualified"
