@@ -32,7 +32,7 @@ results             ``make check-scan``             netlist
 
 ``trst_n`` must be driven low at chip power-up, because the scan-mode and
 MBIST bits live in the TAP and have no other reset. Keeping them out of the
-core reset lets the tester exercise the reset network in scan mode. The
+core reset lets the tester reset the core while scan mode stays set. The
 three resets are independent, and each must be held for at least its
 minimum length (plan, section 3): 120 ns for ``rst_n``, 80 ns for
 ``presetn`` and 200 ns for ``trst_n``. ``rst_n`` acts three ``clk`` edges
@@ -70,6 +70,11 @@ own lines only.
 
 The TAP (interface, section 5) selects the test modes. For scan, the tester
 sets the scan-mode bit through SCAN_MODE, then drives ``scan_en`` and the
-eight chains at 25 MHz. For MBIST it sets the MBIST bit through
+eight chains at 25 MHz. Scan mode bypasses both reset synchronizers, so
+``rst_n`` and ``presetn`` reach their registers directly. The tester must
+hold both high through shift and capture, because a reset edge in a
+capture cycle would reach the macro pin-register enables within that
+cycle. The capture constraints set both resets by case analysis, and the
+scan simulation holds them high. For MBIST it sets the MBIST bit through
 MBIST_CTRL, waits about 20 us, and reads MBIST_STAT. Setting the MBIST bit
 aborts any measurement in progress.

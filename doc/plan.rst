@@ -448,7 +448,10 @@ it is constant in every mode but ``shift``. In scan mode the reset
 synchronizers are bypassed, clock gates are opened by the gated scan
 enable, and each memory wrapper loads its read register with its write data
 XORed with its address and enable pin registers, so that capture observes
-the macro inputs and never reads an unknown macro output.
+the macro inputs and never reads an unknown macro output. The test
+protocol holds ``rst_n`` and ``presetn`` high through shift and capture,
+because a reset edge would reach the macro pin-register enables within one
+capture cycle. The capture constraints hold both by case analysis.
 
 7.2 MBIST
 ---------

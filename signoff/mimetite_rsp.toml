@@ -134,13 +134,9 @@ to     = ["u_apb_bridge.u_reset_sync_pclk.stage1", "u_apb_bridge.u_reset_sync_pc
 modes  = ["func", "mbist"]
 reason = "APB reset, asserted at once and released through two pclk stages"
 
-# In scan mode both reset synchronizers are bypassed, so rst_n and presetn
-# reach every register of their domains directly.
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "presetn"]
-modes  = ["capture"]
-reason = "in scan mode the tester drives the resets directly and holds them inactive through shift and capture"
+# In scan mode both reset synchronizers are bypassed. The test protocol
+# holds rst_n and presetn inactive through capture, and the capture
+# constraints set them by case analysis, so they form no crossing there.
 
 # ----------------------------------------------------------------------------
 # Structure

@@ -31,6 +31,12 @@ set_case_analysis 0 [get_ports scan_en]
 # read registers capture the pin registers
 set_case_analysis 1 [get_pins {u_tap.scan_mode*/Q}]
 
+# Resets held inactive through capture, as the test protocol requires.
+# Scan mode bypasses both reset synchronizers, so a reset edge here would
+# reach the macro pin-register enables in one cycle (1.9 ns over at slow,
+# run 12), and capture tests no reset path.
+set_case_analysis 1 [get_ports {rst_n presetn}]
+
 # ----------------------------------------------------------------------------
 # Clock crossings
 # ----------------------------------------------------------------------------

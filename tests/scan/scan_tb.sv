@@ -182,7 +182,7 @@ module scan_tb;
     scan_en = 1'b1;
     shift(cycles, 1'b1);
 
-    // One capture pulse on clk alone
+    // One capture pulse on clk alone, resets held high by the protocol
     scan_en     = 1'b0;
     pclk_enable = 1'b0;
     tck_enable  = 1'b0;
