@@ -64,7 +64,7 @@ set expected {
   u_mem_ch1b_odd.u_macro  RM_IHPSG13_2P_256x32_c2_bm_bist MX
   u_mem_window.u_macro    RM_IHPSG13_1P_256x16_c2_bm_bist R0
   u_mem_peaks_a.u_macro   RM_IHPSG13_1P_64x64_c2_bm_bist  R0
-  u_mem_peaks_b.u_macro   RM_IHPSG13_1P_64x64_c2_bm_bist  R0
+  u_mem_peaks_b.u_macro   RM_IHPSG13_1P_64x64_c2_bm_bist  R270
   u_mem_targets.u_macro   RM_IHPSG13_1P_64x64_c2_bm_bist  R0
 }
 
@@ -169,13 +169,12 @@ if {$opening >= 49} {
 } else {
   fail macro "opening to the east column [format %.2f $opening] um"
 }
-set list_middle [expr {([$peaks_b yMin] + [$peaks_b yMax]) / 2.0}]
-set band_middle [expr {([$row4w yMax] + [$row3w yMin]) / 2.0}]
-set east_channel [expr {double([$core xMax] - [$peaks_b xMax]) / $dbu}]
-if {abs($east_channel - 200.0) <= 1.0 && abs($list_middle - $band_middle) <= 10 * $dbu} {
-  pass macro "peak list B at the middle of band B with a [format %.2f $east_channel] um east channel"
+# Peak list B upright against the east edge, spanning band B's height
+if {[same [$peaks_b xMax] [$core xMax]] && [$peaks_b yMin] > [$targets yMax]
+    && [$peaks_b yMin] < [$row4w yMax] && [$peaks_b yMax] > [$row3w yMin]} {
+  pass macro "peak list B upright on the east edge, [um [$peaks_b yMin]] to [um [$peaks_b yMax]] um"
 } else {
-  fail macro "peak list B [um [expr {$list_middle - $band_middle}]] um off the middle of band B, east channel [format %.2f $east_channel] um"
+  fail macro "peak list B not upright on the east edge across band B"
 }
 if {[same [$targets xMax] [$core xMax]] && [$targets yMax] < [$row4w yMin]} {
   pass macro "target list at the south end of the east column"

@@ -74,16 +74,14 @@ place_memory $block $dbu u_mem_ch1b_odd.u_macro  MX $east_x $row4_y
 set list_x [expr {$core_east - $list_width}]
 
 place_memory $block $dbu u_mem_peaks_a.u_macro R0 $list_x [expr {$core_north - $list_height}]
-
-# Peak list B stands at the middle of band B's height, 200 um short of the
-# east edge. Flush east, the global router took nets in the column straight
-# across it, since it could not reach round its far west end (run 10). The
-# channel on its east side carries the column's own traffic.
-set band_b_middle  [expr {$row4_y + $bank_height + $band_height / 2.0}]
-set east_channel   200.0
-place_memory $block $dbu u_mem_peaks_b.u_macro R0 [expr {$list_x - $east_channel}] \
-  [expr {$band_b_middle - $list_height / 2.0}]
 place_memory $block $dbu u_mem_targets.u_macro R0 $list_x [expr {$core_south + 100.0}]
+
+# Peak list B stands upright against the east edge, pins facing west, from
+# the target list's keep-out up past band B. Lying across the column, it
+# split band B's east end and the column's traffic in two (run 12).
+set list_b_x [expr {$core_east - $list_height}]
+set list_b_y [expr {$core_south + 100.0 + $list_height + 2 * $halo}]
+place_memory $block $dbu u_mem_peaks_b.u_macro R270 $list_b_x $list_b_y
 
 set window_x [expr {$east_x + $bank_width - $window_width}]
 set window_y [expr {$row4_y - 2 * $halo - $window_height}]
