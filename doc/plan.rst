@@ -512,18 +512,36 @@ South strip, about 300 um                  TAP, MBIST, APB,
 The east column, about 784 um wide, joins the south strip with both bands
 through their east ends and carries every bus between them. The 20 um gap
 between the banks of a row gives 41 vertical tracks on each of Metal2 and
-Metal4, so it carries no planned bus. Peak list A sits flush with the north
-and east edges above pairing, peak list B at the middle of band B's height
-with its pins over open logic, and the target list at the south end of the
-column above the output unit, all R0. Peak list B ends 200 um short of the
-east edge. Nets between the south strip and band A then pass it on either
-side, through band B's open east end or through the channel along the
-east edge. The first placement, with list B against row 3, forced them all
-through the 50 um opening beside rows 2 and 3 (runs 01 and 03), and with
-list B flush east the global router took 46 column nets straight across
-it (run 10). The bank gaps are given half their vertical tracks in global
-routing, so that they carry no bus. FFT control and the twiddle ROM sit between the bands'
-east ends, CORDIC and solver between pairing and the target list. The
+Metal4, so it carries no planned bus. The bank gaps are given half their
+vertical tracks in global routing.
+
+The column's macros are placed from the data flow, north to south, as the
+table shows.
+
+=====================================  ===========  ==================  ======================
+Macro, from north                      Orientation  Pins face           Written by, read by
+=====================================  ===========  ==================  ======================
+Peak list A, flush north and east      R0           south               CFAR A, pairing
+Peak list B, upright, flush east,      R270         west                CFAR B, pairing
+20 um above the target list
+Target list, 100 um above the south    R0           south               solver, output unit
+edge, flush east
+=====================================  ===========  ==================  ======================
+
+Peak list B stands against the east edge from the target list's keep-out
+up to row 3's height (y = 196 to 980 um), so that its 342 pins face the
+column where CFAR B writes it and pairing reads it. Lying across the
+column it divided band B's east end and the column's traffic. Against row
+3 it forced the traffic between band A and the south through the 50 um
+opening beside rows 2 and 3 (runs 01 and 03), flush east at band B's middle
+the global router took 46 column nets straight across it (run 10), and 200
+um short of the edge it split CFAR B and the CORDIC, whose paths then ran
+round it (run 12, up to 1,778 um). Upright, it takes 74 um of the column's
+width with its keep-out, and the column stays open from the south strip to
+band A. The units stand in the order of the data flow: CFAR A under list
+A, pairing beside rows 2 and 3, CFAR B at band B's east end facing list B,
+then CORDIC and solver above the target list and the output unit below it.
+FFT control and the twiddle ROM sit between the bands' east ends. The
 window macro sits in the south strip under row 4 (R0), beside the input
 unit.
 
@@ -537,6 +555,26 @@ scan pins are on the west edge within the south strip.
 
 9. Clock tree and skew plan
 ===========================
+
+``clk`` enters at the south edge at about 900 um. The top of its tree is
+placed by the clock-tree hook from the macro positions, because the tree
+builder sees no macro rows and its own top joined band A's registers to a
+driver in band B across rows 2 and 3 (run 12). A trunk of sg13g2_buf_8
+stages, at most 250 um apart, runs east along the south strip and up the
+opening east of the buffer rows to a hub at band B's height. From the hub
+one branch runs to a tap in each of seven zones: the south strip, band B
+and band A, each west and east of the rows' east end, and the column
+beside rows 2 and 3. A branch runs up or down the opening and then along
+its zone, never across a macro row, and every branch has the same number
+of stages, so that the taps see about equal delay. Each zone's sinks hang
+on its tap. The tree builder grows a leaf tree under each tap, each clock
+gate and the ``pclk`` and ``tck`` ports, and builds nothing above the taps.
+
+A clock gate stands at the middle of its registers. Hung on its tap's
+tree, a gate clocks its registers about 0.5 ns after the ungated ones,
+since its own tree is as deep as a tap's and the gate adds its delay. Each
+gate is therefore fed from the stage of its zone's branch that brings the
+mean arrival of its registers nearest that of the ungated registers.
 
 The trees keep the kit's fanout limit of 8 (leaf clusters of 8 at most).
 Macro clock pins are placed about 0.7 ns ahead of their pin registers at

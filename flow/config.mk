@@ -95,6 +95,7 @@ export PDN_TCL             = $(PROJECT_ROOT)/flow/scripts/pdn.tcl
 export PLACE_DENSITY          = 0.60
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN      = 1
+export PRE_GLOBAL_PLACE_TCL   = $(PROJECT_ROOT)/flow/scripts/pre_place.tcl
 export POST_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(PROJECT_ROOT)/flow/scripts/post_place.tcl
 

@@ -173,16 +173,19 @@ for corner, spef_path in spefs.items():
         if res_fit[index] == 0:
             res_fit[index] = res_fit[1]
     summary.append("%s: %d nets, median error of net capacitance %.1f%%" % (corner, count, 100 * median_error))
+    # The first corner also sets the default, which the resizer's buffering
+    # reads
+    scope = "" if not lines else "-corner %s " % corner
     lines.append("")
     lines.append("# %s" % corner.capitalize())
     for layer, res, cap in zip(LAYERS, res_fit, cap_fit):
-        lines.append("set_layer_rc -corner %-4s -layer %-7s -resistance %.5E -capacitance %.5E" % (corner, layer, res / 1e3, cap / 1e3))
+        lines.append("set_layer_rc %s-layer %-7s -resistance %.5E -capacitance %.5E" % (scope, layer, res / 1e3, cap / 1e3))
     for cut in CUTS:
-        lines.append("set_layer_rc -corner %-4s -via %-7s -resistance %.5E" % (corner, cut, CUT_OHMS[cut] / 1e3))
-    lines.append("set_wire_rc  -corner %-4s -signal -resistance %.5E -capacitance %.5E"
-                 % (corner, weighted(signal_nets, res_fit) / 1e3, weighted(signal_nets, cap_fit) / 1e3))
-    lines.append("set_wire_rc  -corner %-4s -clock  -resistance %.5E -capacitance %.5E"
-                 % (corner, weighted(clock_nets, res_fit) / 1e3, weighted(clock_nets, cap_fit) / 1e3))
+        lines.append("set_layer_rc %s-via %-7s -resistance %.5E" % (scope, cut, CUT_OHMS[cut] / 1e3))
+    lines.append("set_wire_rc  %s-signal -resistance %.5E -capacitance %.5E"
+                 % (scope, weighted(signal_nets, res_fit) / 1e3, weighted(signal_nets, cap_fit) / 1e3))
+    lines.append("set_wire_rc  %s-clock  -resistance %.5E -capacitance %.5E"
+                 % (scope, weighted(clock_nets, res_fit) / 1e3, weighted(clock_nets, cap_fit) / 1e3))
     print("fit_layer_rc: " + summary[-1])
 
 with open(out_path, "w") as out:

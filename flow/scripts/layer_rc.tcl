@@ -10,17 +10,17 @@
 #   fast: 15542 nets, median error of net capacitance 12.2%
 
 # Slow
-set_layer_rc -corner slow -layer Metal1  -resistance 4.34628E-04 -capacitance 1.27577E-04
-set_layer_rc -corner slow -layer Metal2  -resistance 4.34628E-04 -capacitance 1.27577E-04
-set_layer_rc -corner slow -layer Metal3  -resistance 4.40826E-04 -capacitance 1.84927E-04
-set_layer_rc -corner slow -layer Metal4  -resistance 4.35116E-04 -capacitance 1.86370E-04
-set_layer_rc -corner slow -layer Metal5  -resistance 4.40492E-04 -capacitance 2.27635E-04
-set_layer_rc -corner slow -via Via1    -resistance 2.00000E-02
-set_layer_rc -corner slow -via Via2    -resistance 2.00000E-02
-set_layer_rc -corner slow -via Via3    -resistance 2.00000E-02
-set_layer_rc -corner slow -via Via4    -resistance 2.00000E-02
-set_wire_rc  -corner slow -signal -resistance 4.38644E-04 -capacitance 1.86825E-04
-set_wire_rc  -corner slow -clock  -resistance 4.38379E-04 -capacitance 1.83254E-04
+set_layer_rc -layer Metal1  -resistance 4.34628E-04 -capacitance 1.27577E-04
+set_layer_rc -layer Metal2  -resistance 4.34628E-04 -capacitance 1.27577E-04
+set_layer_rc -layer Metal3  -resistance 4.40826E-04 -capacitance 1.84927E-04
+set_layer_rc -layer Metal4  -resistance 4.35116E-04 -capacitance 1.86370E-04
+set_layer_rc -layer Metal5  -resistance 4.40492E-04 -capacitance 2.27635E-04
+set_layer_rc -via Via1    -resistance 2.00000E-02
+set_layer_rc -via Via2    -resistance 2.00000E-02
+set_layer_rc -via Via3    -resistance 2.00000E-02
+set_layer_rc -via Via4    -resistance 2.00000E-02
+set_wire_rc  -signal -resistance 4.38644E-04 -capacitance 1.86825E-04
+set_wire_rc  -clock  -resistance 4.38379E-04 -capacitance 1.83254E-04
 
 # Fast
 set_layer_rc -corner fast -layer Metal1  -resistance 4.34628E-04 -capacitance 1.00239E-04

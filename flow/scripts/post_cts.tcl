@@ -78,6 +78,95 @@ proc ::pin_registers {macro wrapper} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gates fed from the trunk
+# ----------------------------------------------------------------------------
+
+# Each gate's own tree is as deep as a tap's, and the gate adds its delay,
+# so a gate hung on its tap's tree clocks its registers about 0.5 ns after
+# the ungated ones. Each gate is moved to the stage of its zone's branch
+# that brings the mean of its registers nearest the ungated mean.
+proc ::register_arrivals {net} {
+  set found {}
+  set queue [list $net]
+  for {set index 0} {$index < [llength $queue]} {incr index} {
+    foreach sink [[lindex $queue $index] getITerms] {
+      if {![$sink isInputSignal]} continue
+      set inst [$sink getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master]} {
+        set next [[$inst findITerm X] getNet]
+        if {$next ne "NULL"} {
+          lappend queue $next
+        }
+      } elseif {[[$sink getMTerm] getName] eq "CLK" && [$inst findITerm Q] ne "NULL"} {
+        lappend found [::late_arrival $inst CLK]
+      }
+    }
+  }
+  return $found
+}
+
+proc ::mean {values} {
+  return [expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+
+# Registers under the taps, gated ones left out
+proc ::ungated_arrivals {} {
+  set found {}
+  foreach zone $::clock_zones {
+    set tap [[ord::get_db_block] findInst clk_trunk_${zone}_$::clock_branch_stages]
+    set found [concat $found [::register_arrivals [[$tap findITerm X] getNet]]]
+  }
+  return $found
+}
+set ungated_mean [::mean [::ungated_arrivals]]
+
+foreach gate $gates {
+  lassign [$gate getLocation] x y
+  set zone [::clock_zone $x $y]
+  set clock_pin [$gate findITerm CLK]
+  set gate_arrival [::late_arrival $gate CLK]
+  set gated_mean [::mean [::register_arrivals [[$gate findITerm GCLK] getNet]]]
+  set best [$clock_pin getNet]
+  set best_error [expr {abs($gated_mean - $ungated_mean)}]
+  for {set stage 1} {$stage < $::clock_branch_stages} {incr stage} {
+    set driver [$block findInst clk_trunk_${zone}_$stage]
+    if {$driver eq "NULL"} continue
+    set net [[$driver findITerm X] getNet]
+    lassign [$driver getLocation] driver_x driver_y
+    set wire [expr {0.0002 * double(abs($driver_x - $x) + abs($driver_y - $y)) / $dbu}]
+    set predicted [expr {$gated_mean - $gate_arrival + [::late_arrival $driver X] + $wire}]
+    if {abs($predicted - $ungated_mean) < $best_error - 0.05} {
+      set best $net
+      set best_error [expr {abs($predicted - $ungated_mean)}]
+    }
+  }
+  if {$best ne [$clock_pin getNet]} {
+    $clock_pin disconnect
+    $clock_pin connect $best
+  }
+}
+
+estimate_parasitics -placement
+set report [open $::env(REPORTS_DIR)/clock_gates.rpt w]
+puts $report "Clock gates against the ungated registers, slow corner, after the tree (ns)\n"
+puts $report [format "%-40s %-14s %9s %9s  %s" gate zone "reg mean" ungated "fed from"]
+foreach gate $gates {
+  lassign [$gate getLocation] x y
+  puts $report [format "%-40s %-14s %9.3f %9.3f  %s" [$gate getName] [::clock_zone $x $y] \
+    [::mean [::register_arrivals [[$gate findITerm GCLK] getNet]]] $ungated_mean \
+    [[[$gate findITerm CLK] getNet] getName]]
+}
+close $report
+
+# ----------------------------------------------------------------------------
 # Early macro clocks
 # ----------------------------------------------------------------------------
 

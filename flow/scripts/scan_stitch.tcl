@@ -2,6 +2,11 @@
 # scan_stitch.tcl    Eight scan chains in placement order
 # ============================================================================
 
+# Nets that pre_place.tcl held from placement buffering
+if {[info exists ::held_nets]} {
+  unset_dont_touch $::held_nets
+}
+
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
