@@ -174,10 +174,15 @@ for corner, spef_path in spefs.items():
             res_fit[index] = res_fit[1]
     summary.append("%s: %d nets, median error of net capacitance %.1f%%" % (corner, count, 100 * median_error))
     # The first corner also sets the default, which the resizer's buffering
-    # reads
-    scope = "" if not lines else "-corner %s " % corner
+    # reads. The others apply where their corner is defined, so that a
+    # one-corner session can source the file.
+    first = not lines
+    scope = "" if first else "-corner %s " % corner
     lines.append("")
     lines.append("# %s" % corner.capitalize())
+    if not first:
+        lines.append('if {[sta::find_scene %s] ne "NULL"} {' % corner)
+    start = len(lines)
     for layer, res, cap in zip(LAYERS, res_fit, cap_fit):
         lines.append("set_layer_rc %s-layer %-7s -resistance %.5E -capacitance %.5E" % (scope, layer, res / 1e3, cap / 1e3))
     for cut in CUTS:
@@ -186,6 +191,9 @@ for corner, spef_path in spefs.items():
                  % (scope, weighted(signal_nets, res_fit) / 1e3, weighted(signal_nets, cap_fit) / 1e3))
     lines.append("set_wire_rc  %s-clock  -resistance %.5E -capacitance %.5E"
                  % (scope, weighted(clock_nets, res_fit) / 1e3, weighted(clock_nets, cap_fit) / 1e3))
+    if not first:
+        lines[start:] = ["  " + line for line in lines[start:]]
+        lines.append("}")
     print("fit_layer_rc: " + summary[-1])
 
 with open(out_path, "w") as out:

@@ -23,14 +23,16 @@ set_wire_rc  -signal -resistance 4.38644E-04 -capacitance 1.86825E-04
 set_wire_rc  -clock  -resistance 4.38379E-04 -capacitance 1.83254E-04
 
 # Fast
-set_layer_rc -corner fast -layer Metal1  -resistance 4.34628E-04 -capacitance 1.00239E-04
-set_layer_rc -corner fast -layer Metal2  -resistance 4.34628E-04 -capacitance 1.00239E-04
-set_layer_rc -corner fast -layer Metal3  -resistance 4.40826E-04 -capacitance 1.45300E-04
-set_layer_rc -corner fast -layer Metal4  -resistance 4.35116E-04 -capacitance 1.46433E-04
-set_layer_rc -corner fast -layer Metal5  -resistance 4.40492E-04 -capacitance 1.78856E-04
-set_layer_rc -corner fast -via Via1    -resistance 2.00000E-02
-set_layer_rc -corner fast -via Via2    -resistance 2.00000E-02
-set_layer_rc -corner fast -via Via3    -resistance 2.00000E-02
-set_layer_rc -corner fast -via Via4    -resistance 2.00000E-02
-set_wire_rc  -corner fast -signal -resistance 4.38644E-04 -capacitance 1.46791E-04
-set_wire_rc  -corner fast -clock  -resistance 4.38379E-04 -capacitance 1.43985E-04
+if {[sta::find_scene fast] ne "NULL"} {
+  set_layer_rc -corner fast -layer Metal1  -resistance 4.34628E-04 -capacitance 1.00239E-04
+  set_layer_rc -corner fast -layer Metal2  -resistance 4.34628E-04 -capacitance 1.00239E-04
+  set_layer_rc -corner fast -layer Metal3  -resistance 4.40826E-04 -capacitance 1.45300E-04
+  set_layer_rc -corner fast -layer Metal4  -resistance 4.35116E-04 -capacitance 1.46433E-04
+  set_layer_rc -corner fast -layer Metal5  -resistance 4.40492E-04 -capacitance 1.78856E-04
+  set_layer_rc -corner fast -via Via1    -resistance 2.00000E-02
+  set_layer_rc -corner fast -via Via2    -resistance 2.00000E-02
+  set_layer_rc -corner fast -via Via3    -resistance 2.00000E-02
+  set_layer_rc -corner fast -via Via4    -resistance 2.00000E-02
+  set_wire_rc  -corner fast -signal -resistance 4.38644E-04 -capacitance 1.46791E-04
+  set_wire_rc  -corner fast -clock  -resistance 4.38379E-04 -capacitance 1.43985E-04
+}

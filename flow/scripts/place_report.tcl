@@ -11,7 +11,7 @@ foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty $lib
 }
 read_sdc $::env(SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [file normalize [info script]]] layer_rc.tcl]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

@@ -128,31 +128,86 @@ proc ::ungated_arrivals {} {
 }
 set ungated_mean [::mean [::ungated_arrivals]]
 
-foreach gate $gates {
-  lassign [$gate getLocation] x y
-  set zone [::clock_zone $x $y]
-  set clock_pin [$gate findITerm CLK]
-  set gate_arrival [::late_arrival $gate CLK]
-  set gated_mean [::mean [::register_arrivals [[$gate findITerm GCLK] getNet]]]
-  set best [$clock_pin getNet]
-  set best_error [expr {abs($gated_mean - $ungated_mean)}]
-  for {set stage 1} {$stage < $::clock_branch_stages} {incr stage} {
-    set driver [$block findInst clk_trunk_${zone}_$stage]
-    if {$driver eq "NULL"} continue
-    set net [[$driver findITerm X] getNet]
-    lassign [$driver getLocation] driver_x driver_y
-    set wire [expr {0.0002 * double(abs($driver_x - $x) + abs($driver_y - $y)) / $dbu}]
-    set predicted [expr {$gated_mean - $gate_arrival + [::late_arrival $driver X] + $wire}]
-    if {abs($predicted - $ungated_mean) < $best_error - 0.05} {
-      set best $net
-      set best_error [expr {abs($predicted - $ungated_mean)}]
+# Every candidate is tried and measured, the gate's own tree net first
+proc ::feed_gates {gates target} {
+  set block [ord::get_db_block]
+  foreach gate $gates {
+    lassign [$gate getLocation] x y
+    set zone [::clock_zone $x $y]
+    set clock_pin [$gate findITerm CLK]
+    set candidates [list [$clock_pin getNet]]
+    for {set stage 1} {$stage < $::clock_branch_stages} {incr stage} {
+      set driver [$block findInst clk_trunk_${zone}_$stage]
+      if {$driver ne "NULL"} {
+        lappend candidates [[$driver findITerm X] getNet]
+      }
     }
-  }
-  if {$best ne [$clock_pin getNet]} {
+    set best ""
+    set best_error 1e9
+    foreach net $candidates {
+      $clock_pin disconnect
+      $clock_pin connect $net
+      estimate_parasitics -placement
+      set error [expr {abs([::mean [::register_arrivals [[$gate findITerm GCLK] getNet]]] - $target)}]
+      if {$error < $best_error} {
+        set best $net
+        set best_error $error
+      }
+    }
     $clock_pin disconnect
     $clock_pin connect $best
   }
 }
+
+::feed_gates $gates $ungated_mean
+
+# ----------------------------------------------------------------------------
+# Tap delay
+# ----------------------------------------------------------------------------
+
+# A zone with few sinks gets a shallow leaf tree, and a gate with a wide
+# tree clocks late from any feed. Buffer stages are added in front of each
+# early tap, one at a time and measured, until its registers come within
+# 0.1 ns of the latest group's mean. The gates are then fed again.
+estimate_parasitics -placement
+set group_means {}
+foreach zone $::clock_zones {
+  set tap [$block findInst clk_trunk_${zone}_$::clock_branch_stages]
+  lappend group_means [::mean [::register_arrivals [[$tap findITerm X] getNet]]]
+}
+foreach gate $gates {
+  lappend group_means [::mean [::register_arrivals [[$gate findITerm GCLK] getNet]]]
+}
+set latest_mean [tcl::mathfunc::max {*}$group_means]
+
+set pad_master [[ord::get_db] findMaster sg13g2_buf_2]
+set pad_count 0
+foreach zone $::clock_zones {
+  set tap [$block findInst clk_trunk_${zone}_$::clock_branch_stages]
+  for {set stage 0} {$stage < 8} {incr stage} {
+    estimate_parasitics -placement
+    set tap_mean [::mean [::register_arrivals [[$tap findITerm X] getNet]]]
+    if {$tap_mean >= $latest_mean - 0.1} break
+    set input [$tap findITerm A]
+    set feed [$input getNet]
+    set pad [odb::dbInst_create $block $pad_master clk_trunk_${zone}_pad_$stage]
+    set pad_net [odb::dbNet_create $block clk_trunk_${zone}_pad_${stage}_net]
+    $pad_net setSigType CLOCK
+    $input disconnect
+    [$pad findITerm A] connect $feed
+    [$pad findITerm X] connect $pad_net
+    $input connect $pad_net
+    lassign [$tap getLocation] x y
+    $pad setLocation $x $y
+    $pad setPlacementStatus PLACED
+    incr pad_count
+  }
+}
+utl::info FLW 947 "post_cts: $pad_count delay stages in front of the taps, latest group mean [format %.3f $latest_mean] ns"
+
+estimate_parasitics -placement
+set ungated_mean [::mean [::ungated_arrivals]]
+::feed_gates $gates $ungated_mean
 
 estimate_parasitics -placement
 set report [open $::env(REPORTS_DIR)/clock_gates.rpt w]

@@ -17,7 +17,7 @@ foreach lib $::env(FAST_LIB_FILES) {
 
 # Parasitics go in ahead of the constraints, because the port budgets are
 # measured from the clock arrivals while the SDC is read
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [file normalize [info script]]] layer_rc.tcl]
 switch $::env(PARASITICS) {
   placement      { estimate_parasitics -placement }
   global_routing {

@@ -34,7 +34,8 @@ foreach name {DB CORNER LIB_FILES SDC PLATFORM_DIR} {
   }
 }
 set corner $::env(CORNER)
-set inputs [list $::env(DB) $::env(SDC) $::env(PLATFORM_DIR)/setRC.tcl {*}$::env(LIB_FILES)]
+set layer_rc [file join [file dirname [file normalize [info script]]] .. .. flow scripts layer_rc.tcl]
+set inputs [list $::env(DB) $::env(SDC) $layer_rc {*}$::env(LIB_FILES)]
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   lappend inputs $::env(SPEF)
 }
@@ -52,7 +53,7 @@ foreach lib $::env(LIB_FILES) {
 }
 
 # Parasitics go in before the SDC, whose port budgets read the arrivals
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $layer_rc
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
   puts "INFO parasitics: $::env(SPEF)"
