@@ -604,6 +604,18 @@ cross the macros' Metal4 supply pins (VDD!, VDDARRAY! and VSS!) in a macro
 grid. The block draws no TopMetal2, which belongs to the chip, and signals
 route on Metal1 to Metal5.
 
+Peak list B stands upright (R270), so its Metal4 supply bars lie
+horizontally, along the Metal5 macro straps instead of across them. Each
+of its 200 bars is covered by a Metal5 strap of the bar's net, 2.2 um
+wide, with vias along the whole bar, and each strap is tied to every core
+TopMetal1 strap of its net that crosses the macro. Flush with the east
+core edge, the macro is crossed by the VSS strap at 2,218.38 um and the
+VDD strap at 2,256.18 um. Its lower-left corner may lie from x = 2,202.68
+to 2,205.56 um at any height, because further west the rows between the
+macro and the core edge get no TopMetal1 strap. The grid script stops if
+any bar of a turned macro has no TopMetal1 via. The straps leave 3.4 um
+gaps of every 5.62 um for Metal5 signal routes across the macro.
+
 The chip feeds each rail through six taps from its TopMetal2 straps, in a
 3 x 2 array at 1/6, 1/2 and 5/6 of the core width and 1/4 and 3/4 of its
 height. Static drop must stay within 2% per rail at 1.25 times the FFT-phase
