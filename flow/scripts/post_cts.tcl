@@ -128,14 +128,18 @@ proc ::ungated_arrivals {} {
 }
 set ungated_mean [::mean [::ungated_arrivals]]
 
-# Every candidate is tried and measured, the gate's own tree net first
+# Every candidate is tried and measured: the net the tree builder gave the
+# gate, and each stage of its zone's branch
 proc ::feed_gates {gates target} {
   set block [ord::get_db_block]
   foreach gate $gates {
     lassign [$gate getLocation] x y
     set zone [::clock_zone $x $y]
     set clock_pin [$gate findITerm CLK]
-    set candidates [list [$clock_pin getNet]]
+    if {![dict exists $::gate_home $gate]} {
+      dict set ::gate_home $gate [$clock_pin getNet]
+    }
+    set candidates [lsort -unique [list [dict get $::gate_home $gate] [$clock_pin getNet]]]
     for {set stage 1} {$stage < $::clock_branch_stages} {incr stage} {
       set driver [$block findInst clk_trunk_${zone}_$stage]
       if {$driver ne "NULL"} {
@@ -159,6 +163,7 @@ proc ::feed_gates {gates target} {
   }
 }
 
+set ::gate_home [dict create]
 ::feed_gates $gates $ungated_mean
 
 # ----------------------------------------------------------------------------
