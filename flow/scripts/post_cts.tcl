@@ -140,10 +140,24 @@ proc ::feed_gates {gates target} {
       dict set ::gate_home $gate [$clock_pin getNet]
     }
     set candidates [lsort -unique [list [dict get $::gate_home $gate] [$clock_pin getNet]]]
+    set drivers {}
     for {set stage 1} {$stage < $::clock_branch_stages} {incr stage} {
-      set driver [$block findInst clk_trunk_${zone}_$stage]
-      if {$driver ne "NULL"} {
-        lappend candidates [[$driver findITerm X] getNet]
+      lappend drivers clk_trunk_${zone}_$stage
+    }
+
+    # A gate with a deep tree may need the root path, which runs up the
+    # opening beside band B and the south strip, so not for band A
+    if {![string match band_a_* $zone]} {
+      for {set stage 1} {$stage < $::clock_root_stages} {incr stage} {
+        lappend drivers clk_trunk_root_$stage
+      }
+    }
+    foreach name $drivers {
+      set driver [$block findInst $name]
+      if {$driver eq "NULL"} continue
+      set net [[$driver findITerm X] getNet]
+      if {$net eq [$clock_pin getNet] || [::fanout $net] < 8} {
+        lappend candidates $net
       }
     }
     set best ""
@@ -265,20 +279,28 @@ foreach name [dict keys $macro_pins] {
   dict set register_mean $name [expr {$total / [llength $registers]}]
   dict set target $name [expr {[dict get $register_mean $name] - $macro_lead}]
 
-  # Buffer beside the clock pins, outside the keep-out
+  # Buffer beside the clock pins, outside the keep-out of the edge that
+  # holds them (the west edge for the upright peak list)
   set xs {}
   set ys {}
   foreach pin [dict get $macro_pins $name] {
     set pin_box [[$macro findITerm $pin] getBBox]
     lappend xs [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    lappend ys [$pin_box yMin]
+    lappend ys [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   }
   set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
-  set pin_y [lindex $ys 0]
-  if {$pin_y - [$box yMin] < [$box yMax] - $pin_y} {
-    set y [expr {max([$box yMin] - $halo - 4 * $dbu, [[$block getCoreArea] yMin])}]
-  } else {
-    set y [expr {[$box yMax] + $halo}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  set edges [list \
+    [expr {$y - [$box yMin]}] south \
+    [expr {[$box yMax] - $y}] north \
+    [expr {$x - [$box xMin]}] west \
+    [expr {[$box xMax] - $x}] east]
+  set edge [lindex [lsort -real -stride 2 -index 0 $edges] 1]
+  switch $edge {
+    south {set y [expr {max([$box yMin] - $halo - 4 * $dbu, [[$block getCoreArea] yMin])}]}
+    north {set y [expr {[$box yMax] + $halo}]}
+    west  {set x [expr {[$box xMin] - $halo - 4 * $dbu}]}
+    east  {set x [expr {[$box xMax] + $halo}]}
   }
   set buffer [odb::dbInst_create $block $driver_master macro_clock_$macro_index]
   # The net takes a suffix, because Yosys and Verilator reject a netlist in
@@ -312,6 +334,13 @@ for {set round 0} {$round < 5} {incr round} {
     foreach entry [::tree_nets [$block findNet [dict get $macro_root $name]]] {
       set net [lindex $entry 0]
       if {[::fanout $net] >= 8} continue
+
+      # Only nets driven from the macro's own zone, so that no feed joins
+      # both sides of a macro row
+      set driver [lindex $entry 1]
+      if {$driver eq ""} continue
+      lassign [$driver getLocation] driver_x driver_y
+      if {[::clock_zone $driver_x $driver_y] ne [::clock_zone $x $y]} continue
       set distance 1e9
       set arrival 0.0
       foreach sink [$net getITerms] {

@@ -58,21 +58,68 @@ proc ::clock_zone {x y} {
   return band_a_$side
 }
 
-# Clock gates beside their registers
+# Clock gates, one copy per zone
+# A gate whose registers lie in two zones would get one tree across a macro
+# row (butterfly A's gate had leaves in band B, run 14 trial). Each zone
+# with at least a cluster of its registers gets a copy of the gate, with
+# the same enable and test enable, beside those registers.
 set gated_nets {}
+set gates {}
 foreach inst [$block getInsts] {
-  if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} continue
-  set output [[$inst findITerm GCLK] getNet]
-  lappend gated_nets [$output getName]
-  set xs {}
-  set ys {}
+  if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+foreach gate $gates {
+  set output [[$gate findITerm GCLK] getNet]
+  set by_zone [dict create]
   foreach sink [$output getITerms] {
     if {![$sink isInputSignal]} continue
     lassign [[$sink getInst] getLocation] x y
-    lappend xs $x
-    lappend ys $y
+    dict lappend by_zone [::clock_zone $x $y] $sink
   }
-  if {[llength $xs]} {
+
+  # The largest group stays on the gate
+  set sizes {}
+  dict for {zone sinks} $by_zone {
+    lappend sizes [list [llength $sinks] $zone]
+  }
+  set zones [lmap entry [lsort -integer -decreasing -index 0 $sizes] {lindex $entry 1}]
+  set copies [list [list $gate $output [dict get $by_zone [lindex $zones 0]]]]
+  foreach zone [lrange $zones 1 end] {
+    set sinks [dict get $by_zone $zone]
+    if {[llength $sinks] < $::env(CTS_CLUSTER_SIZE)} continue
+    set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_$zone]
+    foreach pin {CLK GATE SCE} {
+      set net [[$gate findITerm $pin] getNet]
+      if {$net ne "NULL"} {
+        [$copy findITerm $pin] connect $net
+      }
+    }
+    set copy_net [odb::dbNet_create $block [$output getName]_$zone]
+    $copy_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $copy_net
+    foreach sink $sinks {
+      $sink disconnect
+      $sink connect $copy_net
+    }
+    $copy setPlacementStatus PLACED
+    lappend copies [list $copy $copy_net $sinks]
+    utl::info FLW 949 "pre_cts: copy of [$gate getName] for [llength $sinks] registers in $zone"
+  }
+
+  # Each copy beside its registers
+  foreach entry $copies {
+    lassign $entry inst net sinks
+    lappend gated_nets [$net getName]
+    set xs {}
+    set ys {}
+    foreach sink [$net getITerms] {
+      if {![$sink isInputSignal]} continue
+      lassign [[$sink getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
     $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
   }
 }
@@ -175,6 +222,7 @@ set root_buffers [::place_stages $block $trunk_master $root_path $root_count clk
 set hub_net [::chain $block $root_buffers $clk_net clk_trunk_net]
 
 set ::clock_branch_stages $branch_count
+set ::clock_root_stages   $root_count
 set ::clock_zones [dict keys $branches]
 set tap_nets {}
 dict for {zone path} $branches {
