@@ -255,3 +255,16 @@ Bits     Field              Meaning
 25:18    first address      row address of that failure
 26       running            March C- is running
 =======  =================  ====================================================
+
+The MBIST bit reaches the controller through a two-stage ``clk``
+synchronizer, at the second ``clk`` edge after the Update-DR that changes
+it. ``running`` rises with ``BIST_EN`` at the fifth ``clk`` edge after a set
+bit has reached the controller, so at the seventh edge after Update-DR. It
+falls at the first ``clk`` edge after a cleared bit has reached the
+controller, in every state of the run, so at the third edge after Update-DR.
+At the end of March C- it falls in the edge that sets ``done``. A bit
+cleared between the fifth and sixth edge after the Update-DR that set it
+raises ``running`` for one edge, and one cleared earlier never raises it.
+``running`` and ``done`` reach MBIST_STAT through a two-stage ``tck``
+synchronizer, so a Capture-DR shows a change from the third rising ``tck``
+edge after it.

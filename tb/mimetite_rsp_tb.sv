@@ -154,6 +154,7 @@ module mimetite_rsp_tb;
   string test_name;
   string case_name;
   int    errors;
+  logic  clk_held;
   real   clk_period_ns;
   real   clk_quarter_ns;
   real   pclk_offset_ns;
@@ -177,10 +178,11 @@ module mimetite_rsp_tb;
   // Clocks
   // ==========================================================================
 
+  // A held clk ends its high phase and then stays low
   task automatic run_clk();
     forever begin
       #(clk_period_ns / 2.0);
-      clk = ~clk;
+      if (clk || !clk_held) clk = ~clk;
     end
   endtask
 
@@ -217,6 +219,29 @@ module mimetite_rsp_tb;
   task automatic pclk_wait(input int cycles);
     repeat (cycles) @(posedge pclk);
     #1.0;
+  endtask
+
+  // Held clk, released for single edges. APB accesses and sample words need
+  // a running clk and are not made meanwhile.
+  task automatic clk_hold();
+    clk_held = 1'b1;
+    if (clk) @(negedge clk);
+    #1.0;
+  endtask
+
+  task automatic clk_pulse(input int edges = 1);
+    repeat (edges) begin
+      clk_held = 1'b0;
+      @(posedge clk);
+      clk_held = 1'b1;
+      @(negedge clk);
+      #1.0;
+    end
+  endtask
+
+  task automatic clk_release();
+    clk_held = 1'b0;
+    clk_step();
   endtask
 
   // ==========================================================================
@@ -715,6 +740,22 @@ module mimetite_rsp_tb;
   task automatic mbist_read_status(output logic [31:0] status);
     tap_load_ir(IR_MBIST_STAT);
     tap_shift_dr(32'h0, 32, status);
+  endtask
+
+  // Capture-DR of MBIST_STAT with a single held-clk edge between the
+  // Select-DR and Capture-DR edges, too late for the status synchronizer.
+  // The TAP starts in Run-Test/Idle with MBIST_STAT loaded.
+  task automatic mbist_capture_late(output logic [31:0] status);
+    logic unused;
+
+    status = 32'h0;
+    tap_step(1'b1, 1'b0, unused);
+    clk_pulse();
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int i = 0; i < 32; i++) tap_step(i == 31, 1'b0, status[i]);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
   endtask
 
   // Polls until done and checks a clean result. The caller starts MBIST just
@@ -1510,6 +1551,42 @@ module mimetite_rsp_tb;
     clk_wait(8);
     clear_status();
 
+    // Running flag edge by edge, clk held between edges. The first request
+    // is withdrawn one edge before running rises, which then stays high for
+    // that one edge.
+    clk_hold();
+    for (int point = 0; point < 2; point++) begin
+      mbist_set(1'b1);
+      for (int count = 1; count <= 6; count++) begin
+        if (point == 0 && count == 6) mbist_set(1'b0);
+        clk_pulse();
+        mbist_read_status(status);
+        if (status !== 32'h0) fail($sformatf("MBIST_STAT %08h at clk edge %0d of request %0d", status, count, point));
+      end
+      mbist_capture_late(status);
+      if (status !== 32'h0) fail($sformatf("MBIST_STAT %08h two tck edges after running rose", status));
+      mbist_read_status(status);
+      if (status !== (32'h1 << MBIST_RUNNING)) begin
+        fail($sformatf("MBIST_STAT %08h at clk edge 7 of request %0d", status, point));
+      end
+
+      if (point == 1) begin
+        clk_pulse(40);
+        mbist_set(1'b0);
+        clk_pulse(2);
+        mbist_read_status(status);
+        if (status !== (32'h1 << MBIST_RUNNING)) fail($sformatf("MBIST_STAT %08h at clk edge 2 of a stop", status));
+      end
+      clk_pulse();
+      tap_shift_dr(32'h0, 32, status);
+      if (status !== 32'h0) fail($sformatf("MBIST_STAT %08h at clk edge 3 of withdrawal %0d", status, point));
+      clk_pulse(4);
+      mbist_read_status(status);
+      if (status !== 32'h0) fail($sformatf("MBIST_STAT %08h at clk edge 7 of withdrawal %0d", status, point));
+    end
+    clk_release();
+    mbist_withdrawn("withdrawal with clk held");
+
     // Run stopped halfway, then a full run
     mbist_set(1'b1);
     mbist_read_status(status);
@@ -2057,6 +2134,7 @@ module mimetite_rsp_tb;
 
     judge          = 1'b0;
     clk            = 1'b0;
+    clk_held       = 1'b0;
     pclk           = 1'b0;
     tck            = 1'b0;
     rst_n          = 1'b0;
