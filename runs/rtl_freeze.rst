@@ -63,3 +63,38 @@ the window write request       scheme ``other`` that ``signoff`` does not
                                qualified crossing. The bench passes 10 of 10
                                and the mutant draw keeps its five survivors.
 =============================  ==============================================
+
+4. Mutant survivors
+===================
+
+The bench catches 26 of the 30 mutants of the default draw (85%, the bar
+exactly). Mutant 9, which moved the MBIST running flag, is caught since
+the interface specification fixes that flag to the ``clk`` edge and the
+bench reads MBIST_STAT with ``clk`` held. The table gives what is known of
+the four survivors.
+
+========  ===========================================  =====================================
+Mutant    Change                                       Finding
+========  ===========================================  =====================================
+12        ``u_mem_ch1a_even.rd_en_q`` without reset    Equivalent at every output. In
+                                                       function mode ``mem_enable`` is low
+                                                       through the core reset and ``rd_en``
+                                                       is 0 at its last edge. In scan mode
+                                                       the register differs only until the
+                                                       next ``clk`` edge after ``rst_n``
+                                                       falls: one extra macro read, which
+                                                       changes no content.
+22        Test enable of CFAR B's window gate stuck    Not caught. It acts only in scan mode
+          at 0                                         with ``scan_en`` high in the first
+                                                       cycles after CFAR B starts, where the
+                                                       result depends on stale bank content
+                                                       that neither specification nor model
+                                                       predicts.
+24        Booth digit compare ``bits == 3'b011`` of    Equivalent. Bits 15:13 of the twiddle
+          the butterfly                                imaginary part are 000 or have bit 15
+                                                       set, so neither 011 nor 001 occurs.
+28        CORDIC hand-over at step 21 instead of 23    Not equivalent, timing only. The
+                                                       pairing search restarts two cycles
+                                                       earlier, and the specification does
+                                                       not fix output timing to the cycle.
+========  ===========================================  =====================================
