@@ -570,11 +570,23 @@ of stages, so that the taps see about equal delay. Each zone's sinks hang
 on its tap. The tree builder grows a leaf tree under each tap, each clock
 gate and the ``pclk`` and ``tck`` ports, and builds nothing above the taps.
 
-A clock gate stands at the middle of its registers. Hung on its tap's
-tree, a gate clocks its registers about 0.5 ns after the ungated ones,
-since its own tree is as deep as a tap's and the gate adds its delay. Each
-gate is therefore fed from the stage of its zone's branch that brings the
-mean arrival of its registers nearest that of the ungated registers.
+A clock gate whose registers lie in more than one zone is copied, with
+the same enable and test enable, for each further zone that holds at
+least a cluster (8) of them, so that no gated tree crosses a macro row.
+Each gate stands at the middle of its registers. Hung on its tap's tree, a
+gate clocks its registers about 0.5 ns after the ungated ones, since its
+own tree is as deep as a tap's and the gate adds its delay. Each gate is
+therefore fed from the stage of its zone's branch, or for a deep tree
+outside band A from a stage of the root path, that brings the mean arrival
+of its registers nearest that of the ungated registers. The choice is
+measured, not predicted. A tap whose leaf tree is shallow (the column
+beside rows 2 and 3 has 168 sinks) then gets buf_2 stages in front of it,
+one at a time and measured, until its registers come within 0.1 ns of the
+latest group, and the gates are fed again.
+
+Each macro's clock buffer stands outside the edge that holds its clock
+pins (the west edge for the upright peak list B) and is fed only from a
+tree net driven in the macro's own zone.
 
 The trees keep the kit's fanout limit of 8 (leaf clusters of 8 at most).
 Macro clock pins are placed about 0.7 ns ahead of their pin registers at
@@ -587,8 +599,11 @@ which has several nanoseconds to spare, absorbs the skew. The read path
 gains the 0.7 ns: the slow-corner clock-to-output of 5.25 to 5.55 ns leaves
 about 1 ns of slack before the read pin register.
 
-Hold buffers must stay under 8% of the cell area, about 60,000 um2 at the
-planned 0.75 mm2. After the first complete tree (run 04) the macro clock
+The fast-corner lead is smaller (0.24 to 0.51 ns in the trial of run 14),
+below the macro input hold times of 0.34 to 0.40 ns on some macros, so
+hold repair does buffer some macro inputs (98 of 577 hold buffers in that
+trial). Hold buffers must stay under 8% of the cell area, about 60,000 um2
+at the planned 0.75 mm2. After the first complete tree (run 04) the macro clock
 pins led their pin registers by 0.64 to 0.82 ns at the slow corner and
 0.29 to 0.44 ns at the fast corner, and hold repair used 450 buffers of
 7,348 um2, 0.84% of the cell area. With macro inputs needing none, the budget serves the

@@ -130,7 +130,7 @@ set ungated_mean [::mean [::ungated_arrivals]]
 
 # Every candidate is tried and measured: the net the tree builder gave the
 # gate, and each stage of its zone's branch
-proc ::feed_gates {gates target} {
+proc ::feed_gates {gates target pad} {
   set block [ord::get_db_block]
   foreach gate $gates {
     lassign [$gate getLocation] x y
@@ -160,25 +160,67 @@ proc ::feed_gates {gates target} {
         lappend candidates $net
       }
     }
-    set best ""
-    set best_error 1e9
+    # The latest feed that is not late, else the earliest one; delay
+    # stages then make up what is left
+    set below ""
+    set below_mean -1e9
+    set earliest ""
+    set earliest_mean 1e9
     foreach net $candidates {
       $clock_pin disconnect
       $clock_pin connect $net
       estimate_parasitics -placement
-      set error [expr {abs([::mean [::register_arrivals [[$gate findITerm GCLK] getNet]]] - $target)}]
-      if {$error < $best_error} {
-        set best $net
-        set best_error $error
+      set mean [::mean [::register_arrivals [[$gate findITerm GCLK] getNet]]]
+      if {$mean <= $target + 0.05 && $mean > $below_mean} {
+        set below $net
+        set below_mean $mean
+      }
+      if {$mean < $earliest_mean} {
+        set earliest $net
+        set earliest_mean $mean
       }
     }
+    set best [expr {$below ne "" ? $below : $earliest}]
     $clock_pin disconnect
     $clock_pin connect $best
+    if {$pad} {
+      ::pad_clock_pin $gate CLK [[$gate findITerm GCLK] getNet] $target
+    }
   }
 }
 
+# Buffer stages in front of a clock pin, one at a time and measured, until
+# the registers under the given net come within 0.1 ns of the target
+proc ::pad_clock_pin {inst pin_name measured target} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set master [[ord::get_db] findMaster sg13g2_buf_2]
+  set count 0
+  for {set stage 0} {$stage < 8} {incr stage} {
+    estimate_parasitics -placement
+    if {[::mean [::register_arrivals $measured]] >= $target - 0.1} break
+    set pin [$inst findITerm $pin_name]
+    set feed [$pin getNet]
+    set name [string map {\\ "" [ _ ] _ . _} [$inst getName]]_pad_$::pad_index
+    incr ::pad_index
+    set pad [odb::dbInst_create $block $master $name]
+    set pad_net [odb::dbNet_create $block ${name}_net]
+    $pad_net setSigType CLOCK
+    $pin disconnect
+    [$pad findITerm A] connect $feed
+    [$pad findITerm X] connect $pad_net
+    $pin connect $pad_net
+    lassign [$inst getLocation] x y
+    $pad setLocation [expr {$x - (2 * $stage + 2) * 2 * $dbu}] $y
+    $pad setPlacementStatus PLACED
+    incr count
+  }
+  return $count
+}
+set ::pad_index 0
+
 set ::gate_home [dict create]
-::feed_gates $gates $ungated_mean
+::feed_gates $gates $ungated_mean 0
 
 # ----------------------------------------------------------------------------
 # Tap delay
@@ -199,34 +241,20 @@ foreach gate $gates {
 }
 set latest_mean [tcl::mathfunc::max {*}$group_means]
 
-set pad_master [[ord::get_db] findMaster sg13g2_buf_2]
 set pad_count 0
 foreach zone $::clock_zones {
   set tap [$block findInst clk_trunk_${zone}_$::clock_branch_stages]
-  for {set stage 0} {$stage < 8} {incr stage} {
-    estimate_parasitics -placement
-    set tap_mean [::mean [::register_arrivals [[$tap findITerm X] getNet]]]
-    if {$tap_mean >= $latest_mean - 0.1} break
-    set input [$tap findITerm A]
-    set feed [$input getNet]
-    set pad [odb::dbInst_create $block $pad_master clk_trunk_${zone}_pad_$stage]
-    set pad_net [odb::dbNet_create $block clk_trunk_${zone}_pad_${stage}_net]
-    $pad_net setSigType CLOCK
-    $input disconnect
-    [$pad findITerm A] connect $feed
-    [$pad findITerm X] connect $pad_net
-    $input connect $pad_net
-    lassign [$tap getLocation] x y
-    $pad setLocation $x $y
-    $pad setPlacementStatus PLACED
-    incr pad_count
-  }
+  incr pad_count [::pad_clock_pin $tap A [[$tap findITerm X] getNet] $latest_mean]
 }
 utl::info FLW 947 "post_cts: $pad_count delay stages in front of the taps, latest group mean [format %.3f $latest_mean] ns"
 
+# Legal sites for the new stages before anything more is measured
+detailed_placement
+
 estimate_parasitics -placement
 set ungated_mean [::mean [::ungated_arrivals]]
-::feed_gates $gates $ungated_mean
+::feed_gates $gates $ungated_mean 1
+detailed_placement
 
 estimate_parasitics -placement
 set report [open $::env(REPORTS_DIR)/clock_gates.rpt w]

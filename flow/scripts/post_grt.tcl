@@ -12,6 +12,8 @@ check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
 # After the flow's repair rounds, a database written here read back
 # without routes, and detailed routing stopped on it. An empty
-# incremental round sets the routes again before the flow writes it.
+# incremental round sets the routes again before the flow writes it. It
+# keeps a result with overflow, as the main route does, because the
+# diodes left three gcells one track over (run 14) and stopped the stage.
 global_route -start_incremental
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
