@@ -524,7 +524,7 @@ Macro, from north                      Orientation  Pins face           Written 
 Peak list A, flush north and east      R0           south               CFAR A, pairing
 Peak list B, upright, flush east,      R270         west                CFAR B, pairing
 20 um above the target list
-Target list, 100 um above the south    R0           south               solver, output unit
+Target list, 100 um above the south    MX           north               solver, output unit
 edge, flush east
 =====================================  ===========  ==================  ======================
 
@@ -538,9 +538,14 @@ the global router took 46 column nets straight across it (run 10), and 200
 um short of the edge it split CFAR B and the CORDIC, whose paths then ran
 round it (run 12, up to 1,778 um). Upright, it takes 74 um of the column's
 width with its keep-out, and the column stays open from the south strip to
-band A. The units stand in the order of the data flow: CFAR A under list
-A, pairing beside rows 2 and 3, CFAR B at band B's east end facing list B,
-then CORDIC and solver above the target list and the output unit below it.
+band A. The target list's pins face north, toward the solver that writes
+it. Facing south (runs 10 to 14), every write net ran round the list's
+west end, up to 0.25 pF on one net of the solver's adder. The output unit
+reads the list from the same side, and only its port nets, which have
+4.1 ns of the period, pass round the west end to the south edge. The
+units stand in the order of the data flow: CFAR A under list A, pairing
+beside rows 2 and 3, CFAR B at band B's east end facing list B, then
+CORDIC, solver and output unit above the target list.
 FFT control and the twiddle ROM sit between the bands' east ends. The
 window macro sits in the south strip under row 4 (R0), beside the input
 unit.

@@ -65,7 +65,7 @@ set expected {
   u_mem_window.u_macro    RM_IHPSG13_1P_256x16_c2_bm_bist R0
   u_mem_peaks_a.u_macro   RM_IHPSG13_1P_64x64_c2_bm_bist  R0
   u_mem_peaks_b.u_macro   RM_IHPSG13_1P_64x64_c2_bm_bist  R270
-  u_mem_targets.u_macro   RM_IHPSG13_1P_64x64_c2_bm_bist  R0
+  u_mem_targets.u_macro   RM_IHPSG13_1P_64x64_c2_bm_bist  MX
 }
 
 set missing 0

@@ -74,7 +74,11 @@ place_memory $block $dbu u_mem_ch1b_odd.u_macro  MX $east_x $row4_y
 set list_x [expr {$core_east - $list_width}]
 
 place_memory $block $dbu u_mem_peaks_a.u_macro R0 $list_x [expr {$core_north - $list_height}]
-place_memory $block $dbu u_mem_targets.u_macro R0 $list_x [expr {$core_south + 100.0}]
+# The target list's pins face north, toward the solver that writes it.
+# Facing south, every write net ran round the list's west end, up to
+# 0.25 pF on a solver adder net (run 14). The output unit reads it from
+# the same side, and only its port nets go round.
+place_memory $block $dbu u_mem_targets.u_macro MX $list_x [expr {$core_south + 100.0}]
 
 # Peak list B stands upright against the east edge, pins facing west, from
 # the target list's keep-out up past band B. Lying across the column, it
