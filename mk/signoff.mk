@@ -114,6 +114,7 @@ check-layout-selftest:
 	$(call expect_failure,clocks,DB=$(LAYOUT_DIR)/selftest_defects.odb CORNER=slow LIB_FILES="$(SLOW_LIB_FILES)" SPEF= $(CHECK_CLOCKS) tests/layout/check_clocks.tcl,^FAIL skew: clk at slow)
 	$(call expect_line,clocks,^FAIL insertion: clk at slow: .* 1 on the port net)
 	$(call expect_line,clocks,^FAIL macro_lead: u_mem_window.u_macro at slow)
+	$(call expect_line,clocks,^INFO macro_crossing: .* across u_mem_ch)
 	$(call expect_failure,gds,python3 tests/layout/check_gds.py $(LAYOUT_DIR)/selftest_defects.gds,^FAIL TopMetal2: )
 	$(call expect_failure,missing_db,DB=$(LAYOUT_DIR)/missing.odb $(OPENROAD) tests/layout/check_layout.tcl,^FAIL input: )
 	$(call expect_failure,missing_gds,python3 tests/layout/check_gds.py $(LAYOUT_DIR)/missing.gds,^FAIL input: )

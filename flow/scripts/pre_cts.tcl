@@ -40,6 +40,7 @@ set ::clock_row3 [[$block findInst u_mem_ch0b_odd.u_macro] getBBox]
 set ::clock_row4 [[$block findInst u_mem_ch1b_odd.u_macro] getBBox]
 set rows_east [$::clock_row4 xMax]
 set ::clock_rows_east $rows_east
+set ::clock_targets [[$block findInst u_mem_targets.u_macro] getBBox]
 
 set column_x     [expr {$rows_east + 30 * $dbu}]
 set hub_y        [expr {([$::clock_row4 yMax] + [$::clock_row3 yMin]) / 2}]
@@ -48,7 +49,9 @@ set trunk_master [[ord::get_db] findMaster sg13g2_buf_8]
 
 proc ::clock_zone {x y} {
   set side [expr {$x < $::clock_rows_east ? "west" : "east"}]
-  if {$y < ([$::clock_row4 yMin] + [$::clock_row4 yMax]) / 2} {
+  if {$x >= [$::clock_targets xMin] && $y < [$::clock_targets yMin]} {
+    return south_corner
+  } elseif {$y < ([$::clock_row4 yMin] + [$::clock_row4 yMax]) / 2} {
     return south_$side
   } elseif {$y < [$::clock_row3 yMin]} {
     return band_b_$side

@@ -1,5 +1,5 @@
 # ============================================================================
-# check_clocks.tcl    Clock skew, insertion delay and macro clock lead
+# check_clocks.tcl    Clock skew, insertion, macro lead and crossings
 # ============================================================================
 
 set passed 0
@@ -264,6 +264,88 @@ foreach inst [$block getInsts] {
 }
 if {$macros != 12} {
   fail macro_lead "$macros macros, not 12"
+}
+
+# ----------------------------------------------------------------------------
+# Clock nets across macros
+# ----------------------------------------------------------------------------
+
+# No clock net may join pins on opposite sides of a macro, since its wire
+# would have to pass round or over it. The nets read are those marked as
+# clock and those that reach a clock pin. The check is geometric, so it
+# runs with the slow corner only.
+proc pin_points {net} {
+  set points {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    lappend points [list $x $y]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend points [list [$box xMin] [$box yMin]]
+  }
+  return $points
+}
+
+proc crosses {points box} {
+  set below 0
+  set above 0
+  set west 0
+  set east 0
+  foreach point $points {
+    lassign $point x y
+    if {$x >= [$box xMin] && $x <= [$box xMax]} {
+      if {$y < [$box yMin]} {set below 1}
+      if {$y > [$box yMax]} {set above 1}
+    }
+    if {$y >= [$box yMin] && $y <= [$box yMax]} {
+      if {$x < [$box xMin]} {set west 1}
+      if {$x > [$box xMax]} {set east 1}
+    }
+  }
+  return [expr {($below && $above) || ($west && $east)}]
+}
+
+if {$corner eq "slow"} {
+  set macro_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macro_boxes [list [$inst getName] [$inst getBBox]]
+    }
+  }
+  set crossing {}
+  set read 0
+  foreach net [$block getNets] {
+    set is_clock [expr {[$net getSigType] eq "CLOCK"}]
+    if {!$is_clock} {
+      foreach iterm [$net getITerms] {
+        if {[string match *CLK [[$iterm getMTerm] getName]] && [$iterm isInputSignal]} {
+          set is_clock 1
+          break
+        }
+      }
+    }
+    if {!$is_clock} continue
+    incr read
+    set points [pin_points $net]
+    foreach entry $macro_boxes {
+      lassign $entry name box
+      if {[crosses $points $box]} {
+        lappend crossing "[$net getName] across $name"
+        puts "INFO macro_crossing: [$net getName] across $name"
+        break
+      }
+    }
+  }
+  set text "$read clock nets, [llength $crossing] with pins on opposite sides of a macro"
+  if {[llength $crossing]} {
+    fail macro_crossing $text
+  } else {
+    pass macro_crossing $text
+  }
 }
 
 finish

@@ -106,4 +106,30 @@ set macro [$block findInst u_mem_window.u_macro]
 delay_chain $macro A_CLK selftest_macro_delay
 puts "layout_defects: clock of u_mem_window.u_macro delayed"
 
+# A register of butterfly A clocked from a tree net of butterfly B, which
+# joins band A to band B across rows 2 and 3
+set band_a ""
+set band_b ""
+set north -1
+set south 1e12
+foreach inst [$block getInsts] {
+  if {[$inst findITerm CLK] eq "NULL"} continue
+  lassign [$inst getLocation] x y
+  if {$y > $north && [string match {u_fft.g_unit\\\[0\\\]*} [$inst getName]]} {
+    set band_a $inst
+    set north $y
+  }
+  if {$y < $south && [string match {u_fft.g_unit\\\[1\\\]*} [$inst getName]]} {
+    set band_b $inst
+    set south $y
+  }
+}
+if {$band_a eq "" || $band_b eq ""} {
+  utl::error FLW 953 "layout_defects: no butterfly registers found"
+}
+set clock_pin [$band_a findITerm CLK]
+$clock_pin disconnect
+$clock_pin connect [[$band_b findITerm CLK] getNet]
+puts "layout_defects: [$band_a getName] clocked from butterfly B's tree"
+
 write_db $::env(OUT)
