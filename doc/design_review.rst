@@ -1,7 +1,6 @@
-======================================
-Mimetite-RSP radar signal processor:
-design review
-======================================
+==================================================
+Mimetite-RSP radar signal processor: design review
+==================================================
 
 1. Scope
 ========
@@ -93,28 +92,28 @@ below.
 =====  ==========================================  ========  ==============================================  =========================================
 ID     Failing case                                Severity  Fix                                             Cover
 =====  ==========================================  ========  ==============================================  =========================================
-DR-26  clk skew 1.69 ns at slow against 0.75 ns:   serious   Gates copied per zone, fed from the branch or   check-layout skew, run 15
-       CFAR B's gate drives 680 registers through             root stage measured best, early taps and gates
-       137 tree buffers and clocks them 0.52 ns               padded with measured buf_2 stages
+DR-26  clk skew 1.69 ns at slow against 0.75 ns:   serious   Gates copied per zone and fed from the branch   check-layout skew, runs 15 and 16
+       CFAR B's gate drives 680 registers through             or root stage measured best, early gates and
+       137 tree buffers and clocks them 0.52 ns               taps padded with measured buf_2 stages
        after the ungated ones from any feed
-DR-27  123 clock-tree pins over the 150 ps slew    serious   CFAR B's gate copied for its registers in the   sign-off clock slew, run 15
-       limit, worst 0.86 ns, where CFAR B's gated             south zone, so that no gated tree spans the
-       tree has buffers south of the target list              target list
-DR-28  Clock nets still join both sides of rows 2  serious   Macro clocks fed only from nets driven in       run 15 (macro clock report), CI has no
-       and 3: a macro clock fed from a band B net,            their own zone, gates copied per zone           check of it
-       and butterfly A's gated tree with leaves
-       in band B
-DR-29  Peak list B's clock buffer 396 um from its  moderate  Buffer placed outside the edge that holds the   check-layout macro lead, run 15
+DR-27  123 clock-tree pins over the 150 ps slew    serious   CFAR B's gate copied for its registers in the   sign-off clock slew, run 16
+       limit, worst 0.86 ns, where CFAR B's gated             south zone
+       tree has buffers south of the target list
+DR-28  Clock nets still join both sides of rows 2  serious   Macro clocks fed only from nets driven in       check-layout macro crossing, run 16
+       and 3: a macro clock fed from a band B                 their own zone, gates copied per zone
+       net, and butterfly A's gated tree with
+       leaves in band B
+DR-29  Peak list B's clock buffer 396 um from its  moderate  Buffer placed outside the edge that holds the   check-layout macro lead, run 16
        pin, A_CLK slew 0.27 ns at slow                        clock pins
-DR-30  The upright list's Metal4 supply bars run   moderate  A Metal5 strap on every bar, tied to each       power grid script stop check (200 of 200
-       along the Metal5 macro straps: 58 of 200               crossing TopMetal1 strap                        bars), sign-off grid and IR, run 15
+DR-30  The upright list's Metal4 supply bars run   moderate  A Metal5 strap on every bar, tied to each       grid script stop check (200 of 200
+       along the Metal5 macro straps: 58 of 200               crossing TopMetal1 strap                        bars), sign-off grid and IR, run 16
        bars get a via
-DR-31  88 of list B's 340 nets have a cell south   moderate  None that converged: column fences stopped      open (run 14 trial B)
-       of the target list and detour round its                global placement (GPL-0305, then no
-       west end                                               progress)
-DR-32  Tap inputs 0.33 ns apart once gates and     minor     Taps padded by measurement after the gates      check-layout skew, run 15
+DR-31  88 of list B's 340 nets have a cell south   moderate  Target list turned to face north (run 16).      run 16; fences stopped global
+       of the target list and detour round its                Column fences did not converge                  placement (run 14 trial B)
+       west end
+DR-32  Tap inputs 0.33 ns apart once gates and     minor     Taps padded by measurement after the gates      check-layout skew, runs 15 and 16
        macro clocks hang on branch stages                     are fed
-DR-33  Macro inputs need hold buffers after all:   minor     None in the design, the plan corrected; hold    hold-buffer share, run 15
+DR-33  Macro inputs need hold buffers after all:   minor     None in the design, the plan corrected; hold    hold-buffer share, run 16
        fast-corner lead 0.24 to 0.51 ns against               buffers stay under 8%
        hold times of 0.34 to 0.40 ns
 =====  ==========================================  ========  ==============================================  =========================================

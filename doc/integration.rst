@@ -1,7 +1,6 @@
-==========================================
-Mimetite-RSP radar signal processor:
-integration notes
-==========================================
+======================================================
+Mimetite-RSP radar signal processor: integration notes
+======================================================
 
 1. Hand-off
 ===========

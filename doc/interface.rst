@@ -1,7 +1,6 @@
-======================================
-Mimetite-RSP radar signal processor:
-interface
-======================================
+==============================================
+Mimetite-RSP radar signal processor: interface
+==============================================
 
 1. Overview
 ===========

@@ -1,6 +1,6 @@
-================================================
+=================================================
 Run 10: peak list B and the global-route overflow
-================================================
+=================================================
 
 Run 09 left 913 overflow in the global route of the tree database. Its
 congestion report shows that most of it lies on gcells of zero capacity

@@ -1,6 +1,6 @@
-========================================
+=========================================
 Run 11: first detailed route and sign-off
-========================================
+=========================================
 
 The database of run 10, with no repair at global routing, was routed in
 detail, finished and streamed to GDS, and ``signoff`` judged it in every

@@ -13,16 +13,16 @@ report, a review or a failing test, and names it in its commit message.
 The table gives the function figures of CI on commit 848e3af, which
 carries the frozen RTL and the bench of that time.
 
-===========================  ======================  =====================
-Figure                       Measured                Bar
-===========================  ======================  =====================
-Bench runs                   10 of 10 pass           all
-Latency, U = 2               7,415 cycles            8,108 cycles
+===========================  =======================  =====================
+Figure                       Measured                 Bar
+===========================  =======================  =====================
+Bench runs                   10 of 10 pass            all
+Latency, U = 2               7,415 cycles             8,108 cycles
 Line coverage                99.47% (1,497 of 1,505)  90%
-Branch coverage              98.40% (740 of 752)     90%
-Mutants, all                 25 of 30 (83.3%)        85%
-Mutants, control             20 of 20                70%
-===========================  ======================  =====================
+Branch coverage              98.40% (740 of 752)      90%
+Mutants, all                 25 of 30 (83.3%)         85%
+Mutants, control             20 of 20                 70%
+===========================  =======================  =====================
 
 Coverage and mutants are part of the test command of CI (``make ci``,
 step ``function``), so every landing measures them.
