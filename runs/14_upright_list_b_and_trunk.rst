@@ -102,11 +102,13 @@ stage::
     [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
 
 The main route had no overflow and repair ended at -0.480 ns (136
-endpoints, ``u_solver.word``). The empty incremental route that
-``post_grt.tcl`` runs after diode insertion, so that the database keeps
-its routes, found three gcells one track over on the horizontal layers
-below the window macro (x = 1,418 to 1,426 um, y = 230 to 266 um) and,
-lacking ``-allow_congestion``, stopped the stage. It now keeps a result
-with overflow, as the main route does. Runs 15 and 16 continue from here.
+endpoints, ``u_solver.word``). The incremental route inside diode
+insertion (``repair_antennas`` in ``post_grt.tcl``) found three gcells one
+track over on the horizontal layers below the window macro (x = 1,418 to
+1,426 um, y = 230 to 266 um) and stopped the stage, because the flow's
+own incremental repair route had cleared the router's overflow allowance.
+Run 15 made the last empty incremental route keep overflow, which did not
+reach this case; run 16 met the same stop and sets the allowance again
+before diode insertion.
 
 Not done in run 14: detailed routing, extraction and sign-off.
