@@ -69,19 +69,13 @@ set_load 0.050 [get_ports tdo]
 # Asynchronous resets
 # ----------------------------------------------------------------------------
 
-# rst_n and presetn enter their own reset synchronizers. A zero input
-# delay on the domain clock starts each bound, which is the domain period
-# with no removal check.
+# rst_n and presetn are held high by case analysis in this mode, so they
+# keep an input delay and need no bound.
 set clk_ref  [at_mean_arrival clk]
 set pclk_ref [at_mean_arrival pclk]
 
 set_input_delay {*}$clk_ref  0.0 [get_ports rst_n]
 set_input_delay {*}$pclk_ref 0.0 [get_ports presetn]
-
-set_max_delay   7.5 -ignore_clock_latency -from [get_ports rst_n]   ;# core reset into rsp_reset_sync
-set_false_path -hold                      -from [get_ports rst_n]   ;# core reset into rsp_reset_sync
-set_max_delay  20.0 -ignore_clock_latency -from [get_ports presetn] ;# APB reset into rsp_reset_sync
-set_false_path -hold                      -from [get_ports presetn] ;# APB reset into rsp_reset_sync
 
 # ----------------------------------------------------------------------------
 # Sample and target streams (clk)
