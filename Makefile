@@ -166,7 +166,7 @@ $(BUILD)/cts.odb: $(BUILD)/cts.hash
 	cp $(ORFS_REPORTS)/macro_clocks.rpt $(BUILD)/macro_clocks.rpt
 	cp $(ORFS_RESULTS)/4_cts.odb $@
 
-# Global route with the gap capacities, repair and antenna diodes
+# Global route with the gap capacities and repair
 $(BUILD)/grt.odb: $(BUILD)/grt.hash
 	$(ORFS) clean_route
 	$(ORFS) grt
@@ -176,7 +176,6 @@ $(BUILD)/grt.odb: $(BUILD)/grt.hash
 	  grep '^Total ' $(ORFS_WORK)/logs/ihp-sg13g2/mimetite_rsp/base/5_1_grt.log | tail -n 1 | \
 	    grep -E '^Total +[0-9]+ +[0-9]+ +[0-9.]+% +0 / +0 / +0$$' > $(BUILD)/grt_congestion.rpt; \
 	fi
-	cp $(ORFS_REPORTS)/grt_antennas.log $(BUILD)/grt_antennas.log
 	cp $(ORFS_RESULTS)/5_1_grt.odb $@
 
 # Detailed route and fill cells

@@ -24,6 +24,8 @@ Run  Stage      WNS, ns   TNS, ns   Hold WNS  Overflow  DRC    Cell area,
 11   signoff    -15.259   -2997     -2.719    0         0      877,163
 12   signoff    -1.932    -74.76    -0.110    0         0      896,736
 13   grt (3)    -1.338    -190.5    -0.300    0         --     --
+14   grt (4)    -0.480    --        +0.019    0         --     --
+15   grt (3)    -0.871    -9.8      +0.050    0         --     --
 ===  =========  ========  ========  ========  ========  =====  ===========
 
 Runs 01 and 03 were read with ideal clocks and the function constraints. The worst slack of run 01 is ``tck`` (a recovery check into the ``tdo`` flop, removed in the RTL afterwards), and its clk setup slack was +0.128 ns. Its overflow comes from 10 rip-up rounds at an adjustment of 0.3 on every layer. Run 02 is a simulation and has no row. The
@@ -38,3 +40,9 @@ slack is the worst of all modes and corners (setup at slow in func, hold
 at slow in shift); its DRC count is that of the KLayout deck. Run 12 is
 ``make signoff`` on the ECO layout, read the same way (setup at slow in
 capture, hold at fast); its TNS is that of the worst mode.
+
+Run 13 is read with global-route parasitics. Runs 14 and 15 are the
+repair results with global-route parasitics and the fitted layer RC, as
+the flow logs them. Run 14 (4) stopped at the end of the global route
+stage (``GRT-0232``), and run 15 was stopped in the final stage once run
+16 superseded it.
