@@ -26,6 +26,7 @@ Run  Stage      WNS, ns   TNS, ns   Hold WNS  Overflow  DRC    Cell area,
 13   grt (3)    -1.338    -190.5    -0.300    0         --     --
 14   grt (4)    -0.480    --        +0.019    0         --     --
 15   grt (3)    -0.871    -9.8      +0.050    0         --     --
+16   signoff    +0.158    0.00      +0.017    0         0      884,810
 ===  =========  ========  ========  ========  ========  =====  ===========
 
 Runs 01 and 03 were read with ideal clocks and the function constraints. The worst slack of run 01 is ``tck`` (a recovery check into the ``tdo`` flop, removed in the RTL afterwards), and its clk setup slack was +0.128 ns. Its overflow comes from 10 rip-up rounds at an adjustment of 0.3 on every layer. Run 02 is a simulation and has no row. The
@@ -45,4 +46,6 @@ Run 13 is read with global-route parasitics. Runs 14 and 15 are the
 repair results with global-route parasitics and the fitted layer RC, as
 the flow logs them. Run 14 (4) stopped at the end of the global route
 stage (``GRT-0232``), and run 15 was stopped in the final stage once run
-16 superseded it.
+16 superseded it. Run 16 is
+``make signoff`` on the ECO layout, read as run 12 (setup at slow in func
+and mbist, hold at fast), with every mode meeting setup and hold.

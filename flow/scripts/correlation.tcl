@@ -32,7 +32,7 @@ proc endpoint_slack {pin} {
 set out [open $::env(OUT) w]
 if {![info exists ::env(ENDPOINTS)] || $::env(ENDPOINTS) eq ""} {
   # Register data pins only, recovery checks left out
-  set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+  set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -sort_by_slack \
     -to [get_clocks clk]]
   set count 0
   foreach path $paths {
