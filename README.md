@@ -8,7 +8,7 @@ solves range, radial velocity and azimuth for up to 64 targets per
 measurement. It is implemented flat in IHP SG13G2 at 133 MHz with twelve
 SRAM macros, eight scan chains and March C- MBIST under an IEEE 1149.1 TAP.
 
-![Routed block after the ECO round, run 12](runs/12_routed.png)
+![Routed block after the ECO round, run 16](runs/16_routed.png)
 
 The specification is in `doc/`: the plan (`doc/plan.rst`), the ports and
 registers (`doc/interface.rst`), the design review table
@@ -18,51 +18,55 @@ each run that decided something.
 
 ## Status
 
-The design is **not signed off**. One `make signoff` from a clean clone
-has reached GDS, an ECO round and a `signoff` verdict in every mode
-(run 12): `SIGNOFF FAIL`, with DRC, LVS, IR drop, gate simulation,
-equivalence and crossings passing and setup, hold, slew, clock-pin slew
-and six antenna nets missing. Every miss stands in `signoff/pending` with
-its figure. The RTL is frozen at commit 51a9168 (`runs/rtl_freeze.rst`).
-The table gives each target of the specification against the latest
-measured figure and the run that made it.
+The design is **not signed off**. The last `make signoff` from a clean
+clone (run 16, `runs/16_signoff.rst`) reached GDS, an ECO round and a
+`signoff` verdict in every mode. Setup and hold are met in every mode and
+corner, and DRC, LVS, antennas, IR drop, equivalence, crossings, gate
+simulation, coverage and mutants pass. Still open: slew and capacitance
+on some macro pins, clock-pin slew at typ on one leaf tree, and the
+project's own clk skew and macro clock lead at the slow corner. Every miss
+stands in `signoff/pending` with its figure, and `signoff` then reports
+`SIGNOFF OPEN`. The RTL is frozen at commit 51a9168, with one later change
+listed in `runs/rtl_freeze.rst`. The table gives each target of the
+specification against the latest measured figure and the run that made
+it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Latency, last sample to last target (U = 2) | 8,108 cycles | 7,415 cycles | bench `test=workload`, run 12 |
-| Cells without buffers and ties | 33,000 planned, 66,000 ceiling | 38,854 on the ECO layout (33,260 at synthesis) | `signoff` size, run 12; run 01 |
-| Bench runs on RTL and the ECO netlist | all pass | 10 of 10; gate simulation 20 of 20 | run 12 |
-| Line and branch coverage | 90% each | 99.5%, 98.4% | CI on commit 848e3af |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 25 of 30, 20 of 20 (open) | CI on commit 848e3af |
-| Equivalence, RTL match, crossings | proved, 17 listed | pass, 17 of 17 | run 12 |
-| Setup, slow corner, every mode | 0 ns | -1.164 ns in func (55 endpoints), -1.932 ns in capture | run 12 |
-| Hold, every corner and mode | 0 ns | -0.110 ns at fast (20 endpoints) | run 12 |
-| Slew and capacitance | Liberty limits | 218 and 81 pins over at slow | run 12 |
-| Clock-pin slew at typ | 150 ps | 1,432 ps on 12 pins | run 12 |
-| clk skew at slow (own check) | 0.75 ns | 1.439 ns | `check-layout`, run 12 |
-| Hold buffers | under 8% of cell area | 1.67% | run 12 |
-| Utilization | 52% | 52.7% | run 12 |
-| Global-route overflow | 0 | 0 | runs 10 and 12 |
-| DRC, LVS | clean | 0 markers of 862 rules, LVS pass | run 12 |
-| Antenna | clean | 6 nets after the ECO's reroute | run 12 |
-| Static IR drop at the FFT-phase power | 1.6% per rail | VDD 0.554%, VSS 0.505% | run 12 |
-| Power on the workload, typ | estimate | 106.3 mW | run 12 |
-| Scan chains | 8 within 1% | 787 to 788 flops, shift passes on the ECO netlist | `check-scan`, run 12 |
-| MBIST through the TAP on the ECO netlist | pass, report a fault | pass, faults found with macro and address | `check-mbist`, run 12 |
+| Latency, last sample to last target (U = 2) | 8,108 cycles | 7,415 cycles | bench `test=workload`, run 16 |
+| Cells without buffers and ties | 33,000 planned, 66,000 ceiling | 38,852 on the ECO layout (48,968 mapped at synthesis) | `signoff` size, run 16 |
+| Bench runs on RTL and the ECO netlist | all pass | 10 of 10; gate simulation 20 of 20 | run 16 |
+| Line and branch coverage | 90% each | 99.5%, 98.4% | run 16 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | run 16 |
+| Equivalence, RTL match, crossings | proved, every crossing listed | pass, 15 of 15 items | run 16 |
+| Setup, slow corner, every mode | 0 ns | +0.158 ns (func, mbist), +0.164 ns (capture), +0.972 ns (shift) | run 16 |
+| Hold, every corner and mode | 0 ns | +0.017 ns at fast | run 16 |
+| Slew and capacitance | Liberty limits | 111 and 10 pins over at slow (open) | run 16 |
+| Clock-pin slew at typ | 150 ps | 596 ps on 160 of 6,323 pins (open) | run 16 |
+| clk skew (own check) | 0.75 ns | 0.888 ns at slow (open), 0.530 ns at fast | `check-layout`, run 16 |
+| Macro clock lead at slow (own check) | 0.5 to 1.0 ns | 8 of 12 in band, 4 at 1.016 to 1.050 ns (open) | `check-layout`, run 16 |
+| Hold buffers | under 8% of cell area | 0.47% | run 16 |
+| Outline and utilization | 3,590,000 um2 at most, 52% | 3,588,242 um2, 52.4% | run 16 |
+| Global-route overflow | 0 | 4 gcells one track over, none after detailed routing | run 16 |
+| DRC, LVS | clean | 0 markers of 862 rules, LVS pass | run 16 |
+| Antenna | clean | 0 nets | run 16 |
+| Static IR drop at the FFT-phase power | 1.6% per rail | VDD 0.491%, VSS 0.535% | run 16 |
+| Power on the workload, typ | estimate | 100.1 mW | run 16 |
+| Scan chains | 8 within 1% | 787 to 788 flops, shift passes on the ECO netlist | `check-scan`, run 16 |
+| MBIST through the TAP on the ECO netlist | pass, report a fault | pass, faults found with macro and address | `check-mbist`, run 16 |
 
-The remaining timing and slew misses come from nets routed round the
-buffer rows and peak list B, whose load the flow's Metal5 model
-underestimates by a factor of about 2.4, and from a clk trunk net across
-rows 2 and 3 (run 12). With a Metal5 capacitance fitted to the
-extraction, repair at global routing still ends at -1.338 ns (run 13), so
-those paths need placement that keeps their cells on one side of the
-macros. The mutant bar is one short; the survivors
-and why the bench does not catch them are listed in `signoff/pending`.
-The APB write data held in the pclk domain feeds the window macro's pin
-register without an enable, so that crossing is listed as `other` and is
-not verified by `signoff`. No SDC limits clock-path slew, so the
-project's own clock-slew check has nothing to judge. Views for chip
-integration (`make views`) have not been written yet.
+Peak list B stands upright on the east edge, the target list's pins face
+the solver, and the top of the clk tree is placed from the floorplan
+(`doc/plan.rst`, sections 8 and 9). The remaining misses have known
+causes. The placer put peak list B's tie cells at the upright macro's
+south-east corner, as if its pins faced east, which gives the worst
+slews, and the tree builder placed the south-east leaf buffers under the
+target list. The layer RC of the flow is fitted to the sign-off
+extraction by `flow/scripts/fit_layer_rc.py`; global-route slack was
+0.16 ns pessimistic on average against sign-off in run 16. No SDC limits
+clock-path slew, so the project's own clock-slew check has nothing to
+judge. The views for chip integration (`make views`) were written from
+run 16's ECO database.
 
 ## Building and testing
 
@@ -83,7 +87,9 @@ floorplan and scan check with its self-test. It takes about 20 minutes on
 when the content of its inputs changes. `make signoff` runs the whole sign-off and every own
 check (`check-floorplan`, `check-reset`, `check-mbist`, `check-scan`,
 `check-layout`); each own check has a `-selftest` target that shows it
-failing on a bad input.
+failing on a bad input. `make views` writes the Liberty view of each
+corner, the SPEF, the netlist and the abstract LEF into
+`build/mimetite_rsp/views/`, next to the GDS (`build/mimetite_rsp/eco.gds`).
 
 ## Tools
 
