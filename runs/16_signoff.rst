@@ -160,7 +160,9 @@ of about 0.15 ns is met in the mean, not endpoint by endpoint.
 ======================
 
 A second whole ``signoff`` run with ``--record``, on the same layout from
-a clone of the same commit, renewed ``runs/signoff.csv``. ``make views``
+a clone of commit 18af56b with the pending list of this record, renewed
+``runs/signoff.csv`` and ended ``SIGNOFF OPEN`` (26 checks passed, open
+clocks and electrical). ``make views``
 wrote the Liberty views (one corner a session), the SPEF of each corner,
 the netlist and the abstract LEF from the ECO database.
 
