@@ -140,7 +140,7 @@ REPORT = SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
            QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(NUM_CORES) -exit
 
 CTS_INPUTS   = $(BUILD)/placed.odb flow/config.mk $(FLOW_SDC) \
-               flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
+               flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/clock_procs.tcl
 GRT_INPUTS   = $(BUILD)/cts.odb flow/config.mk flow/scripts/pre_grt.tcl \
                flow/scripts/route_capacity.tcl flow/scripts/fastroute.tcl \
                flow/scripts/post_grt.tcl
@@ -223,7 +223,8 @@ $(BUILD)/final_timing.rpt: $(BUILD)/final.gds flow/scripts/stage_report.tcl
 # report and GDS steps run on it unchanged
 ECO_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/mimetite_rsp/eco
 ECO_INPUTS  = $(BUILD)/final.gds flow/config.mk $(FLOW_SDC) \
-              flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/layer_rc.tcl
+              flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/layer_rc.tcl \
+              flow/scripts/clock_procs.tcl
 
 .PHONY: eco
 

@@ -8,15 +8,7 @@ set dbu   [$block getDefUnits]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# STA pin of an instance pin. The database escapes the brackets of bus
-# names, and the timer's names carry no escapes.
-proc ::sta_pin {inst pin} {
-  return [get_pins [string map {\\ ""} "[$inst getName]/$pin"]]
-}
-
-proc ::late_arrival {inst pin} {
-  return [get_property [::sta_pin $inst $pin] arrival_max_rise]
-}
+source [file join [file dirname [file normalize [info script]]] clock_procs.tcl]
 
 # ----------------------------------------------------------------------------
 # Clock tree nets
@@ -49,32 +41,78 @@ proc ::fanout {net} {
   return $count
 }
 
-# Registers of a wrapper that drive its macro, through buffers
-proc ::pin_registers {macro wrapper} {
-  set found [dict create]
-  foreach iterm [$macro getITerms] {
-    if {![$iterm isInputSignal] || [string match *CLK [[$iterm getMTerm] getName]]} continue
-    set net [$iterm getNet]
-    while {$net ne "NULL"} {
-      set driver ""
-      foreach term [$net getITerms] {
-        if {[$term isOutputSignal]} {
-          set driver $term
+# ----------------------------------------------------------------------------
+# Tree buffers beside their sinks
+# ----------------------------------------------------------------------------
+
+# The tree builder put the south-east leaf buffers in the strip under the
+# target list, while their registers stand above it (596 ps clock slew at
+# typ, 39 nets across the list, run 16). A tree buffer that has a macro
+# between itself and every one of its sinks is moved to the middle of its
+# sinks. Leaf nets go first, so that a parent moved later follows the new
+# places of its children.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+
+proc ::apart {x0 y0 x1 y1 box} {
+  if {$x0 >= [$box xMin] && $x0 <= [$box xMax] && $x1 >= [$box xMin] && $x1 <= [$box xMax]} {
+    return [expr {($y0 < [$box yMin] && $y1 > [$box yMax]) || ($y1 < [$box yMin] && $y0 > [$box yMax])}]
+  }
+  if {$y0 >= [$box yMin] && $y0 <= [$box yMax] && $y1 >= [$box yMin] && $y1 <= [$box yMax]} {
+    return [expr {($x0 < [$box xMin] && $x1 > [$box xMax]) || ($x1 < [$box xMin] && $x0 > [$box xMax])}]
+  }
+  return 0
+}
+
+set tree_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    lappend tree_buffers $inst
+  }
+}
+
+set moved 0
+for {set round 0} {$round < 6} {incr round} {
+  set moved_now 0
+  foreach buffer $tree_buffers {
+    set net [[$buffer findITerm X] getNet]
+    if {$net eq "NULL"} continue
+    lassign [$buffer getLocation] bx by
+    set xs {}
+    set ys {}
+    set separated 1
+    foreach sink [$net getITerms] {
+      if {![$sink isInputSignal]} continue
+      lassign [[$sink getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+      set blocked 0
+      foreach box $macro_boxes {
+        if {[::apart $bx $by $x $y $box]} {
+          set blocked 1
+          break
         }
       }
-      if {$driver eq ""} break
-      set inst [$driver getInst]
-      if {[$inst findITerm CLK] ne "NULL"} {
-        if {[string match $wrapper.* [$inst getName]]} {
-          dict set found $inst 1
-        }
+      if {!$blocked} {
+        set separated 0
         break
       }
-      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
-      set net [[$inst findITerm A] getNet]
     }
+    if {!$separated || ![llength $xs]} continue
+    $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    incr moved_now
   }
-  return [dict keys $found]
+  incr moved $moved_now
+  if {!$moved_now} break
+}
+utl::info FLW 953 "post_cts: $moved tree buffers moved beside their sinks"
+if {$moved} {
+  detailed_placement
+  estimate_parasitics -placement
 }
 
 # ----------------------------------------------------------------------------
@@ -104,10 +142,6 @@ proc ::register_arrivals {net} {
     }
   }
   return $found
-}
-
-proc ::mean {values} {
-  return [expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}]
 }
 
 set gates {}

@@ -20,6 +20,53 @@ foreach inst [[ord::get_db_block] getInsts] {
 utl::info FLW 941 "pre_cts: [llength $::macro_clock_pins] macro clock pins held back from the tree"
 
 # ----------------------------------------------------------------------------
+# Tie cells at their macro pins
+# ----------------------------------------------------------------------------
+
+# The placer put the tie cells of peak list B's unused inputs at the
+# upright macro's south end, 360 to 500 um from their pins (1.2 ns slew at
+# slow, run 16). A tie cell whose only load is a macro pin is placed just
+# outside the macro's face at that pin, where it is over 30 um away.
+set tie_block [ord::get_db_block]
+set tie_gap   [expr {2 * [$tie_block getDefUnits]}]
+set tie_reach [expr {30 * [$tie_block getDefUnits]}]
+set tie_count 0
+foreach inst [$tie_block getInsts] {
+  if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst} {
+        lappend loads $other
+      }
+    }
+  }
+  if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isBlock]} continue
+
+  set load  [lindex $loads 0]
+  set box   [[$load getInst] getBBox]
+  lassign [$load getAvgXY] found x y
+  lassign [$inst getLocation] tie_x tie_y
+  if {!$found || abs($tie_x - $x) + abs($tie_y - $y) < $tie_reach} continue
+  set width  [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set faces [list \
+    [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $tie_gap - $width}] [expr {$y - $height / 2}]] \
+    [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $tie_gap}]          [expr {$y - $height / 2}]] \
+    [list [expr {$y - [$box yMin]}] [expr {$x - $width / 2}] [expr {[$box yMin] - $tie_gap - $height}]] \
+    [list [expr {[$box yMax] - $y}] [expr {$x - $width / 2}] [expr {[$box yMax] + $tie_gap}]]]
+  lassign [lindex [lsort -integer -index 0 $faces] 0] distance place_x place_y
+  $inst setLocation $place_x $place_y
+  incr tie_count
+}
+if {$tie_count} {
+  detailed_placement
+}
+utl::info FLW 954 "pre_cts: $tie_count tie cells placed at their macro pins"
+
+# ----------------------------------------------------------------------------
 # clk trunk
 # ----------------------------------------------------------------------------
 
