@@ -60,7 +60,7 @@ Shift-DR. ``scan_out`` is 0 whenever the gated scan enable is 0.
 2.2 Pin order
 -------------
 
-The south edge carries 221 pins, from west to east, in the hub's order
+The south edge carries 219 pins, from west to east, in the hub's order
 below. Buses run from bit 0 in the west.
 
 =====  ===============================================

@@ -553,7 +553,7 @@ unit.
 8.3 Pins
 --------
 
-The hub's signals (220 pins) are on the south edge in the hub's order
+The hub's signals (219 pins) are on the south edge in the hub's order
 (Mimetite-RSP interface, section 2.2), which puts ``clk`` at about 900 um,
 under the east half of the buffer stack where most clock sinks are. TAP and
 scan pins are on the west edge within the south strip.
