@@ -2,78 +2,174 @@
 Mimetite-RSP radar signal processor: integration notes
 ======================================================
 
-1. Hand-off
-===========
-
-Mimetite-RSP is delivered as a hard block for the chip top. The Makefile
-builds each view from the repository, and none of them is committed. The
-table lists the views and the targets that write them.
-
-==================  ==============================  =====================================
-View                Target                          Contents
-==================  ==============================  =====================================
-GDS                 ``make gds``                    layout, Metal1 to TopMetal1
-LEF                 ``make views``                  abstract with pins and obstructions
-Liberty             ``make views``                  one timing view per corner, each
-                                                    written in a session of its own
-Netlist             ``make views``                  final Verilog netlist with scan
-SPEF                ``make views``                  parasitics at the slow and fast
-                                                    corners
-SDC                 ``flow/sdc/``                   one file per mode (func, mbist,
-                                                    shift, capture)
-Pin order           ``doc/interface.rst``           section 2.2 of the interface
-MBIST and scan      ``make check-mbist``,           simulation results on the final
-results             ``make check-scan``             netlist
-==================  ==============================  =====================================
-
-2. Power-up and resets
-======================
-
-``trst_n`` must be driven low at chip power-up, because the scan-mode and
-MBIST bits live in the TAP and have no other reset. Keeping them out of the
-core reset lets the tester reset the core while scan mode stays set. The
-three resets are independent, and each must be held for at least its
-minimum length (plan, section 3): 120 ns for ``rst_n``, 80 ns for
-``presetn`` and 200 ns for ``trst_n``. ``rst_n`` acts three ``clk`` edges
-after it falls, so ``clk`` must run while it is low.
-
-After ``rst_n`` the window memory keeps its content, but after MBIST it
-holds test patterns. Software loads the window (``WINDOW[n]``), writes the
-configuration and then sets ``CTRL.RUN``.
-
-3. Clocks
-=========
-
-``clk``, ``pclk`` and ``tck`` are asynchronous to one another in function,
-and the block needs no relation between them. In shift mode the tester
-drives all three from one 25 MHz source with one phase. ``clk`` enters at
-about 900 um from the west end of the south edge, under the buffer stack,
-where most clock sinks are. The block's own trees keep the kit's fanout
-limit of 8 and place the macro clock pins about 0.7 ns ahead of their pin
-registers (plan, section 9).
-
-4. Power
+1. Block
 ========
 
-The block's supply pins are TopMetal1 straps. The chip connects them from
-its TopMetal2 straps through six taps per rail, in a 3 x 2 array at 1/6,
-1/2 and 5/6 of the core width and 1/4 and 3/4 of its height. The block
-draws nothing on TopMetal2. Static drop inside the block must stay within
-1.6% at the FFT-phase power, which leaves the chip its share of the 2%
-budget at 1.25 times that power. Where the chip's straps run beside the
-block's TopMetal1, the kit's TopMetal2 rule TM2.bR applies to the chip's
-own lines only.
+Mimetite-RSP is delivered to the chip top as a hard block, the flat level
+``mimetite_rsp`` in IHP SG13G2 with twelve SRAM macros of the kit. It is
+clocked by the hub at 133 MHz (``clk``) and 50 MHz (``pclk``) and by the
+test pads at 20 MHz (``tck``). The ports and registers are given in the
+interface specification, and the processing in the plan.
 
-5. Test access
-==============
+Every figure in this document comes from run 16, whose ECO database is the
+one the views are written from. The block is not signed off. Setup and
+hold are met in every mode and corner, and DRC, LVS and antennas are
+clean, but slew and capacitance on some macro pins, clock-pin slew at the
+typical corner on one leaf tree, and the project's own limits on ``clk``
+skew and macro clock lead at the slow corner stay open. Figures that rest
+on the SRAM macros as black boxes are marked *(black box)*, and those that
+rest on typical-only data are marked *(typical only)*.
 
-The TAP (interface, section 5) selects the test modes. For scan, the tester
-sets the scan-mode bit through SCAN_MODE, then drives ``scan_en`` and the
-eight chains at 25 MHz. Scan mode bypasses both reset synchronizers, so
-``rst_n`` and ``presetn`` reach their registers directly. The tester must
-hold both high through shift and capture, because a reset edge in a
-capture cycle would reach the macro pin-register enables within that
-cycle. The capture constraints set both resets by case analysis, and the
-scan simulation holds them high. For MBIST it sets the MBIST bit through
-MBIST_CTRL, waits about 20 us, and reads MBIST_STAT. Setting the MBIST bit
-aborts any measurement in progress.
+2. Outline and pins
+===================
+
+2.1 Outline
+-----------
+
+The table gives the outline as the run 16 database holds it, with the
+origin at the lower-left corner of the die.
+
+=====================  ==========================================
+Item                   Value
+=====================  ==========================================
+Die                    2,280.16 x 1,573.68 um, 3,588,242 um2
+Core                   x = 10.08 to 2,269.92 um,
+                       y = 11.34 to 1,561.14 um, 3,502,300 um2
+Signal routing         Metal1 to Metal5
+Supply                 TopMetal1 (pins), Metal5 and Metal1 inside
+TopMetal2, TopVia2     none drawn
+Cell utilization       52.4% of the core
+=====================  ==========================================
+
+TopMetal2 over the block belongs to the chip. The merged GDS of run 16
+holds no shape on TopMetal2 or TopVia2.
+
+2.2 Signal pins
+---------------
+
+Signal pins lie on two edges only. The north and east edges carry no pin.
+The table gives their layers and positions in the run 16 database, where n
+counts the pins of an edge from 1 and each position is a pin's centre.
+
+=====  =====  ======  ===============  ==============================
+Edge   Pins   Layer   Pin size (um)    Centre (um)
+=====  =====  ======  ===============  ==============================
+South  219    Metal2  0.20 x 0.80      x = 41.28 + 10.08 (n - 1),
+                                       y = 0.4
+West   22     Metal3  0.80 x 0.20      x = 0.4,
+                                       y = 20.16 + 10.08 (n - 1)
+=====  =====  ======  ===============  ==============================
+
+The south pins run from x = 41.28 um to 2,238.72 um and the west pins from
+y = 20.16 um to 231.84 um, so that the west pins stay within the south
+strip of the floorplan. Every pin touches the die edge.
+
+2.3 Pin order
+-------------
+
+The south edge carries the hub's signals in the hub's order (interface
+specification, section 2.2), from west to east, with every bus from bit 0
+in the west. The table gives the groups with their first and last pin
+centres.
+
+=====  ===============================================  =====  =====================
+Order  Pins                                             Count  x (um)
+=====  ===============================================  =====  =====================
+1      ``apb_prdata[0:31]``                             32     41.28 to 353.76
+2      ``apb_pready``, ``apb_pslverr``, ``irq``         3      363.84 to 384.00
+3      ``apb_psel``, ``apb_penable``, ``apb_pwrite``    3      394.08 to 414.24
+4      ``apb_paddr[0:11]``                              12     424.32 to 535.20
+5      ``apb_pwdata[0:31]``                             32     545.28 to 857.76
+6      ``pclk``, ``presetn``                            2      867.84, 877.92
+7      ``clk``, ``rst_n``                               2      888.00, 898.08
+8      ``smp_valid``, ``smp_tag[0:1]``,                 67     908.16 to 1,573.44
+       ``smp_data[0:63]``
+9      ``tgt_ready``, ``tgt_valid``,                    66     1,583.52 to 2,238.72
+       ``tgt_data[0:63]``
+=====  ===============================================  =====  =====================
+
+The west edge carries the test pins, from south to north, in the order
+below.
+
+=====  ==========================================  =====================
+n      Pins                                        y (um)
+=====  ==========================================  =====================
+1-6    ``trst_n``, ``tck``, ``tms``, ``tdi``,      20.16 to 70.56
+       ``tdo``, ``scan_en``
+7-22   ``scan_in[i]``, ``scan_out[i]`` in pairs,   80.64 to 231.84
+       i = 0 to 7
+=====  ==========================================  =====================
+
+3. Power
+========
+
+3.1 Supply pins
+---------------
+
+The block's supply pins ``VDD`` and ``VSS`` are its vertical TopMetal1
+straps. The table gives them as the run 16 database holds them.
+
+=====================  ==================================================
+Item                   Value
+=====================  ==================================================
+Layer, direction       TopMetal1, vertical
+Width, pitch           6.00 um, 75.60 um per rail, rails alternating
+Centres, ``VSS``       x = 28.98 + 75.60 k um, k = 0 to 29
+Centres, ``VDD``       x = 66.78 + 75.60 k um, k = 0 to 29
+Extent                 the core height, y = 10.71 to 1,561.77 um
+Shorter pieces         seven, in gaps between macros at x = 719.66,
+                       726.50 and 1,449.26 um
+=====================  ==================================================
+
+3.2 Taps
+--------
+
+The chip feeds each rail from its TopMetal2 straps through six taps, a
+3 x 2 array at 1/6, 1/2 and 5/6 of the core width and 1/4 and 3/4 of its
+height. Each tap sits on the centre line of the nearest TopMetal1 strap of
+its rail, at most 26 um from the array point, and is 6 x 6 um. The chip's
+TopMetal2 straps must reach every one of the twelve taps below with
+TopVia2, because the block's drop in section 3.3 is measured with its
+supply applied there and nowhere else. The taps of both rails lie at
+y = 398.79 and 1,173.69 um, and the table gives their x positions.
+
+====================  ==================  ==================
+Array point x (um)    ``VDD`` tap x (um)  ``VSS`` tap x (um)
+====================  ==================  ==================
+386.72                369.18              406.98
+1,140.00              1,125.18            1,162.98
+1,893.28              1,881.18            1,918.98
+====================  ==================  ==================
+
+The block draws no TopMetal2, so every TopMetal2 line over it is the
+chip's, and the chip's straps keep the kit's TopMetal2 spacing rule
+(TM2.bR) among themselves. Lines must be 5.0 um apart wherever one of them
+is wider than 5.0 um and they run side by side for more than 50 um.
+
+3.3 IR-drop share
+-----------------
+
+Static drop from the supply at the cells must stay within 2% per rail at
+1.25 times the FFT-phase power. The FFT-phase power of run 16 is 100.1 mW,
+about 83 mA per rail at 1.2 V *(typical only)*. It is taken at the typical
+corner from the workload run between the figures ``fft_start_ns`` and
+``fft_end_ns`` (63,064 to 97,624 ns), with activity from a simulation
+without cell delays, so glitch power is left out. The block's drop was
+measured with ideal supplies at the six taps of each rail, and since drop
+is linear in current it scales by 1.25. The drops of the block and of the
+chip's grid add, so the chip's grid may take the rest of the 2% from its
+supply to the taps. The table gives the shares.
+
+====  =================  =================  =================  =================
+Rail  Block, FFT phase   Block, 1.25 x      Left to the chip,  Worst point in
+      (run 16)           (scaled)           1.25 x             the block (um)
+====  =================  =================  =================  =================
+VDD   0.491%, 5.89 mV    0.613%, 7.36 mV    1.387%, 16.64 mV   1,994.6, 97.8
+VSS   0.535%, 6.42 mV    0.669%, 8.03 mV    1.331%, 15.97 mV   2,049.4, 94.9
+====  =================  =================  =================  =================
+
+At 1.25 times the FFT-phase power the block draws about 104 mA per rail.
+The specification's limit for the block alone is 1.6% at the FFT-phase
+power, which is the whole 2% at 1.25 times it. The shares above are
+therefore those of the run 16 layout, and a later layout needs its own
+measurement.
