@@ -18,7 +18,10 @@ clean, but slew and capacitance on some macro pins, clock-pin slew at the
 typical corner on one leaf tree, and the project's own limits on ``clk``
 skew and macro clock lead at the slow corner stay open. Figures that rest
 on the SRAM macros as black boxes are marked *(black box)*, and those that
-rest on typical-only data are marked *(typical only)*.
+rest on typical-only data are marked *(typical only)*. The typical-only
+data are the power, taken at the typical corner alone, and the parasitics,
+because the kit's extraction rules are nominal and the slow and fast
+corners scale their capacitance by 1.12 and 0.88.
 
 2. Outline and pins
 ===================
@@ -173,3 +176,145 @@ The specification's limit for the block alone is 1.6% at the FFT-phase
 power, which is the whole 2% at 1.25 times it. The shares above are
 therefore those of the run 16 layout, and a later layout needs its own
 measurement.
+
+4. Clocks and resets
+====================
+
+4.1 Clocks
+----------
+
+The three clocks are asynchronous to one another in function, MBIST and
+capture, and the block needs no phase or frequency relation between them.
+Every crossing passes a two-stage synchronizer or is held data qualified
+by one. In scan shift the tester drives all three from one source in one
+phase (section 6.3). The table gives the clocks and their ports.
+
+=========  ================  ==============  ====================
+Clock      Function          Scan shift      Port
+=========  ================  ==============  ====================
+``clk``    7.5 ns, 133 MHz   40 ns, 25 MHz   south, x = 888.00 um
+``pclk``   20 ns, 50 MHz     40 ns, 25 MHz   south, x = 867.84 um
+``tck``    50 ns, 20 MHz     40 ns, 25 MHz   west, y = 30.24 um
+=========  ================  ==============  ====================
+
+The block is timed with 0.23 ns of setup and 0.05 ns of hold uncertainty
+on every clock, which must cover the jitter of the chip's clocks, and with
+5% derates early and late on cells and nets.
+
+4.2 Insertion delay and skew
+----------------------------
+
+The port budgets of section 5 count from the mean clock arrival at the
+block's registers, midway between early and late, so the chip balances the
+hub's clocks against these means. The table gives the means from the
+sign-off of run 16 and, at slow and fast, the spread of the late arrivals
+(with the 5% derate) from the project's layout check of run 16, both on
+the extracted parasitics *(typical only)*. The last column gives the
+number of registers on port paths and how far they lie from the mean at
+most.
+
+======  =======  ===========  ==================  ==========  ==============
+Clock   Corner   Mean (ns)    Late arrivals (ns)  Skew (ns)   Port registers
+======  =======  ===========  ==================  ==========  ==============
+clk     slow     2.780        2.617 to 3.504      0.888       204, 0.261 ns
+clk     typ      1.738        (not measured)                  204, 0.176 ns
+clk     fast     1.159        1.033 to 1.564      0.530       204, 0.147 ns
+pclk    slow     0.549        0.570 to 0.588      0.018       55, 0.011 ns
+pclk    typ      0.347        (not measured)                  55, 0.009 ns
+pclk    fast     0.237        0.242 to 0.254      0.012       55, 0.008 ns
+tck     slow     0.791        0.815 to 0.888      0.072       34, 0.057 ns
+tck     typ      0.500        (not measured)                  34, 0.037 ns
+tck     fast     0.337        0.338 to 0.366      0.028       34, 0.022 ns
+======  =======  ===========  ==================  ==========  ==============
+
+The ``clk`` skew at slow is over the project's own limit of 0.75 ns and
+stays open. Its latest sinks are the leaf nets of the south-east tree round
+the target list. Setup and hold are met with it in every mode and corner.
+
+4.3 Resets
+----------
+
+Each domain has its own active-low reset, and each can be applied alone.
+``trst_n`` must be driven low at chip power-up, because the scan-mode and
+MBIST bits live in the TAP and no other reset clears them. The table gives
+each reset's minimum asserted length (plan, section 3), the clock that must
+run, and what the reset does when it is applied alone.
+
+===========  ==============  ==========  ============================================
+Reset        Minimum length  Clock       Applied alone
+===========  ==============  ==========  ============================================
+``rst_n``    120 ns (16      ``clk``     Takes effect three ``clk`` edges after it
+             ``clk``, 6                  falls and ends three edges after it rises.
+             ``pclk``                    Clears the sequencer, the datapath, the
+             cycles)                     target list pointers, the output
+                                         (``tgt_valid`` falls), the register file
+                                         and the MBIST controller. Macro contents,
+                                         the window included, are kept. APB accesses
+                                         that start while it is visible complete
+                                         with ``apb_pslverr``.
+``presetn``  80 ns (4        ``pclk``    Clears the pclk side of the APB bridge.
+             ``pclk``, 10                ``apb_pready`` and ``irq`` fall at once. A
+             ``clk``                     request already with the core completes
+             cycles)                     there. The core is not reset.
+``trst_n``   200 ns (4       none        Resets the TAP to Test-Logic-Reset, selects
+             ``tck``                     IDCODE and clears the scan-mode and MBIST
+             cycles)                     bits. A running MBIST stops. The TAP
+                                         follows ``tms`` from the first rising
+                                         ``tck`` edge after release.
+===========  ==============  ==========  ============================================
+
+After ``rst_n`` alone the window memory keeps its coefficients, so software
+writes the configuration and sets ``CTRL.RUN`` without reloading it.
+
+5. Port timing
+==============
+
+Each port budget is the part of its clock's period that the chip takes
+outside the block, counted from the mean clock arrival of section 4.2. An
+input budget of 0.0 to 3.0 ns means that the chip's data changes at the
+pin no earlier than the clock edge and is stable no later than 3.0 ns
+after it. An
+output budget of 0.0 to 3.4 ns means that the chip needs the data 3.4 ns
+before the next edge and the block holds it until the edge itself. The
+table gives the budgets of the mode constraints (interface specification,
+section 2.1).
+
+================================  ===========  ============  ============  ====================
+Ports                             Clock        Input (ns)    Output (ns)   Modes
+================================  ===========  ============  ============  ====================
+``smp_valid``, ``smp_tag``,       ``clk``      0.0 to 3.0                  all
+``smp_data``
+``tgt_ready``                     ``clk``      0.0 to 3.4                  all
+``tgt_valid``, ``tgt_data``       ``clk``                    0.0 to 3.4    all
+``apb_psel``, ``apb_penable``,    ``pclk``     0.0 to 9.0                  all
+``apb_pwrite``, ``apb_paddr``,
+``apb_pwdata``
+``apb_prdata``, ``apb_pready``,   ``pclk``                   0.0 to 9.0    all
+``apb_pslverr``, ``irq``
+``tms``, ``tdi``, ``trst_n``      ``tck``      0.0 to 25.0                 all
+``tdo``                           ``tck``,                   0.0 to 25.0   all
+                                  falling
+``scan_en``, ``scan_in[1:7]``     ``clk``      0.0 to 18.0                 shift
+``scan_in[0]``                    ``tck``      0.0 to 18.0                 shift
+``scan_out[0:7]``                 ``clk``                    0.0 to 18.0   shift
+``scan_in[0:7]``                  ``clk``      0.0 to 3.375                func, mbist, capture
+================================  ===========  ============  ============  ====================
+
+In shift the hub's ports keep their budgets against the 40 ns clocks.
+``tdo`` changes on the falling edge of ``tck``, and its budget counts from
+that edge. ``scan_in[0]`` feeds the TAP's falling-edge ``tdo`` flop at the
+head of chain 0, so it is timed against ``tck``. Outside shift the scan
+inputs are idle behind the gated scan enable, and ``scan_out`` is held at 0.
+
+The resets have bounds instead of budgets. ``rst_n`` reaches its
+synchronizer within 7.5 ns and ``presetn`` within 20 ns in function and
+MBIST, both with no removal check. In shift both reach the register reset
+pins directly within 40 ns, and in capture both are held high. ``trst_n``
+is timed as recovery and removal at the TAP registers within its 25 ns
+budget.
+
+The budgets hold for the drivers and loads of the constraints. An
+``sg13g2_buf_2`` drives each hub and TAP input, and the scan inputs in
+shift, and an ``sg13g2_buf_4`` drives every other input, the clocks and
+resets among them. Every output drives 20 fF, and ``tdo`` and
+``scan_out`` drive 50 fF.
