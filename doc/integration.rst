@@ -63,9 +63,8 @@ West   22     Metal3  0.80 x 0.20      x = 0.4,
                                        y = 20.16 + 10.08 (n - 1)
 =====  =====  ======  ===============  ==============================
 
-The south pins run from x = 41.28 um to 2,238.72 um and the west pins from
-y = 20.16 um to 231.84 um, so that the west pins stay within the south
-strip of the floorplan. Every pin touches the die edge.
+Every pin touches the die edge. The west pins end at y = 231.84 um, within
+the south strip of the floorplan.
 
 2.3 Pin order
 -------------
@@ -91,17 +90,10 @@ Order  Pins                                             Count  x (um)
        ``tgt_data[0:63]``
 =====  ===============================================  =====  =====================
 
-The west edge carries the test pins, from south to north, in the order
-below.
-
-=====  ==========================================  =====================
-n      Pins                                        y (um)
-=====  ==========================================  =====================
-1-6    ``trst_n``, ``tck``, ``tms``, ``tdi``,      20.16 to 70.56
-       ``tdo``, ``scan_en``
-7-22   ``scan_in[i]``, ``scan_out[i]`` in pairs,   80.64 to 231.84
-       i = 0 to 7
-=====  ==========================================  =====================
+The west edge carries, from south to north, ``trst_n``, ``tck``, ``tms``,
+``tdi``, ``tdo`` and ``scan_en`` at n = 1 to 6, then ``scan_in[i]`` and
+``scan_out[i]`` in pairs for i = 0 to 7. Section 6.2 gives the positions of
+the scan pins.
 
 3. Power
 ========
@@ -211,21 +203,16 @@ sign-off of run 16 and, at slow and fast, the spread of the late arrivals
 (with the 5% derate) from the project's layout check of run 16, both on
 the extracted parasitics *(typical only)*. The last column gives the
 number of registers on port paths and how far they lie from the mean at
-most.
+most. The typical corner has no layout-check figures.
 
-======  =======  ===========  ==================  ==========  ==============
-Clock   Corner   Mean (ns)    Late arrivals (ns)  Skew (ns)   Port registers
-======  =======  ===========  ==================  ==========  ==============
-clk     slow     2.780        2.617 to 3.504      0.888       204, 0.261 ns
-clk     typ      1.738        (not measured)                  204, 0.176 ns
-clk     fast     1.159        1.033 to 1.564      0.530       204, 0.147 ns
-pclk    slow     0.549        0.570 to 0.588      0.018       55, 0.011 ns
-pclk    typ      0.347        (not measured)                  55, 0.009 ns
-pclk    fast     0.237        0.242 to 0.254      0.012       55, 0.008 ns
-tck     slow     0.791        0.815 to 0.888      0.072       34, 0.057 ns
-tck     typ      0.500        (not measured)                  34, 0.037 ns
-tck     fast     0.337        0.338 to 0.366      0.028       34, 0.022 ns
-======  =======  ===========  ==================  ==========  ==============
+======  =====================  ==============  ==============  ==============  ==============
+Clock   Mean, slow, typ, fast  Late, slow      Late, fast      Skew, slow and  Port registers
+        (ns)                   (ns)            (ns)            fast (ns)       at slow (ns)
+======  =====================  ==============  ==============  ==============  ==============
+clk     2.780, 1.738, 1.159    2.617 to 3.504  1.033 to 1.564  0.888, 0.530    204, 0.261
+pclk    0.549, 0.347, 0.237    0.570 to 0.588  0.242 to 0.254  0.018, 0.012    55, 0.011
+tck     0.791, 0.500, 0.337    0.815 to 0.888  0.338 to 0.366  0.072, 0.028    34, 0.057
+======  =====================  ==============  ==============  ==============  ==============
 
 The ``clk`` skew at slow is over the project's own limit of 0.75 ns and
 stays open. Its latest sinks are the leaf nets of the south-east tree round
@@ -238,30 +225,25 @@ Each domain has its own active-low reset, and each can be applied alone.
 ``trst_n`` must be driven low at chip power-up, because the scan-mode and
 MBIST bits live in the TAP and no other reset clears them. The table gives
 each reset's minimum asserted length (plan, section 3), the clock that must
-run, and what the reset does when it is applied alone.
+run while it is low, and what the reset does when it is applied alone.
 
-===========  ==============  ==========  ============================================
-Reset        Minimum length  Clock       Applied alone
-===========  ==============  ==========  ============================================
-``rst_n``    120 ns (16      ``clk``     Takes effect three ``clk`` edges after it
-             ``clk``, 6                  falls and ends three edges after it rises.
-             ``pclk``                    Clears the sequencer, the datapath, the
-             cycles)                     target list pointers, the output
-                                         (``tgt_valid`` falls), the register file
-                                         and the MBIST controller. Macro contents,
-                                         the window included, are kept. APB accesses
-                                         that start while it is visible complete
-                                         with ``apb_pslverr``.
-``presetn``  80 ns (4        ``pclk``    Clears the pclk side of the APB bridge.
-             ``pclk``, 10                ``apb_pready`` and ``irq`` fall at once. A
-             ``clk``                     request already with the core completes
-             cycles)                     there. The core is not reset.
-``trst_n``   200 ns (4       none        Resets the TAP to Test-Logic-Reset, selects
-             ``tck``                     IDCODE and clears the scan-mode and MBIST
-             cycles)                     bits. A running MBIST stops. The TAP
-                                         follows ``tms`` from the first rising
-                                         ``tck`` edge after release.
-===========  ==============  ==========  ============================================
+===========  =======  ========  ==============================================================
+Reset        Minimum  Clock     Applied alone
+===========  =======  ========  ==============================================================
+``rst_n``    120 ns   ``clk``   Takes effect three ``clk`` edges after it falls and ends three
+                                edges after it rises. Clears the sequencer, the datapath, the
+                                target list pointers, the output (``tgt_valid`` falls), the
+                                register file and the MBIST controller, and keeps the macro
+                                contents. APB accesses that start while it is visible
+                                complete with ``apb_pslverr``.
+``presetn``  80 ns    ``pclk``  Clears the pclk side of the APB bridge, and ``apb_pready`` and
+                                ``irq`` fall at once. A request already with the core
+                                completes there, and the core is not reset.
+``trst_n``   200 ns   none      Resets the TAP to Test-Logic-Reset, selects IDCODE and clears
+                                the scan-mode and MBIST bits, which stops a running MBIST.
+                                The TAP follows ``tms`` from the first rising ``tck`` edge
+                                after release.
+===========  =======  ========  ==============================================================
 
 After ``rst_n`` alone the window memory keeps its coefficients, so software
 writes the configuration and sets ``CTRL.RUN`` without reloading it.
@@ -318,3 +300,186 @@ The budgets hold for the drivers and loads of the constraints. An
 shift, and an ``sg13g2_buf_4`` drives every other input, the clocks and
 resets among them. Every output drives 20 fF, and ``tdo`` and
 ``scan_out`` drive 50 fF.
+
+6. Test
+=======
+
+6.1 TAP
+-------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, and
+Capture-IR loads 0b0001. Test-Logic-Reset, entered by ``trst_n`` or by five
+``tck`` cycles with ``tms`` high, selects IDCODE and clears the scan-mode and
+MBIST bits. The table gives the instructions (interface specification,
+section 5).
+
+===========  ======  =====  ==============================================
+Instruction  Code    DR     Use
+===========  ======  =====  ==============================================
+IDCODE       0b0001  32     reads 0x14D52001
+MBIST_CTRL   0b1000  1      sets or clears the MBIST bit at Update-DR
+MBIST_STAT   0b1001  32     reads the MBIST status (section 6.4)
+SCAN_MODE    0b1010  1      sets or clears the scan-mode bit at Update-DR
+BYPASS       0b1111  1      bypass, also selected by every other code
+===========  ======  =====  ==============================================
+
+6.2 Scan chains
+---------------
+
+The block has eight scan chains of 787 or 788 flops, 6,299 in all. The TAP
+state machine, its instruction register and the scan-mode and MBIST bits
+are kept out of the chains. Chain 0 begins at the TAP's falling-edge
+``tdo`` flop and crosses from ``tck`` to ``pclk`` to ``clk``. A lockup latch
+(``sg13g2_dllrq_1``) stands at each change of clock: ``scan_lockup_0_1``,
+open while ``tck`` is low, after the TAP's data register, and
+``scan_lockup_0_2``, open while ``pclk`` is low, after the APB bridge. The
+other chains hold ``clk`` flops only. The table gives the chains of run 16
+with the west-edge positions of ``scan_in[i]`` and ``scan_out[i]`` for
+chain i.
+
+=====  ==================  ===================  =====  ===========================  =======
+Chain  ``scan_in`` y (um)  ``scan_out`` y (um)  Flops  Clocks, in chain order       Lockups
+=====  ==================  ===================  =====  ===========================  =======
+0      80.64               90.72                787    tck falling, tck, pclk, clk  2
+1      100.80              110.88               788    clk                          0
+2      120.96              131.04               787    clk                          0
+3      141.12              151.20               788    clk                          0
+4      161.28              171.36               787    clk                          0
+5      181.44              191.52               787    clk                          0
+6      201.60              211.68               788    clk                          0
+7      221.76              231.84               787    clk                          0
+=====  ==================  ===================  =====  ===========================  =======
+
+``scan_en`` is gated inside the block by the scan-mode bit, and each
+``scan_out`` is its chain's last flop ANDed with the gated scan enable, so
+it reads 0 outside shift. In scan mode each memory wrapper loads its read
+register from its write data XORed with its address and enable pin
+registers, so capture observes the macro inputs and never an unknown macro
+output.
+
+6.3 Scan protocol
+-----------------
+
+Scan mode is entered through the TAP with all three clocks running from
+the shift source.
+
+1. Drive ``trst_n``, ``rst_n`` and ``presetn`` low for at least their
+   minimum lengths, then high.
+2. Load SCAN_MODE (0b1010) into the instruction register, shift a 1 into
+   its data register, and end in Run-Test/Idle. Update-DR sets the
+   scan-mode bit.
+3. Shift with ``scan_en`` high. ``clk``, ``pclk`` and ``tck`` run from one
+   40 ns source with their rising edges together. ``scan_in`` changes in
+   the low phase, and ``scan_out`` is read before the rising edge.
+4. Capture with ``scan_en`` low, then shift again to unload.
+
+The table gives what the tester holds through shift and capture.
+
+===========  ===============  ===============  =============================================
+Signal       Shift            Capture          Why
+===========  ===============  ===============  =============================================
+``rst_n``    1                1                Scan mode bypasses both reset synchronizers,
+``presetn``  1                1                so a reset edge would reach the macro
+                                               pin-register enables within one cycle.
+``trst_n``   1                1                A TAP reset clears the scan-mode bit.
+``tms``      0                0                The TAP stays in Run-Test/Idle.
+``scan_en``  1                0
+Clocks       one 40 ns        capture pulse    The capture constraints time ``clk`` at
+             source, one                       7.5 ns, ``pclk`` at 20 ns and ``tck`` at
+             phase                             50 ns.
+===========  ===============  ===============  =============================================
+
+Run 16's scan check loaded and unloaded every chain on the ECO netlist
+with one capture pulse on ``clk`` alone, ``pclk`` and ``tck`` stopped, and
+the hub's inputs idle. A full load takes 788 shift cycles, 31.5 us.
+
+6.4 MBIST
+---------
+
+MBIST runs March C- on all twelve macros in parallel on ``clk`` at
+133 MHz, in about 19.3 us (plan, section 7.2). ``rst_n`` must be high,
+because the core reset clears the MBIST controller.
+
+1. Load MBIST_CTRL (0b1000) and shift a 1 into its data register. The
+   MBIST bit aborts any measurement in progress and clears ``CTRL.RUN``.
+2. Load MBIST_STAT (0b1001) and read its 32 bits, repeating until
+   ``done`` (bit 0) is 1. Before that only ``done`` and ``running``
+   (bit 26) are captured.
+3. Read the result from the same capture.
+4. Load MBIST_CTRL and shift a 0 to end MBIST. ``BIST_EN`` falls after an
+   idle cycle, and function resumes one idle cycle later. The memories
+   hold test patterns, so software loads the window (``WINDOW[n]``) again
+   and then sets ``CTRL.RUN``.
+
+A failing part shows ``fail`` (bit 1), one bit per failing macro in the
+fail vector (bits 13:2), and the index of the first failing macro
+(bits 17:14) with its row address (bits 25:18). The macro indices are those
+of the plan (section 11.2): 0 to 7 are the buffer banks from
+``u_mem_ch0a_even`` to ``u_mem_ch1b_odd``, 8 the window, 9 and 10 peak
+lists A and B, and 11 the target list. The table gives the status read by
+run 16's MBIST check on the ECO netlist, with the kit's behavioural macro
+models and faults forced into them.
+
+==========================  ============  =====================================
+Part                        MBIST_STAT    Fields
+==========================  ============  =====================================
+Clean                       0x00000001    done, no fail
+``u_mem_ch0b_odd``, row 90  0x01694083    fail vector 0x020, first macro 5,
+bit 7 stuck at 1                          first address 0x5A
+Every macro, row 42 bit 3   0x00A83FFF    fail vector 0xFFF, first macro 0,
+stuck at 0                                first address 0x2A
+==========================  ============  =====================================
+
+In that check ``done`` was read as 1 on the eighth read of MBIST_STAT,
+26 us after reset, with ``tck`` at 20 MHz.
+
+7. Views
+========
+
+7.1 Hand-off views
+------------------
+
+``make views`` writes every hand-off view from the ECO database into
+``build/mimetite_rsp/views/``, and ``make views-check`` reads each one back.
+None of them is committed. The table lists the views.
+
+==================  =================================================
+View                Contents
+==================  =================================================
+GDS                 merged layout as signed off, with the standard
+                    cells and SRAM macros, Metal1 to TopMetal1
+LEF                 abstract with the outline, signal and supply pins,
+                    obstructions and the antenna figures of each pin
+Liberty             timing views at the slow, typical and fast corners
+Netlist             Verilog of the final netlist with scan, one with
+                    supply pins and one without
+SPEF                parasitics at each corner *(typical only)*
+SDC                 one file for each mode (func, mbist, shift, capture)
+Pin order           the order and positions of section 2
+==================  =================================================
+
+7.2 Sign-off figures
+--------------------
+
+The table gives the sign-off figures of run 16 that the views carry, with
+the basis of each.
+
+==============================  ====================================  ===============
+Figure                          Run 16                                Basis
+==============================  ====================================  ===============
+DRC                             0 markers of 862 rules, density       *black box*
+                                not checked
+LVS                             pass                                  *black box*
+Antenna                         0 nets
+Setup, slow, every mode         +0.158 ns (func, mbist), +0.164 ns    *typical only*
+                                (capture), +0.972 ns (shift)
+Hold, every corner and mode     +0.017 ns at fast                     *typical only*
+Slew and capacitance            111 and 10 pins over at slow (open)   *typical only*
+Clock-pin slew at typ           596 ps against 150 ps on 160 of       *typical only*
+                                6,323 pins (open)
+Power in the FFT phase          100.1 mW                              *typical only*
+Static IR drop                  VDD 0.491%, VSS 0.535%                *typical only*
+==============================  ====================================  ===============
+
+DRC and LVS treat the three SRAM masters as the kit's black boxes and do
+not check inside them.
