@@ -12,14 +12,11 @@ test pads at 20 MHz (``tck``). The ports and registers are given in the
 interface specification, and the processing in the plan.
 
 Every figure in this document comes from run 16, whose ECO database is the
-one the views are written from. The block is not signed off. Setup and
-hold are met in every mode and corner, and DRC, LVS and antennas are
-clean, but slew and capacitance on some macro pins, clock-pin slew at the
-typical corner on one leaf tree, and the project's own limits on ``clk``
-skew and macro clock lead at the slow corner stay open. Figures that rest
-on the SRAM macros as black boxes are marked *(black box)*, and those that
-rest on typical-only data are marked *(typical only)*. The typical-only
-data are the power, taken at the typical corner alone, and the parasitics,
+one the views are written from. The block is not signed off, and the
+misses that stay open are marked in section 7.2. Figures that rest on the
+SRAM macros as black boxes are marked *(black box)*, and those that rest
+on typical-only data are marked *(typical only)*. The typical-only data
+are the power, taken at the typical corner alone, and the parasitics,
 because the kit's extraction rules are nominal and the slow and fast
 corners scale their capacitance by 1.12 and 0.88.
 
@@ -70,7 +67,7 @@ the south strip of the floorplan.
 -------------
 
 The south edge carries the hub's signals in the hub's order (interface
-specification, section 2.2), from west to east, with every bus from bit 0
+specification, section 2.2), from west to east, with each bus from bit 0
 in the west. The table gives the groups with their first and last pin
 centres.
 
@@ -111,7 +108,7 @@ Layer, direction       TopMetal1, vertical
 Width, pitch           6.00 um, 75.60 um per rail, rails alternating
 Centres, ``VSS``       x = 28.98 + 75.60 k um, k = 0 to 29
 Centres, ``VDD``       x = 66.78 + 75.60 k um, k = 0 to 29
-Extent                 the core height, y = 10.71 to 1,561.77 um
+Extent                 y = 10.71 to 1,561.77 um, just beyond the core
 Shorter pieces         seven, in gaps between macros at x = 719.66,
                        726.50 and 1,449.26 um
 =====================  ==================================================
@@ -123,10 +120,10 @@ The chip feeds each rail from its TopMetal2 straps through six taps, a
 3 x 2 array at 1/6, 1/2 and 5/6 of the core width and 1/4 and 3/4 of its
 height. Each tap sits on the centre line of the nearest TopMetal1 strap of
 its rail, at most 26 um from the array point, and is 6 x 6 um. The chip's
-TopMetal2 straps must reach every one of the twelve taps below with
-TopVia2, because the block's drop in section 3.3 is measured with its
-supply applied there and nowhere else. The taps of both rails lie at
-y = 398.79 and 1,173.69 um, and the table gives their x positions.
+TopMetal2 straps must reach all twelve taps below with TopVia2, because the
+block's drop in section 3.3 is measured with its supply applied there and
+nowhere else. The taps of both rails lie at y = 398.79 and 1,173.69 um, and
+the table gives their x positions.
 
 ====================  ==================  ==================
 Array point x (um)    ``VDD`` tap x (um)  ``VSS`` tap x (um)
@@ -136,10 +133,10 @@ Array point x (um)    ``VDD`` tap x (um)  ``VSS`` tap x (um)
 1,893.28              1,881.18            1,918.98
 ====================  ==================  ==================
 
-The block draws no TopMetal2, so every TopMetal2 line over it is the
-chip's, and the chip's straps keep the kit's TopMetal2 spacing rule
-(TM2.bR) among themselves. Lines must be 5.0 um apart wherever one of them
-is wider than 5.0 um and they run side by side for more than 50 um.
+The block draws no TopMetal2, so all TopMetal2 over it is the chip's, and
+the chip's straps keep the kit's TopMetal2 spacing rule (TM2.bR) among
+themselves. Lines must be 5.0 um apart wherever one of them is wider than
+5.0 um and they run side by side for more than 50 um.
 
 3.3 IR-drop share
 -----------------
@@ -166,8 +163,8 @@ VSS   0.535%, 6.42 mV    0.669%, 8.03 mV    1.331%, 15.97 mV   2,049.4, 94.9
 At 1.25 times the FFT-phase power the block draws about 104 mA per rail.
 The specification's limit for the block alone is 1.6% at the FFT-phase
 power, which is the whole 2% at 1.25 times it. The shares above are
-therefore those of the run 16 layout, and a later layout needs its own
-measurement.
+therefore those of the run 16 layout, and a later layout must be measured
+again.
 
 4. Clocks and resets
 ====================
@@ -177,9 +174,8 @@ measurement.
 
 The three clocks are asynchronous to one another in function, MBIST and
 capture, and the block needs no phase or frequency relation between them.
-Every crossing passes a two-stage synchronizer or is held data qualified
-by one. In scan shift the tester drives all three from one source in one
-phase (section 6.3). The table gives the clocks and their ports.
+In scan shift the tester drives all three from one source in one phase
+(section 6.3). The table gives the clocks and their ports.
 
 =========  ================  ==============  ====================
 Clock      Function          Scan shift      Port
@@ -190,7 +186,7 @@ Clock      Function          Scan shift      Port
 =========  ================  ==============  ====================
 
 The block is timed with 0.23 ns of setup and 0.05 ns of hold uncertainty
-on every clock, which must cover the jitter of the chip's clocks, and with
+on each clock, which must cover the jitter of the chip's clocks, and with
 5% derates early and late on cells and nets.
 
 4.2 Insertion delay and skew
@@ -214,14 +210,14 @@ pclk    0.549, 0.347, 0.237    0.570 to 0.588  0.242 to 0.254  0.018, 0.012    5
 tck     0.791, 0.500, 0.337    0.815 to 0.888  0.338 to 0.366  0.072, 0.028    34, 0.057
 ======  =====================  ==============  ==============  ==============  ==============
 
-The ``clk`` skew at slow is over the project's own limit of 0.75 ns and
-stays open. Its latest sinks are the leaf nets of the south-east tree round
-the target list. Setup and hold are met with it in every mode and corner.
+The ``clk`` skew at slow is over the project's limit of 0.75 ns and stays
+open. Its latest sinks are the leaf nets of the south-east tree round the
+target list. Setup and hold are met with it in all modes and corners.
 
 4.3 Resets
 ----------
 
-Each domain has its own active-low reset, and each can be applied alone.
+Each domain has a separate active-low reset, and each can be applied alone.
 ``trst_n`` must be driven low at chip power-up, because the scan-mode and
 MBIST bits live in the TAP and no other reset clears them. The table gives
 each reset's minimum asserted length (plan, section 3), the clock that must
@@ -255,38 +251,34 @@ Each port budget is the part of its clock's period that the chip takes
 outside the block, counted from the mean clock arrival of section 4.2. An
 input budget of 0.0 to 3.0 ns means that the chip's data changes at the
 pin no earlier than the clock edge and is stable no later than 3.0 ns
-after it. An
-output budget of 0.0 to 3.4 ns means that the chip needs the data 3.4 ns
-before the next edge and the block holds it until the edge itself. The
-table gives the budgets of the mode constraints (interface specification,
-section 2.1).
+after it. An output budget of 0.0 to 3.4 ns means that the chip needs the
+data 3.4 ns before the next edge and the block holds it until the edge
+itself. The mode constraints set each budget against the clock pin of the
+register nearest the mean arrival at each corner. The table gives the
+budgets (interface specification, section 2.1).
 
-================================  ===========  ============  ============  ====================
-Ports                             Clock        Input (ns)    Output (ns)   Modes
-================================  ===========  ============  ============  ====================
-``smp_valid``, ``smp_tag``,       ``clk``      0.0 to 3.0                  all
-``smp_data``
-``tgt_ready``                     ``clk``      0.0 to 3.4                  all
-``tgt_valid``, ``tgt_data``       ``clk``                    0.0 to 3.4    all
-``apb_psel``, ``apb_penable``,    ``pclk``     0.0 to 9.0                  all
-``apb_pwrite``, ``apb_paddr``,
-``apb_pwdata``
-``apb_prdata``, ``apb_pready``,   ``pclk``                   0.0 to 9.0    all
-``apb_pslverr``, ``irq``
-``tms``, ``tdi``, ``trst_n``      ``tck``      0.0 to 25.0                 all
-``tdo``                           ``tck``,                   0.0 to 25.0   all
-                                  falling
-``scan_en``, ``scan_in[1:7]``     ``clk``      0.0 to 18.0                 shift
-``scan_in[0]``                    ``tck``      0.0 to 18.0                 shift
-``scan_out[0:7]``                 ``clk``                    0.0 to 18.0   shift
-``scan_in[0:7]``                  ``clk``      0.0 to 3.375                func, mbist, capture
-================================  ===========  ============  ============  ====================
+===============================  ============  ============  ============  ====================
+Ports                            Clock         Input (ns)    Output (ns)   Modes
+===============================  ============  ============  ============  ====================
+``smp_*``                        ``clk``       0.0 to 3.0                  all
+``tgt_ready``                    ``clk``       0.0 to 3.4                  all
+``tgt_valid``, ``tgt_data``      ``clk``                     0.0 to 3.4    all
+``apb_*`` inputs                 ``pclk``      0.0 to 9.0                  all
+``apb_*`` outputs, ``irq``       ``pclk``                    0.0 to 9.0    all
+``tms``, ``tdi``, ``trst_n``     ``tck``       0.0 to 25.0                 all
+``tdo``                          ``tck`` fall                0.0 to 25.0   all
+``scan_en``, ``scan_in[1:7]``    ``clk``       0.0 to 18.0                 shift
+``scan_in[0]``                   ``tck``       0.0 to 18.0                 shift
+``scan_out[0:7]``                ``clk``                     0.0 to 18.0   shift
+``scan_in[0:7]``                 ``clk``       0.0 to 3.375                func, mbist, capture
+===============================  ============  ============  ============  ====================
 
 In shift the hub's ports keep their budgets against the 40 ns clocks.
 ``tdo`` changes on the falling edge of ``tck``, and its budget counts from
 that edge. ``scan_in[0]`` feeds the TAP's falling-edge ``tdo`` flop at the
-head of chain 0, so it is timed against ``tck``. Outside shift the scan
-inputs are idle behind the gated scan enable, and ``scan_out`` is held at 0.
+head of chain 0, so it is timed against ``tck``. Outside shift ``scan_en``
+is held at 0 by case analysis, the scan inputs are idle behind the gated
+scan enable, and ``scan_out`` is held at 0.
 
 The resets have bounds instead of budgets. ``rst_n`` reaches its
 synchronizer within 7.5 ns and ``presetn`` within 20 ns in function and
@@ -297,7 +289,7 @@ budget.
 
 The budgets hold for the drivers and loads of the constraints. An
 ``sg13g2_buf_2`` drives each hub and TAP input, and the scan inputs in
-shift, and an ``sg13g2_buf_4`` drives every other input, the clocks and
+shift, and an ``sg13g2_buf_4`` drives the other inputs, the clocks and
 resets among them. Every output drives 20 fF, and ``tdo`` and
 ``scan_out`` drive 50 fF.
 
@@ -320,7 +312,7 @@ IDCODE       0b0001  32     reads 0x14D52001
 MBIST_CTRL   0b1000  1      sets or clears the MBIST bit at Update-DR
 MBIST_STAT   0b1001  32     reads the MBIST status (section 6.4)
 SCAN_MODE    0b1010  1      sets or clears the scan-mode bit at Update-DR
-BYPASS       0b1111  1      bypass, also selected by every other code
+BYPASS       0b1111  1      bypass, also selected by all other codes
 ===========  ======  =====  ==============================================
 
 6.2 Scan chains
@@ -354,7 +346,7 @@ Chain  ``scan_in`` y (um)  ``scan_out`` y (um)  Flops  Clocks, in chain order   
 ``scan_out`` is its chain's last flop ANDed with the gated scan enable, so
 it reads 0 outside shift. In scan mode each memory wrapper loads its read
 register from its write data XORed with its address and enable pin
-registers, so capture observes the macro inputs and never an unknown macro
+registers, so capture observes the macro inputs and not an unknown macro
 output.
 
 6.3 Scan protocol
@@ -389,7 +381,7 @@ Clocks       one 40 ns        capture pulse    The capture constraints time ``cl
              phase                             50 ns.
 ===========  ===============  ===============  =============================================
 
-Run 16's scan check loaded and unloaded every chain on the ECO netlist
+Run 16's scan check loaded and unloaded all eight chains on the ECO netlist
 with one capture pulse on ``clk`` alone, ``pclk`` and ``tck`` stopped, and
 the hub's inputs idle. A full load takes 788 shift cycles, 31.5 us.
 
@@ -402,11 +394,10 @@ because the core reset clears the MBIST controller.
 
 1. Load MBIST_CTRL (0b1000) and shift a 1 into its data register. The
    MBIST bit aborts any measurement in progress and clears ``CTRL.RUN``.
-2. Load MBIST_STAT (0b1001) and read its 32 bits, repeating until
-   ``done`` (bit 0) is 1. Before that only ``done`` and ``running``
-   (bit 26) are captured.
-3. Read the result from the same capture.
-4. Load MBIST_CTRL and shift a 0 to end MBIST. ``BIST_EN`` falls after an
+2. Load MBIST_STAT (0b1001) and read its 32 bits until ``done`` (bit 0)
+   is 1. That read holds the result. Before it only ``done`` and
+   ``running`` (bit 26) are captured.
+3. Load MBIST_CTRL and shift a 0 to end MBIST. ``BIST_EN`` falls after an
    idle cycle, and function resumes one idle cycle later. The memories
    hold test patterns, so software loads the window (``WINDOW[n]``) again
    and then sets ``CTRL.RUN``.
@@ -426,12 +417,11 @@ Part                        MBIST_STAT    Fields
 Clean                       0x00000001    done, no fail
 ``u_mem_ch0b_odd``, row 90  0x01694083    fail vector 0x020, first macro 5,
 bit 7 stuck at 1                          first address 0x5A
-Every macro, row 42 bit 3   0x00A83FFF    fail vector 0xFFF, first macro 0,
+All macros, row 42 bit 3    0x00A83FFF    fail vector 0xFFF, first macro 0,
 stuck at 0                                first address 0x2A
 ==========================  ============  =====================================
 
-In that check ``done`` was read as 1 on the eighth read of MBIST_STAT,
-26 us after reset, with ``tck`` at 20 MHz.
+In that check ``done`` was 1 on the eighth read, 26 us after reset.
 
 7. Views
 ========
@@ -439,30 +429,34 @@ In that check ``done`` was read as 1 on the eighth read of MBIST_STAT,
 7.1 Hand-off views
 ------------------
 
-``make views`` writes every hand-off view from the ECO database into
-``build/mimetite_rsp/views/``, and ``make views-check`` reads each one back.
-None of them is committed. The table lists the views.
+The views are written from the ECO database into
+``build/mimetite_rsp/views/``, and none of them is committed. The table
+lists them with the targets that write and read them.
 
-==================  =================================================
-View                Contents
-==================  =================================================
-GDS                 merged layout as signed off, with the standard
-                    cells and SRAM macros, Metal1 to TopMetal1
-LEF                 abstract with the outline, signal and supply pins,
-                    obstructions and the antenna figures of each pin
-Liberty             timing views at the slow, typical and fast corners
-Netlist             Verilog of the final netlist with scan, one with
-                    supply pins and one without
-SPEF                parasitics at each corner *(typical only)*
-SDC                 one file for each mode (func, mbist, shift, capture)
-Pin order           the order and positions of section 2
-==================  =================================================
+===========  ======================  ==============================================
+View         Target                  Contents
+===========  ======================  ==============================================
+GDS          ``make views``          merged layout as signed off, standard cells
+                                     and SRAM macros included, Metal1 to TopMetal1
+LEF          ``make views``          abstract with the outline, signal and supply
+                                     pins, obstructions and antenna figures
+Liberty      ``make views``          timing views at the slow, typical and fast
+                                     corners
+Netlist      ``make views``          final Verilog netlist with scan, one with
+                                     supply pins and one without
+SPEF         ``make views``          parasitics at each corner *(typical only)*
+SDC          ``make views``          one file for each mode (func, mbist, shift,
+                                     capture)
+Pin order    ``make views``          the pin order and positions of section 2
+All          ``make views-check``    reads each view back
+===========  ======================  ==============================================
 
 7.2 Sign-off figures
 --------------------
 
-The table gives the sign-off figures of run 16 that the views carry, with
-the basis of each.
+The table gives run 16's sign-off figures for the layout that the views
+come from, with the basis of each. Setup and hold are met in all modes
+and corners, and the electrical and clock-slew misses stay open.
 
 ==============================  ====================================  ===============
 Figure                          Run 16                                Basis
@@ -471,12 +465,15 @@ DRC                             0 markers of 862 rules, density       *black box
                                 not checked
 LVS                             pass                                  *black box*
 Antenna                         0 nets
-Setup, slow, every mode         +0.158 ns (func, mbist), +0.164 ns    *typical only*
+Setup, slow, all modes          +0.158 ns (func, mbist), +0.164 ns    *typical only*
                                 (capture), +0.972 ns (shift)
-Hold, every corner and mode     +0.017 ns at fast                     *typical only*
+Hold, all corners and modes     +0.017 ns at fast                     *typical only*
 Slew and capacitance            111 and 10 pins over at slow (open)   *typical only*
 Clock-pin slew at typ           596 ps against 150 ps on 160 of       *typical only*
                                 6,323 pins (open)
+``clk`` skew, slow (project)    0.888 ns against 0.750 ns (open)      *typical only*
+Macro clock lead, slow          8 of 12 within 0.5 to 1.0 ns, 4 at    *typical only*
+(project)                       1.016 to 1.050 ns (open)
 Power in the FFT phase          100.1 mW                              *typical only*
 Static IR drop                  VDD 0.491%, VSS 0.535%                *typical only*
 ==============================  ====================================  ===============
