@@ -2,78 +2,481 @@
 Mimetite-RSP radar signal processor: integration notes
 ======================================================
 
-1. Hand-off
-===========
-
-Mimetite-RSP is delivered as a hard block for the chip top. The Makefile
-builds each view from the repository, and none of them is committed. The
-table lists the views and the targets that write them.
-
-==================  ==============================  =====================================
-View                Target                          Contents
-==================  ==============================  =====================================
-GDS                 ``make gds``                    layout, Metal1 to TopMetal1
-LEF                 ``make views``                  abstract with pins and obstructions
-Liberty             ``make views``                  one timing view per corner, each
-                                                    written in a session of its own
-Netlist             ``make views``                  final Verilog netlist with scan
-SPEF                ``make views``                  parasitics at the slow and fast
-                                                    corners
-SDC                 ``flow/sdc/``                   one file per mode (func, mbist,
-                                                    shift, capture)
-Pin order           ``doc/interface.rst``           section 2.2 of the interface
-MBIST and scan      ``make check-mbist``,           simulation results on the final
-results             ``make check-scan``             netlist
-==================  ==============================  =====================================
-
-2. Power-up and resets
-======================
-
-``trst_n`` must be driven low at chip power-up, because the scan-mode and
-MBIST bits live in the TAP and have no other reset. Keeping them out of the
-core reset lets the tester reset the core while scan mode stays set. The
-three resets are independent, and each must be held for at least its
-minimum length (plan, section 3): 120 ns for ``rst_n``, 80 ns for
-``presetn`` and 200 ns for ``trst_n``. ``rst_n`` acts three ``clk`` edges
-after it falls, so ``clk`` must run while it is low.
-
-After ``rst_n`` the window memory keeps its content, but after MBIST it
-holds test patterns. Software loads the window (``WINDOW[n]``), writes the
-configuration and then sets ``CTRL.RUN``.
-
-3. Clocks
-=========
-
-``clk``, ``pclk`` and ``tck`` are asynchronous to one another in function,
-and the block needs no relation between them. In shift mode the tester
-drives all three from one 25 MHz source with one phase. ``clk`` enters at
-about 900 um from the west end of the south edge, under the buffer stack,
-where most clock sinks are. The block's own trees keep the kit's fanout
-limit of 8 and place the macro clock pins about 0.7 ns ahead of their pin
-registers (plan, section 9).
-
-4. Power
+1. Block
 ========
 
-The block's supply pins are TopMetal1 straps. The chip connects them from
-its TopMetal2 straps through six taps per rail, in a 3 x 2 array at 1/6,
-1/2 and 5/6 of the core width and 1/4 and 3/4 of its height. The block
-draws nothing on TopMetal2. Static drop inside the block must stay within
-1.6% at the FFT-phase power, which leaves the chip its share of the 2%
-budget at 1.25 times that power. Where the chip's straps run beside the
-block's TopMetal1, the kit's TopMetal2 rule TM2.bR applies to the chip's
-own lines only.
+Mimetite-RSP is delivered to the chip top as a hard block, the flat level
+``mimetite_rsp`` in IHP SG13G2 with twelve SRAM macros of the kit. It is
+clocked by the hub at 133 MHz (``clk``) and 50 MHz (``pclk``) and by the
+test pads at 20 MHz (``tck``). The ports and registers are given in the
+interface specification, and the processing in the plan.
 
-5. Test access
+Every figure in this document comes from run 16, whose ECO database is the
+one the views are written from. The block is not signed off, and the
+misses that stay open are marked in section 7.2. Figures that rest on the
+SRAM macros as black boxes are marked *(black box)*, and those that rest
+on typical-only data are marked *(typical only)*. The typical-only data
+are the power, taken at the typical corner alone, and the parasitics,
+because the kit's extraction rules are nominal and the slow and fast
+corners scale their capacitance by 1.12 and 0.88.
+
+2. Outline and pins
+===================
+
+2.1 Outline
+-----------
+
+The table gives the outline as the run 16 database holds it, with the
+origin at the lower-left corner of the die.
+
+=====================  ==========================================
+Item                   Value
+=====================  ==========================================
+Die                    2,280.16 x 1,573.68 um, 3,588,242 um2
+Core                   x = 10.08 to 2,269.92 um,
+                       y = 11.34 to 1,561.14 um, 3,502,300 um2
+Signal routing         Metal1 to Metal5
+Supply                 TopMetal1 (pins), Metal5 and Metal1 inside
+TopMetal2, TopVia2     none drawn
+Cell utilization       52.4% of the core
+=====================  ==========================================
+
+TopMetal2 over the block belongs to the chip. The merged GDS of run 16
+holds no shape on TopMetal2 or TopVia2.
+
+2.2 Signal pins
+---------------
+
+Signal pins lie on two edges only. The north and east edges carry no pin.
+The table gives their layers and positions in the run 16 database, where n
+counts the pins of an edge from 1 and each position is a pin's centre.
+
+=====  =====  ======  ===============  ==============================
+Edge   Pins   Layer   Pin size (um)    Centre (um)
+=====  =====  ======  ===============  ==============================
+South  219    Metal2  0.20 x 0.80      x = 41.28 + 10.08 (n - 1),
+                                       y = 0.4
+West   22     Metal3  0.80 x 0.20      x = 0.4,
+                                       y = 20.16 + 10.08 (n - 1)
+=====  =====  ======  ===============  ==============================
+
+Every pin touches the die edge. The west pins end at y = 231.84 um, within
+the south strip of the floorplan.
+
+2.3 Pin order
+-------------
+
+The south edge carries the hub's signals in the hub's order (interface
+specification, section 2.2), from west to east, with each bus from bit 0
+in the west. The table gives the groups with their first and last pin
+centres.
+
+=====  ===============================================  =====  =====================
+Order  Pins                                             Count  x (um)
+=====  ===============================================  =====  =====================
+1      ``apb_prdata[0:31]``                             32     41.28 to 353.76
+2      ``apb_pready``, ``apb_pslverr``, ``irq``         3      363.84 to 384.00
+3      ``apb_psel``, ``apb_penable``, ``apb_pwrite``    3      394.08 to 414.24
+4      ``apb_paddr[0:11]``                              12     424.32 to 535.20
+5      ``apb_pwdata[0:31]``                             32     545.28 to 857.76
+6      ``pclk``, ``presetn``                            2      867.84, 877.92
+7      ``clk``, ``rst_n``                               2      888.00, 898.08
+8      ``smp_valid``, ``smp_tag[0:1]``,                 67     908.16 to 1,573.44
+       ``smp_data[0:63]``
+9      ``tgt_ready``, ``tgt_valid``,                    66     1,583.52 to 2,238.72
+       ``tgt_data[0:63]``
+=====  ===============================================  =====  =====================
+
+The west edge carries, from south to north, ``trst_n``, ``tck``, ``tms``,
+``tdi``, ``tdo`` and ``scan_en`` at n = 1 to 6, then ``scan_in[i]`` and
+``scan_out[i]`` in pairs for i = 0 to 7. Section 6.2 gives the positions of
+the scan pins.
+
+3. Power
+========
+
+3.1 Supply pins
+---------------
+
+The block's supply pins ``VDD`` and ``VSS`` are its vertical TopMetal1
+straps. The table gives them as the run 16 database holds them.
+
+=====================  ==================================================
+Item                   Value
+=====================  ==================================================
+Layer, direction       TopMetal1, vertical
+Width, pitch           6.00 um, 75.60 um per rail, rails alternating
+Centres, ``VSS``       x = 28.98 + 75.60 k um, k = 0 to 29
+Centres, ``VDD``       x = 66.78 + 75.60 k um, k = 0 to 29
+Extent                 y = 10.71 to 1,561.77 um, just beyond the core
+Shorter pieces         seven, in gaps between macros at x = 719.66,
+                       726.50 and 1,449.26 um
+=====================  ==================================================
+
+3.2 Taps
+--------
+
+The chip feeds each rail from its TopMetal2 straps through six taps, a
+3 x 2 array at 1/6, 1/2 and 5/6 of the core width and 1/4 and 3/4 of its
+height. Each tap sits on the centre line of the nearest TopMetal1 strap of
+its rail, at most 26 um from the array point, and is 6 x 6 um. The chip's
+TopMetal2 straps must reach all twelve taps below with TopVia2, because the
+block's drop in section 3.3 is measured with its supply applied there and
+nowhere else. The taps of both rails lie at y = 398.79 and 1,173.69 um, and
+the table gives their x positions.
+
+====================  ==================  ==================
+Array point x (um)    ``VDD`` tap x (um)  ``VSS`` tap x (um)
+====================  ==================  ==================
+386.72                369.18              406.98
+1,140.00              1,125.18            1,162.98
+1,893.28              1,881.18            1,918.98
+====================  ==================  ==================
+
+The block draws no TopMetal2, so all TopMetal2 over it is the chip's, and
+the chip's straps keep the kit's TopMetal2 spacing rule (TM2.bR) among
+themselves. Lines must be 5.0 um apart wherever one of them is wider than
+5.0 um and they run side by side for more than 50 um.
+
+3.3 IR-drop share
+-----------------
+
+Static drop from the supply at the cells must stay within 2% per rail at
+1.25 times the FFT-phase power. The FFT-phase power of run 16 is 100.1 mW,
+about 83 mA per rail at 1.2 V *(typical only)*. It is taken at the typical
+corner from the workload run between the figures ``fft_start_ns`` and
+``fft_end_ns`` (63,064 to 97,624 ns), with activity from a simulation
+without cell delays, so glitch power is left out. The block's drop was
+measured with ideal supplies at the six taps of each rail, and since drop
+is linear in current it scales by 1.25. The drops of the block and of the
+chip's grid add, so the chip's grid may take the rest of the 2% from its
+supply to the taps. The table gives the shares.
+
+====  =================  =================  =================  =================
+Rail  Block, FFT phase   Block, 1.25 x      Left to the chip,  Worst point in
+      (run 16)           (scaled)           1.25 x             the block (um)
+====  =================  =================  =================  =================
+VDD   0.491%, 5.89 mV    0.613%, 7.36 mV    1.387%, 16.64 mV   1,994.6, 97.8
+VSS   0.535%, 6.42 mV    0.669%, 8.03 mV    1.331%, 15.97 mV   2,049.4, 94.9
+====  =================  =================  =================  =================
+
+At 1.25 times the FFT-phase power the block draws about 104 mA per rail.
+The specification's limit for the block alone is 1.6% at the FFT-phase
+power, which is the whole 2% at 1.25 times it. The shares above are
+therefore those of the run 16 layout, and a later layout must be measured
+again.
+
+4. Clocks and resets
+====================
+
+4.1 Clocks
+----------
+
+The three clocks are asynchronous to one another in function, MBIST and
+capture, and the block needs no phase or frequency relation between them.
+In scan shift the tester drives all three from one source in one phase
+(section 6.3). The table gives the clocks and their ports.
+
+=========  ================  ==============  ====================
+Clock      Function          Scan shift      Port
+=========  ================  ==============  ====================
+``clk``    7.5 ns, 133 MHz   40 ns, 25 MHz   south, x = 888.00 um
+``pclk``   20 ns, 50 MHz     40 ns, 25 MHz   south, x = 867.84 um
+``tck``    50 ns, 20 MHz     40 ns, 25 MHz   west, y = 30.24 um
+=========  ================  ==============  ====================
+
+The block is timed with 0.23 ns of setup and 0.05 ns of hold uncertainty
+on each clock, which must cover the jitter of the chip's clocks, and with
+5% derates early and late on cells and nets.
+
+4.2 Insertion delay and skew
+----------------------------
+
+The port budgets of section 5 count from the mean clock arrival at the
+block's registers, midway between early and late, so the chip balances the
+hub's clocks against these means. The table gives the means from the
+sign-off of run 16 and, at slow and fast, the spread of the late arrivals
+(with the 5% derate) from the project's layout check of run 16, both on
+the extracted parasitics *(typical only)*. The last column gives the
+number of registers on port paths and how far they lie from the mean at
+most. The typical corner has no layout-check figures.
+
+======  =====================  ==============  ==============  ==============  ==============
+Clock   Mean, slow, typ, fast  Late, slow      Late, fast      Skew, slow and  Port registers
+        (ns)                   (ns)            (ns)            fast (ns)       at slow (ns)
+======  =====================  ==============  ==============  ==============  ==============
+clk     2.780, 1.738, 1.159    2.617 to 3.504  1.033 to 1.564  0.888, 0.530    204, 0.261
+pclk    0.549, 0.347, 0.237    0.570 to 0.588  0.242 to 0.254  0.018, 0.012    55, 0.011
+tck     0.791, 0.500, 0.337    0.815 to 0.888  0.338 to 0.366  0.072, 0.028    34, 0.057
+======  =====================  ==============  ==============  ==============  ==============
+
+The ``clk`` skew at slow is over the project's limit of 0.75 ns and stays
+open. Its latest sinks are the leaf nets of the south-east tree round the
+target list. Setup and hold are met with it in all modes and corners.
+
+4.3 Resets
+----------
+
+Each domain has a separate active-low reset, and each can be applied alone.
+``trst_n`` must be driven low at chip power-up, because the scan-mode and
+MBIST bits live in the TAP and no other reset clears them. The table gives
+each reset's minimum asserted length (plan, section 3), the clock that must
+run while it is low, and what the reset does when it is applied alone.
+
+===========  =======  ========  ==============================================================
+Reset        Minimum  Clock     Applied alone
+===========  =======  ========  ==============================================================
+``rst_n``    120 ns   ``clk``   Takes effect three ``clk`` edges after it falls and ends three
+                                edges after it rises. Clears the sequencer, the datapath, the
+                                target list pointers, the output (``tgt_valid`` falls), the
+                                register file and the MBIST controller, and keeps the macro
+                                contents. APB accesses that start while it is visible
+                                complete with ``apb_pslverr``.
+``presetn``  80 ns    ``pclk``  Clears the pclk side of the APB bridge, and ``apb_pready`` and
+                                ``irq`` fall at once. A request already with the core
+                                completes there, and the core is not reset.
+``trst_n``   200 ns   none      Resets the TAP to Test-Logic-Reset, selects IDCODE and clears
+                                the scan-mode and MBIST bits, which stops a running MBIST.
+                                The TAP follows ``tms`` from the first rising ``tck`` edge
+                                after release.
+===========  =======  ========  ==============================================================
+
+After ``rst_n`` alone the window memory keeps its coefficients, so software
+writes the configuration and sets ``CTRL.RUN`` without reloading it.
+
+5. Port timing
 ==============
 
-The TAP (interface, section 5) selects the test modes. For scan, the tester
-sets the scan-mode bit through SCAN_MODE, then drives ``scan_en`` and the
-eight chains at 25 MHz. Scan mode bypasses both reset synchronizers, so
-``rst_n`` and ``presetn`` reach their registers directly. The tester must
-hold both high through shift and capture, because a reset edge in a
-capture cycle would reach the macro pin-register enables within that
-cycle. The capture constraints set both resets by case analysis, and the
-scan simulation holds them high. For MBIST it sets the MBIST bit through
-MBIST_CTRL, waits about 20 us, and reads MBIST_STAT. Setting the MBIST bit
-aborts any measurement in progress.
+Each port budget is the part of its clock's period that the chip takes
+outside the block, counted from the mean clock arrival of section 4.2. An
+input budget of 0.0 to 3.0 ns means that the chip's data changes at the
+pin no earlier than the clock edge and is stable no later than 3.0 ns
+after it. An output budget of 0.0 to 3.4 ns means that the chip needs the
+data 3.4 ns before the next edge and the block holds it until the edge
+itself. The mode constraints set each budget against the clock pin of the
+register nearest the mean arrival at each corner. The table gives the
+budgets (interface specification, section 2.1).
+
+===============================  ============  ============  ============  ====================
+Ports                            Clock         Input (ns)    Output (ns)   Modes
+===============================  ============  ============  ============  ====================
+``smp_*``                        ``clk``       0.0 to 3.0                  all
+``tgt_ready``                    ``clk``       0.0 to 3.4                  all
+``tgt_valid``, ``tgt_data``      ``clk``                     0.0 to 3.4    all
+``apb_*`` inputs                 ``pclk``      0.0 to 9.0                  all
+``apb_*`` outputs, ``irq``       ``pclk``                    0.0 to 9.0    all
+``tms``, ``tdi``, ``trst_n``     ``tck``       0.0 to 25.0                 all
+``tdo``                          ``tck`` fall                0.0 to 25.0   all
+``scan_en``, ``scan_in[1:7]``    ``clk``       0.0 to 18.0                 shift
+``scan_in[0]``                   ``tck``       0.0 to 18.0                 shift
+``scan_out[0:7]``                ``clk``                     0.0 to 18.0   shift
+``scan_in[0:7]``                 ``clk``       0.0 to 3.375                func, mbist, capture
+===============================  ============  ============  ============  ====================
+
+In shift the hub's ports keep their budgets against the 40 ns clocks.
+``tdo`` changes on the falling edge of ``tck``, and its budget counts from
+that edge. ``scan_in[0]`` feeds the TAP's falling-edge ``tdo`` flop at the
+head of chain 0, so it is timed against ``tck``. Outside shift ``scan_en``
+is held at 0 by case analysis, the scan inputs are idle behind the gated
+scan enable, and ``scan_out`` is held at 0.
+
+The resets have bounds instead of budgets. ``rst_n`` reaches its
+synchronizer within 7.5 ns and ``presetn`` within 20 ns in function and
+MBIST, both with no removal check. In shift both reach the register reset
+pins directly within 40 ns, and in capture both are held high. ``trst_n``
+is timed as recovery and removal at the TAP registers within its 25 ns
+budget.
+
+The budgets hold for the drivers and loads of the constraints. An
+``sg13g2_buf_2`` drives each hub and TAP input, and the scan inputs in
+shift, and an ``sg13g2_buf_4`` drives the other inputs, the clocks and
+resets among them. Every output drives 20 fF, and ``tdo`` and
+``scan_out`` drive 50 fF.
+
+6. Test
+=======
+
+6.1 TAP
+-------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, and
+Capture-IR loads 0b0001. Test-Logic-Reset, entered by ``trst_n`` or by five
+``tck`` cycles with ``tms`` high, selects IDCODE and clears the scan-mode and
+MBIST bits. The table gives the instructions (interface specification,
+section 5).
+
+===========  ======  =====  ==============================================
+Instruction  Code    DR     Use
+===========  ======  =====  ==============================================
+IDCODE       0b0001  32     reads 0x14D52001
+MBIST_CTRL   0b1000  1      sets or clears the MBIST bit at Update-DR
+MBIST_STAT   0b1001  32     reads the MBIST status (section 6.4)
+SCAN_MODE    0b1010  1      sets or clears the scan-mode bit at Update-DR
+BYPASS       0b1111  1      bypass, also selected by all other codes
+===========  ======  =====  ==============================================
+
+6.2 Scan chains
+---------------
+
+The block has eight scan chains of 787 or 788 flops, 6,299 in all. The TAP
+state machine, its instruction register and the scan-mode and MBIST bits
+are kept out of the chains. Chain 0 begins at the TAP's falling-edge
+``tdo`` flop and crosses from ``tck`` to ``pclk`` to ``clk``. A lockup latch
+(``sg13g2_dllrq_1``) stands at each change of clock: ``scan_lockup_0_1``,
+open while ``tck`` is low, after the TAP's data register, and
+``scan_lockup_0_2``, open while ``pclk`` is low, after the APB bridge. The
+other chains hold ``clk`` flops only. The table gives the chains of run 16
+with the west-edge positions of ``scan_in[i]`` and ``scan_out[i]`` for
+chain i.
+
+=====  ==================  ===================  =====  ===========================  =======
+Chain  ``scan_in`` y (um)  ``scan_out`` y (um)  Flops  Clocks, in chain order       Lockups
+=====  ==================  ===================  =====  ===========================  =======
+0      80.64               90.72                787    tck falling, tck, pclk, clk  2
+1      100.80              110.88               788    clk                          0
+2      120.96              131.04               787    clk                          0
+3      141.12              151.20               788    clk                          0
+4      161.28              171.36               787    clk                          0
+5      181.44              191.52               787    clk                          0
+6      201.60              211.68               788    clk                          0
+7      221.76              231.84               787    clk                          0
+=====  ==================  ===================  =====  ===========================  =======
+
+``scan_en`` is gated inside the block by the scan-mode bit, and each
+``scan_out`` is its chain's last flop ANDed with the gated scan enable, so
+it reads 0 outside shift. In scan mode each memory wrapper loads its read
+register from its write data XORed with its address and enable pin
+registers, so capture observes the macro inputs and not an unknown macro
+output.
+
+6.3 Scan protocol
+-----------------
+
+Scan mode is entered through the TAP with all three clocks running from
+the shift source.
+
+1. Drive ``trst_n``, ``rst_n`` and ``presetn`` low for at least their
+   minimum lengths, then high.
+2. Load SCAN_MODE (0b1010) into the instruction register, shift a 1 into
+   its data register, and end in Run-Test/Idle. Update-DR sets the
+   scan-mode bit.
+3. Shift with ``scan_en`` high. ``clk``, ``pclk`` and ``tck`` run from one
+   40 ns source with their rising edges together. ``scan_in`` changes in
+   the low phase, and ``scan_out`` is read before the rising edge.
+4. Capture with ``scan_en`` low, then shift again to unload.
+
+The table gives what the tester holds through shift and capture.
+
+===========  ===============  ===============  =============================================
+Signal       Shift            Capture          Why
+===========  ===============  ===============  =============================================
+``rst_n``    1                1                Scan mode bypasses both reset synchronizers,
+``presetn``  1                1                so a reset edge would reach the macro
+                                               pin-register enables within one cycle.
+``trst_n``   1                1                A TAP reset clears the scan-mode bit.
+``tms``      0                0                The TAP stays in Run-Test/Idle.
+``scan_en``  1                0
+Clocks       one 40 ns        capture pulse    The capture constraints time ``clk`` at
+             source, one                       7.5 ns, ``pclk`` at 20 ns and ``tck`` at
+             phase                             50 ns.
+===========  ===============  ===============  =============================================
+
+Run 16's scan check loaded and unloaded all eight chains on the ECO netlist
+with one capture pulse on ``clk`` alone, ``pclk`` and ``tck`` stopped, and
+the hub's inputs idle. A full load takes 788 shift cycles, 31.5 us.
+
+6.4 MBIST
+---------
+
+MBIST runs March C- on all twelve macros in parallel on ``clk`` at
+133 MHz, in about 19.3 us (plan, section 7.2). ``rst_n`` must be high,
+because the core reset clears the MBIST controller.
+
+1. Load MBIST_CTRL (0b1000) and shift a 1 into its data register. The
+   MBIST bit aborts any measurement in progress and clears ``CTRL.RUN``.
+2. Load MBIST_STAT (0b1001) and read its 32 bits until ``done`` (bit 0)
+   is 1. That read holds the result. Before it only ``done`` and
+   ``running`` (bit 26) are captured.
+3. Load MBIST_CTRL and shift a 0 to end MBIST. ``BIST_EN`` falls after an
+   idle cycle, and function resumes one idle cycle later. The memories
+   hold test patterns, so software loads the window (``WINDOW[n]``) again
+   and then sets ``CTRL.RUN``.
+
+A failing part shows ``fail`` (bit 1), one bit per failing macro in the
+fail vector (bits 13:2), and the index of the first failing macro
+(bits 17:14) with its row address (bits 25:18). The macro indices are those
+of the plan (section 11.2): 0 to 7 are the buffer banks from
+``u_mem_ch0a_even`` to ``u_mem_ch1b_odd``, 8 the window, 9 and 10 peak
+lists A and B, and 11 the target list. The table gives the status read by
+run 16's MBIST check on the ECO netlist, with the kit's behavioural macro
+models and faults forced into them.
+
+==========================  ============  =====================================
+Part                        MBIST_STAT    Fields
+==========================  ============  =====================================
+Clean                       0x00000001    done, no fail
+``u_mem_ch0b_odd``, row 90  0x01694083    fail vector 0x020, first macro 5,
+bit 7 stuck at 1                          first address 0x5A
+All macros, row 42 bit 3    0x00A83FFF    fail vector 0xFFF, first macro 0,
+stuck at 0                                first address 0x2A
+==========================  ============  =====================================
+
+In that check ``done`` was 1 on the eighth read, 26 us after reset.
+
+7. Views
+========
+
+7.1 Hand-off views
+------------------
+
+The views are written from the ECO database into
+``build/mimetite_rsp/views/``, and none of them is committed. The table
+lists them with the targets that write and read them.
+
+===========  ======================  ==============================================
+View         Target                  Contents
+===========  ======================  ==============================================
+GDS          ``make views``          merged layout as signed off, standard cells
+                                     and SRAM macros included, Metal1 to TopMetal1
+LEF          ``make views``          abstract with the outline, signal and supply
+                                     pins, obstructions and antenna figures
+Liberty      ``make views``          timing views at the slow, typical and fast
+                                     corners
+Netlist      ``make views``          final Verilog netlist with scan, one with
+                                     supply pins and one without
+SPEF         ``make views``          parasitics at each corner *(typical only)*
+SDC          ``make views``          one file for each mode (func, mbist, shift,
+                                     capture)
+Pin order    ``make views``          the pin order and positions of section 2
+All          ``make views-check``    reads each view back
+===========  ======================  ==============================================
+
+7.2 Sign-off figures
+--------------------
+
+The table gives run 16's sign-off figures for the layout that the views
+come from, with the basis of each. Setup and hold are met in all modes
+and corners, and the electrical and clock-slew misses stay open.
+
+==============================  ====================================  ===============
+Figure                          Run 16                                Basis
+==============================  ====================================  ===============
+DRC                             0 markers of 862 rules, density       *black box*
+                                not checked
+LVS                             pass                                  *black box*
+Antenna                         0 nets
+Setup, slow, all modes          +0.158 ns (func, mbist), +0.164 ns    *typical only*
+                                (capture), +0.972 ns (shift)
+Hold, all corners and modes     +0.017 ns at fast                     *typical only*
+Slew and capacitance            111 and 10 pins over at slow (open)   *typical only*
+Clock-pin slew at typ           596 ps against 150 ps on 160 of       *typical only*
+                                6,323 pins (open)
+``clk`` skew, slow (project)    0.888 ns against 0.750 ns (open)      *typical only*
+Macro clock lead, slow          8 of 12 within 0.5 to 1.0 ns, 4 at    *typical only*
+(project)                       1.016 to 1.050 ns (open)
+Power in the FFT phase          100.1 mW                              *typical only*
+Static IR drop                  VDD 0.491%, VSS 0.535%                *typical only*
+==============================  ====================================  ===============
+
+DRC and LVS treat the three SRAM masters as the kit's black boxes and do
+not check inside them.
