@@ -252,16 +252,32 @@ $(BUILD)/eco_timing.rpt: $(BUILD)/eco.gds flow/scripts/stage_report.tcl
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# Views come from the ECO database where one exists, else from the final
-VIEWS      = $(BUILD)/views
-VIEW_STAGE = $(if $(wildcard $(BUILD)/eco.gds),eco,final)
-VIEW_SDC   = flow/sdc/mimetite_rsp_func.sdc
+# Views come from the ECO database where one exists, else from the final.
+# The GDS is the flow's merged stream of that stage, which sign-off
+# judged.
+#
+#   View                           File in $(VIEWS)
+#   GDS with the SRAM layouts      mimetite_rsp.gds
+#   LEF abstract                   mimetite_rsp.lef
+#   Liberty per corner             mimetite_rsp_{slow,typ,fast}.lib
+#   Netlist with supply pins       mimetite_rsp_pg.v
+#   Netlist for timing             mimetite_rsp.v
+#   Parasitics per corner          mimetite_rsp_{slow,typ,fast}.spef
+#   Constraints per mode           mimetite_rsp_{func,mbist,shift,capture}.sdc
+#   Pin table                      mimetite_rsp_pins.csv
+
+VIEWS        = $(BUILD)/views
+VIEW_STAGE   = $(if $(wildcard $(BUILD)/eco.gds),eco,final)
+VIEW_SDC     = flow/sdc/mimetite_rsp_func.sdc
+VIEW_INPUTS  = $(BUILD)/$(VIEW_STAGE).odb $(BUILD)/$(VIEW_STAGE).gds $(MODE_SDCS) \
+               flow/scripts/timing_view.tcl flow/scripts/netlist_view.tcl flow/scripts/abstract.py
+VIEW_PYTHON  = openroad -no_splash -threads $(NUM_CORES) -python -exit
 
 .PHONY: views
 
 views: $(VIEWS)/mimetite_rsp.lef
 
-$(eval $(call stamp,views,$(BUILD)/$(VIEW_STAGE).odb $(VIEW_SDC) flow/scripts/timing_view.tcl flow/scripts/abstract.tcl,$(VIEW_STAGE),$(BUILD)/$(VIEW_STAGE).gds))
+$(eval $(call stamp,views,$(VIEW_INPUTS),$(VIEW_STAGE),$(BUILD)/$(VIEW_STAGE).gds))
 
 # Each timing view is written in a session with only its own corner loaded
 $(VIEWS)/mimetite_rsp.lef: $(BUILD)/views.hash
@@ -273,8 +289,11 @@ $(VIEWS)/mimetite_rsp.lef: $(BUILD)/views.hash
 	DB=$(BUILD)/$(VIEW_STAGE).odb CORNER=fast LIB_FILES="$(FAST_LIB_FILES)" SPEF=$(BUILD)/$(VIEW_STAGE)_fast.spef \
 	  SDC=$(VIEW_SDC) OUT=$(VIEWS)/mimetite_rsp_fast.lib $(REPORT) -log $(VIEWS)/fast.log flow/scripts/timing_view.tcl
 	for corner in slow typ fast; do cp $(BUILD)/$(VIEW_STAGE)_$$corner.spef $(VIEWS)/mimetite_rsp_$$corner.spef; done
-	cp $(BUILD)/$(VIEW_STAGE).v $(VIEWS)/mimetite_rsp.v
-	DB=$(BUILD)/$(VIEW_STAGE).odb OUT=$@ $(REPORT) -log $(VIEWS)/abstract.log flow/scripts/abstract.tcl
+	cp $(MODE_SDCS) $(VIEWS)/
+	cp $(BUILD)/$(VIEW_STAGE).gds $(VIEWS)/mimetite_rsp.gds
+	DB=$(BUILD)/$(VIEW_STAGE).odb OUT=$(VIEWS)/mimetite_rsp $(REPORT) -log $(VIEWS)/netlist.log flow/scripts/netlist_view.tcl
+	DB=$(BUILD)/$(VIEW_STAGE).odb OUT=$@ PINS=$(VIEWS)/mimetite_rsp_pins.csv \
+	  $(VIEW_PYTHON) flow/scripts/abstract.py > $(VIEWS)/abstract.log 2>&1
 
 FORCE:
 
