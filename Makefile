@@ -273,9 +273,9 @@ VIEW_INPUTS  = $(BUILD)/$(VIEW_STAGE).odb $(BUILD)/$(VIEW_STAGE).gds $(MODE_SDCS
                flow/scripts/timing_view.tcl flow/scripts/netlist_view.tcl flow/scripts/abstract.py
 VIEW_PYTHON  = openroad -no_splash -threads $(NUM_CORES) -python -exit
 
-.PHONY: views
+.PHONY: views check-pin-order check-pin-order-selftest
 
-views: $(VIEWS)/mimetite_rsp.lef
+views: check-pin-order
 
 $(eval $(call stamp,views,$(VIEW_INPUTS),$(VIEW_STAGE),$(BUILD)/$(VIEW_STAGE).gds))
 
@@ -294,6 +294,27 @@ $(VIEWS)/mimetite_rsp.lef: $(BUILD)/views.hash
 	DB=$(BUILD)/$(VIEW_STAGE).odb OUT=$(VIEWS)/mimetite_rsp $(REPORT) -log $(VIEWS)/netlist.log flow/scripts/netlist_view.tcl
 	DB=$(BUILD)/$(VIEW_STAGE).odb OUT=$@ PINS=$(VIEWS)/mimetite_rsp_pins.csv \
 	  $(VIEW_PYTHON) flow/scripts/abstract.py > $(VIEWS)/abstract.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Pin order
+# ----------------------------------------------------------------------------
+
+check-pin-order: $(VIEWS)/mimetite_rsp.lef
+	python3 tests/views/check_pin_order.py $(VIEWS)/mimetite_rsp_pins.csv
+
+# The check must fail on the pin table with two neighbours of each edge
+# exchanged
+check-pin-order-selftest: $(VIEWS)/mimetite_rsp.lef
+	status=0; \
+	python3 tests/views/check_pin_order.py $(VIEWS)/mimetite_rsp_pins.csv \
+	  --swap apb_pready apb_pslverr --swap 'scan_in[3]' 'scan_out[3]' > $(VIEWS)/pin_order_selftest.log 2>&1 || status=$$?; \
+	cat $(VIEWS)/pin_order_selftest.log; \
+	if [ $$status -eq 0 ]; then echo "FAIL check_pin_order passed a table with exchanged pins"; exit 1; fi
+	grep -q '^FAIL south: position 33 holds apb_pslverr, the hub order has apb_pready' $(VIEWS)/pin_order_selftest.log || \
+	  { echo "FAIL check_pin_order did not report the exchanged south pins"; exit 1; }
+	grep -q '^FAIL west: position 13 holds scan_out\[3\], the hub order has scan_in\[3\]' $(VIEWS)/pin_order_selftest.log || \
+	  { echo "FAIL check_pin_order did not report the exchanged west pins"; exit 1; }
+	@echo "PASS check_pin_order failed on the exchanged pins"
 
 FORCE:
 
