@@ -253,16 +253,34 @@ $(BUILD)/eco_timing.rpt: $(BUILD)/eco.gds flow/scripts/stage_report.tcl
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# Views come from the ECO database where one exists, else from the final
-VIEWS      = $(BUILD)/views
-VIEW_STAGE = $(if $(wildcard $(BUILD)/eco.gds),eco,final)
-VIEW_SDC   = flow/sdc/mimetite_rsp_func.sdc
+# Views come from the ECO database where one exists, else from the final.
+# The GDS is the flow's merged stream of that stage, which sign-off
+# judged, and the read-back compares each SRAM cell in it with the kit's
+# layout.
+#
+#   View                           File in $(VIEWS)
+#   GDS with the SRAM layouts      mimetite_rsp.gds
+#   LEF abstract                   mimetite_rsp.lef
+#   Liberty per corner             mimetite_rsp_{slow,typ,fast}.lib
+#   Netlist with supply pins       mimetite_rsp_pg.v
+#   Netlist for timing             mimetite_rsp.v
+#   Parasitics per corner          mimetite_rsp_{slow,typ,fast}.spef
+#   Constraints per mode           mimetite_rsp_{func,mbist,shift,capture}.sdc
+#   Pin table                      mimetite_rsp_pins.csv
+#   Read-back report               read_back.rpt
 
-.PHONY: views
+VIEWS        = $(BUILD)/views
+VIEW_STAGE   = $(if $(wildcard $(BUILD)/eco.gds),eco,final)
+VIEW_SDC     = flow/sdc/mimetite_rsp_func.sdc
+VIEW_INPUTS  = $(BUILD)/$(VIEW_STAGE).odb $(BUILD)/$(VIEW_STAGE).gds $(MODE_SDCS) \
+               flow/scripts/timing_view.tcl flow/scripts/netlist_view.tcl flow/scripts/abstract.py
+VIEW_PYTHON  = openroad -no_splash -threads $(NUM_CORES) -python -exit
 
-views: $(VIEWS)/mimetite_rsp.lef
+.PHONY: views views-check check-pin-order check-pin-order-selftest
 
-$(eval $(call stamp,views,$(BUILD)/$(VIEW_STAGE).odb $(VIEW_SDC) flow/scripts/timing_view.tcl flow/scripts/abstract.tcl,$(VIEW_STAGE),$(BUILD)/$(VIEW_STAGE).gds))
+views: views-check
+
+$(eval $(call stamp,views,$(VIEW_INPUTS),$(VIEW_STAGE),$(BUILD)/$(VIEW_STAGE).gds))
 
 # Each timing view is written in a session with only its own corner loaded
 $(VIEWS)/mimetite_rsp.lef: $(BUILD)/views.hash
@@ -274,8 +292,93 @@ $(VIEWS)/mimetite_rsp.lef: $(BUILD)/views.hash
 	DB=$(BUILD)/$(VIEW_STAGE).odb CORNER=fast LIB_FILES="$(FAST_LIB_FILES)" SPEF=$(BUILD)/$(VIEW_STAGE)_fast.spef \
 	  SDC=$(VIEW_SDC) OUT=$(VIEWS)/mimetite_rsp_fast.lib $(REPORT) -log $(VIEWS)/fast.log flow/scripts/timing_view.tcl
 	for corner in slow typ fast; do cp $(BUILD)/$(VIEW_STAGE)_$$corner.spef $(VIEWS)/mimetite_rsp_$$corner.spef; done
-	cp $(BUILD)/$(VIEW_STAGE).v $(VIEWS)/mimetite_rsp.v
-	DB=$(BUILD)/$(VIEW_STAGE).odb OUT=$@ $(REPORT) -log $(VIEWS)/abstract.log flow/scripts/abstract.tcl
+	cp $(MODE_SDCS) $(VIEWS)/
+	cp $(BUILD)/$(VIEW_STAGE).gds $(VIEWS)/mimetite_rsp.gds
+	DB=$(BUILD)/$(VIEW_STAGE).odb OUT=$(VIEWS)/mimetite_rsp $(REPORT) -log $(VIEWS)/netlist.log flow/scripts/netlist_view.tcl
+	DB=$(BUILD)/$(VIEW_STAGE).odb OUT=$@ PINS=$(VIEWS)/mimetite_rsp_pins.csv \
+	  $(VIEW_PYTHON) flow/scripts/abstract.py > $(VIEWS)/abstract.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Pin order
+# ----------------------------------------------------------------------------
+
+check-pin-order: $(VIEWS)/mimetite_rsp.lef
+	python3 tests/views/check_pin_order.py $(VIEWS)/mimetite_rsp_pins.csv
+
+# The check must fail on the pin table with two neighbours of each edge
+# exchanged
+check-pin-order-selftest: $(VIEWS)/mimetite_rsp.lef
+	status=0; \
+	python3 tests/views/check_pin_order.py $(VIEWS)/mimetite_rsp_pins.csv \
+	  --swap apb_pready apb_pslverr --swap 'scan_in[3]' 'scan_out[3]' > $(VIEWS)/pin_order_selftest.log 2>&1 || status=$$?; \
+	cat $(VIEWS)/pin_order_selftest.log; \
+	if [ $$status -eq 0 ]; then echo "FAIL check_pin_order passed a table with exchanged pins"; exit 1; fi
+	grep -q '^FAIL south: position 33 holds apb_pslverr, the hub order has apb_pready' $(VIEWS)/pin_order_selftest.log || \
+	  { echo "FAIL check_pin_order did not report the exchanged south pins"; exit 1; }
+	grep -q '^FAIL west: position 13 holds scan_out\[3\], the hub order has scan_in\[3\]' $(VIEWS)/pin_order_selftest.log || \
+	  { echo "FAIL check_pin_order did not report the exchanged west pins"; exit 1; }
+	@echo "PASS check_pin_order failed on the exchanged pins"
+
+# ----------------------------------------------------------------------------
+# Read-back of the views
+# ----------------------------------------------------------------------------
+
+# Each view is read once in the tool that takes it, and every part runs so
+# that one failure hides no other. The Liberty model is timed in a wrapper
+# top against the flat netlist with its parasitics. A warning that names a
+# view counts as a failure.
+READ_BACK  = $(VIEWS)/read_back
+VIEW_QUERY = $(shell $(ORFS_QUERY) print-$(1) | sed -n 's/^$(1): //p')
+VIEW_LEFS  = $(call VIEW_QUERY,SC_LEF) $(call VIEW_QUERY,ADDITIONAL_LEFS)
+SRAM_GDS   = $(call VIEW_QUERY,ADDITIONAL_GDS)
+
+# $(1) corner, $(2) its libraries, $(3) mode
+define read_flat
+	LIB_FILES="$(2)" NETLIST=$(VIEWS)/mimetite_rsp.v SPEF=$(VIEWS)/mimetite_rsp_$(1).spef \
+	  SDC=$(VIEWS)/mimetite_rsp_$(3).sdc MODE=$(3) CORNER=$(1) OUT=$(READ_BACK)/report \
+	  $(if $(filter func,$(3)),FLAT_FIGURES=$(READ_BACK)/flat_$(1).tcl) \
+	  sta -no_splash -threads $(NUM_CORES) -exit tests/views/read_flat.tcl \
+	  > $(READ_BACK)/flat_$(3)_$(1).log 2>&1 || echo flat_$(3)_$(1) >> $(READ_BACK)/failed
+
+endef
+
+# $(1) corner, $(2) its standard-cell library
+define read_model
+	CELL_LIB=$(2) MODEL=$(VIEWS)/mimetite_rsp_$(1).lib NETLIST=$(VIEWS)/mimetite_rsp.v \
+	  SDC=$(VIEWS)/mimetite_rsp_func.sdc CORNER=$(1) FLAT_FIGURES=$(READ_BACK)/flat_$(1).tcl \
+	  WORK=$(READ_BACK) OUT=$(READ_BACK)/report \
+	  sta -no_splash -exit tests/views/read_model.tcl > $(READ_BACK)/model_$(1).log 2>&1 || \
+	  echo model_$(1) >> $(READ_BACK)/failed
+
+endef
+
+views-check: $(VIEWS)/mimetite_rsp.lef
+	rm -rf $(READ_BACK)
+	mkdir -p $(READ_BACK)
+	echo "# read_back.rpt: generated by make views-check from $(VIEW_STAGE).odb" > $(READ_BACK)/report
+	python3 tests/views/read_gds.py $(VIEWS)/mimetite_rsp.gds $(SRAM_GDS) --out $(READ_BACK)/report \
+	  > $(READ_BACK)/gds.log 2>&1 || echo gds >> $(READ_BACK)/failed
+	TECH_LEF=$(call VIEW_QUERY,TECH_LEF) CELL_LEFS="$(VIEW_LEFS)" LEF=$(VIEWS)/mimetite_rsp.lef \
+	  NETLIST=$(VIEWS)/mimetite_rsp_pg.v OUT=$(READ_BACK)/report \
+	  $(VIEW_PYTHON) tests/views/read_physical.py > $(READ_BACK)/physical.log 2>&1 || echo physical >> $(READ_BACK)/failed
+	$(call read_flat,slow,$(SLOW_LIB_FILES),func)
+	$(call read_flat,typ,$(TYP_LIB_FILES),func)
+	$(call read_flat,fast,$(FAST_LIB_FILES),func)
+	$(foreach mode,mbist shift capture,$(call read_flat,slow,$(SLOW_LIB_FILES),$(mode)))
+	$(call read_model,slow,$(firstword $(SLOW_LIB_FILES)))
+	$(call read_model,typ,$(firstword $(TYP_LIB_FILES)))
+	$(call read_model,fast,$(firstword $(FAST_LIB_FILES)))
+	python3 tests/views/check_pin_order.py $(VIEWS)/mimetite_rsp_pins.csv > $(READ_BACK)/pin_order.log 2>&1 || \
+	  echo pin_order >> $(READ_BACK)/failed
+	sed -n 's/^\(PASS\|FAIL\|NOTE\) /\1 mimetite_rsp_pins.csv, /p' $(READ_BACK)/pin_order.log >> $(READ_BACK)/report
+	warnings=$$(cat $(READ_BACK)/*.log | grep -i -E '^(\[)?(warning|error)' | grep -c -F '$(VIEWS)/' || true); \
+	  echo "$$( [ $$warnings -eq 0 ] && echo PASS || echo FAIL ) read-back: $$warnings warnings or errors naming a view" \
+	  >> $(READ_BACK)/report
+	if [ -s $(READ_BACK)/failed ]; then echo "FAIL read-back: sessions stopped:" $$(cat $(READ_BACK)/failed) >> $(READ_BACK)/report; fi
+	cp $(READ_BACK)/report $(VIEWS)/read_back.rpt
+	cat $(VIEWS)/read_back.rpt
+	@if grep -q '^FAIL' $(VIEWS)/read_back.rpt; then echo "FAIL views-check"; exit 1; fi
+	@echo "PASS views-check"
 
 FORCE:
 
