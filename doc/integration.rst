@@ -430,26 +430,36 @@ In that check ``done`` was 1 on the eighth read, 26 us after reset.
 ------------------
 
 The views are written from the ECO database into
-``build/mimetite_rsp/views/``, and none of them is committed. The table
-lists them with the targets that write and read them.
+``build/mimetite_rsp/views/`` by ``make views``, which then reads each one
+back (``make views-check``, report ``read_back.rpt``). None of them is
+committed. The table lists the files.
 
-===========  ======================  ==============================================
-View         Target                  Contents
-===========  ======================  ==============================================
-GDS          ``make views``          merged layout as signed off, standard cells
-                                     and SRAM macros included, Metal1 to TopMetal1
-LEF          ``make views``          abstract with the outline, signal and supply
-                                     pins, obstructions and antenna figures
-Liberty      ``make views``          timing views at the slow, typical and fast
-                                     corners
-Netlist      ``make views``          final Verilog netlist with scan, one with
-                                     supply pins and one without
-SPEF         ``make views``          parasitics at each corner *(typical only)*
-SDC          ``make views``          one file for each mode (func, mbist, shift,
-                                     capture)
-Pin order    ``make views``          the pin order and positions of section 2
-All          ``make views-check``    reads each view back
-===========  ======================  ==============================================
+=============  ===================================  ==========================================
+View           File                                 Contents
+=============  ===================================  ==========================================
+GDS            ``mimetite_rsp.gds``                 merged layout as signed off, standard
+                                                    cells and SRAM macros, Metal1 to TopMetal1
+LEF            ``mimetite_rsp.lef``                 outline, signal pins as placed, TopMetal1
+                                                    supply pins, obstructions per layer and
+                                                    antenna figures on the signal pins
+Liberty        ``mimetite_rsp_{slow,typ,fast}.lib``  timing model per corner, each written
+                                                    with only its own corner loaded
+Netlist        ``mimetite_rsp_pg.v``                with supply pins, for the chip's LVS
+               ``mimetite_rsp.v``                   without them, for timing
+SPEF           ``mimetite_rsp_{slow,typ,fast}.spef`` parasitics per corner *(typical only)*
+SDC            ``mimetite_rsp_{func,mbist,shift,    one file per mode, as signed off
+               capture}.sdc``
+Pin table      ``mimetite_rsp_pins.csv``            name, edge, layer and position of every
+                                                    pin, checked against the hub order
+=============  ===================================  ==========================================
+
+The SDC files source the clock-arrival procedures of the sign-off tool
+(``/opt/signoff/sdc.tcl``), which set each port budget against the mean
+clock arrival of this layout. A chip team that times the block without
+that tool must replace those lines with the mean register clock arrival of
+each clock (section 4.2). The Liberty models are written without
+the 5% derate of the flat sign-off, so they are about 0.4 ns optimistic on
+input paths at the slow corner.
 
 7.2 Sign-off figures
 --------------------

@@ -35,15 +35,93 @@ tee -file $::env(OUT_DIR)/eco_before.rpt {report_worst_slack -max}
 tee -file $::env(OUT_DIR)/eco_before.rpt -append {report_worst_slack -min}
 tee -file $::env(OUT_DIR)/eco_before.rpt -append {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 
+# ----------------------------------------------------------------------------
+# Incremental global route
+# ----------------------------------------------------------------------------
+
 remove_fillers
 source [file join [file dirname [info script]] route_capacity.tcl]
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
+# Macro clock lead
+# ----------------------------------------------------------------------------
+
+# The tree stage sets each macro clock about 0.7 ns ahead of its pin
+# registers from placement estimates, and the routed trees came out up to
+# 0.35 ns further apart (1.016 to 1.050 ns on four macros, run 16). A macro
+# whose lead is over 0.95 ns gets a delay cell in front of its clock pins,
+# the one that brings the lead nearest 0.85 ns. The lead is measured with
+# the extracted parasitics, before the repairs.
+source [file join [file dirname [file normalize [info script]]] clock_procs.tcl]
+
+set lead_goal     0.85
+set lead_ceiling  0.95
+set delay_masters {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set lead_report   [open $::env(OUT_DIR)/eco_macro_clocks.rpt w]
+puts $lead_report [format "%-24s %9s %9s %9s  %s" macro "reg mean" before after "delay cell"]
+
+set delay_index 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set clock_pins {}
+  foreach iterm [$macro getITerms] {
+    if {[string match *CLK [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend clock_pins $iterm
+    }
+  }
+  set registers [::pin_registers $macro [string map {.u_macro ""} [$macro getName]]]
+  if {![llength $clock_pins] || ![llength $registers]} continue
+
+  set pin_name [[[lindex $clock_pins 0] getMTerm] getName]
+  set register_mean [::mean [lmap register $registers {::late_arrival $register CLK}]]
+  set lead [expr {$register_mean - [::late_arrival $macro $pin_name]}]
+  if {$lead <= $lead_ceiling} {
+    puts $lead_report [format "%-24s %9.3f %9.3f %9.3f  %s" [$macro getName] $register_mean $lead $lead -]
+    continue
+  }
+
+  set feed [[lindex $clock_pins 0] getNet]
+  set driver ""
+  foreach iterm [$feed getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $delay_masters 0]] macro_clock_delay_$delay_index]
+  set delayed [odb::dbNet_create $block macro_clock_delay_${delay_index}_net]
+  $delayed setSigType CLOCK
+  incr delay_index
+  [$delay findITerm A] connect $feed
+  [$delay findITerm X] connect $delayed
+  foreach iterm $clock_pins {
+    $iterm disconnect
+    $iterm connect $delayed
+  }
+  $delay setLocation {*}[$driver getLocation]
+  $delay setPlacementStatus PLACED
+
+  set best_master ""
+  set best_error 1e9
+  foreach master $delay_masters {
+    $delay swapMaster [[ord::get_db] findMaster $master]
+    set error [expr {abs($register_mean - [::late_arrival $macro $pin_name] - $lead_goal)}]
+    if {$error < $best_error} {
+      set best_error $error
+      set best_master $master
+    }
+  }
+  $delay swapMaster [[ord::get_db] findMaster $best_master]
+  puts $lead_report [format "%-24s %9.3f %9.3f %9.3f  %s" [$macro getName] $register_mean $lead \
+    [expr {$register_mean - [::late_arrival $macro $pin_name]}] $best_master]
+}
+close $lead_report
+
+# ----------------------------------------------------------------------------
 # Repairs
 # ----------------------------------------------------------------------------
 
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -setup_margin 0.0 -verbose
 repair_timing -hold -hold_margin 0.02 -max_buffer_percent 2 -verbose
 
@@ -129,8 +207,11 @@ foreach net [dict values $changed] {
 }
 utl::info FLW 951 "eco: [llength $touched] cells changed, [dict size $changed] nets rerouted"
 
+# Diodes wait for the detailed routes. A diode put in from the global
+# route moved its neighbours, whose pins the router then found without an
+# access point (DRT-1231, one diode in run 16 and 21 in a trial on its
+# database).
 global_route -end_incremental
-repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
 
 # Should the router still find a pin without access, every signal wire is
 # taken up and the whole block is routed again from its guides
