@@ -173,8 +173,8 @@ $(BUILD)/grt.odb: $(BUILD)/grt.hash
 	if [ -f $(ORFS_REPORTS)/congestion.rpt ]; then \
 	  cp $(ORFS_REPORTS)/congestion.rpt $(BUILD)/grt_congestion.rpt; \
 	else \
-	  grep '^Total ' $(ORFS_WORK)/logs/ihp-sg13g2/mimetite_rsp/base/5_1_grt.log | tail -n 1 | \
-	    grep -E '^Total +[0-9]+ +[0-9]+ +[0-9.]+% +0 / +0 / +0$$' > $(BUILD)/grt_congestion.rpt; \
+	  grep -E '^Total +[0-9]+ +[0-9]+ +[0-9.]+% ' $(ORFS_WORK)/logs/ihp-sg13g2/mimetite_rsp/base/5_1_grt.log | tail -n 1 | \
+	    grep -E ' 0 / +0 / +0$$' > $(BUILD)/grt_congestion.rpt; \
 	fi
 	cp $(ORFS_RESULTS)/5_1_grt.odb $@
 
