@@ -18,6 +18,7 @@ foreach lib $::env(FAST_LIB_FILES) {
 # Parasitics go in ahead of the constraints, because the port budgets are
 # measured from the clock arrivals while the SDC is read
 source [file join [file dirname [file normalize [info script]]] layer_rc.tcl]
+source [file join [file dirname [file normalize [info script]]] clock_procs.tcl]
 switch $::env(PARASITICS) {
   placement      { estimate_parasitics -placement }
   global_routing {
@@ -103,29 +104,7 @@ puts $handle [format "%-26s %-10s %8s %8s %8s %8s" macro pin "reg slow" "lead" "
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set wrapper [string map {.u_macro ""} [$inst getName]]
-  set registers {}
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [string match *CLK [[$iterm getMTerm] getName]]} continue
-    set net [$iterm getNet]
-    while {$net ne "NULL"} {
-      set driver ""
-      foreach term [$net getITerms] {
-        if {[$term isOutputSignal]} {
-          set driver $term
-        }
-      }
-      if {$driver eq ""} break
-      set source [$driver getInst]
-      if {[$source findITerm CLK] ne "NULL"} {
-        if {[string match $wrapper.* [$source getName]] && $source ni $registers} {
-          lappend registers $source
-        }
-        break
-      }
-      if {![string match sg13g2_buf_* [[$source getMaster] getName]]} break
-      set net [[$source findITerm A] getNet]
-    }
-  }
+  set registers [::pin_registers $inst $wrapper]
   foreach corner {slow fast} {
     set sum($corner) 0.0
     set count($corner) 0

@@ -9,6 +9,9 @@ import sys
 
 import klayout.db as kdb
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "lib"))
+from check_results import Results  # noqa: E402
+
 # ----------------------------------------------------------------------------
 # IHP SG13G2 layers (GDS layer numbers of the kit's layer map)
 # ----------------------------------------------------------------------------
@@ -16,23 +19,6 @@ import klayout.db as kdb
 TOP_METAL1 = 126
 TOP_VIA2   = 133
 TOP_METAL2 = 134
-
-
-class Results:
-    def __init__(self):
-        self.passed = 0
-        self.failed = 0
-
-    def check(self, ok, item, text):
-        print(f"{'PASS' if ok else 'FAIL'} {item}: {text}")
-        if ok:
-            self.passed += 1
-        else:
-            self.failed += 1
-
-    def finish(self):
-        print(f"{self.passed} passed, {self.failed} failed")
-        sys.exit(1 if self.failed else 0)
 
 
 def count_shapes(layout, top, number):

@@ -9,22 +9,8 @@ import os
 import re
 import sys
 
-
-class Results:
-    def __init__(self):
-        self.passed = 0
-        self.failed = 0
-
-    def check(self, ok, item, text):
-        print(f"{'PASS' if ok else 'FAIL'} {item}: {text}")
-        if ok:
-            self.passed += 1
-        else:
-            self.failed += 1
-
-    def finish(self):
-        print(f"{self.passed} passed, {self.failed} failed")
-        sys.exit(1 if self.failed else 0)
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "lib"))
+from check_results import Results  # noqa: E402
 
 
 # ----------------------------------------------------------------------------
