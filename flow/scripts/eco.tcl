@@ -13,6 +13,13 @@ foreach lib $::env(FAST_LIB_FILES) {
   read_liberty -corner fast $lib
 }
 source [file join [file dirname [file normalize [info script]]] layer_rc.tcl]
+
+# Every net gets a placement estimate first, and the extraction then
+# replaces it on every net that it holds. The repairs see the extracted
+# wires, and a net that they create gets an estimate. With the extraction
+# alone a new net has no wire, and the resizer put buf_1 cells on 900 um
+# nets (2.0 ns slew on the MBIST address nets, run 16).
+estimate_parasitics -placement
 read_spef -corner slow $::env(SPEF_SLOW)
 read_spef -corner fast $::env(SPEF_FAST)
 
