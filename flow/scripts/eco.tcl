@@ -13,13 +13,6 @@ foreach lib $::env(FAST_LIB_FILES) {
   read_liberty -corner fast $lib
 }
 source [file join [file dirname [file normalize [info script]]] layer_rc.tcl]
-
-# Every net gets a placement estimate first, and the extraction then
-# replaces it on every net that it holds. The repairs see the extracted
-# wires, and a net that they create gets an estimate. With the extraction
-# alone a new net has no wire, and the resizer put buf_1 cells on 900 um
-# nets (2.0 ns slew on the MBIST address nets, run 16).
-estimate_parasitics -placement
 read_spef -corner slow $::env(SPEF_SLOW)
 read_spef -corner fast $::env(SPEF_FAST)
 
@@ -127,6 +120,17 @@ close $lead_report
 # ----------------------------------------------------------------------------
 # Repairs
 # ----------------------------------------------------------------------------
+
+# Every net gets a placement estimate, and the extraction then replaces it
+# on every net that it holds. The repairs see the extracted wires, and a
+# net that they create gets an estimate. With the extraction alone a new
+# net has no wire, and the resizer put buf_1 cells on 900 um nets (2.0 ns
+# slew on the MBIST address nets, run 16). The estimate is made after the
+# incremental route has started, since the resizer stops (EST-0104) on a
+# change made to the database after it.
+estimate_parasitics -placement
+read_spef -corner slow $::env(SPEF_SLOW)
+read_spef -corner fast $::env(SPEF_FAST)
 
 repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -setup_margin 0.0 -verbose
