@@ -567,13 +567,16 @@ builder sees no macro rows and its own top joined band A's registers to a
 driver in band B across rows 2 and 3 (run 12). A trunk of sg13g2_buf_8
 stages, at most 250 um apart, runs east along the south strip and up the
 opening east of the buffer rows to a hub at band B's height. From the hub
-one branch runs to a tap in each of seven zones: the south strip, band B
-and band A, each west and east of the rows' east end, and the column
-beside rows 2 and 3. A branch runs up or down the opening and then along
+one branch runs to a tap in each of eight zones: the south strip, band B
+and band A, each west and east of the rows' east end, the column beside
+rows 2 and 3, and the corner east of the rows up to the top of the target
+list, so that no zone spans the list. A branch runs up or down the opening and then along
 its zone, never across a macro row, and every branch has the same number
 of stages, so that the taps see about equal delay. Each zone's sinks hang
 on its tap. The tree builder grows a leaf tree under each tap, each clock
 gate and the ``pclk`` and ``tck`` ports, and builds nothing above the taps.
+A tree buffer that the builder leaves with a macro between itself and
+every one of its sinks is moved to the middle of those sinks.
 
 A clock gate whose registers lie in more than one zone is copied, with
 the same enable and test enable, for each further zone that holds at
@@ -591,7 +594,11 @@ latest group, and the gates are fed again.
 
 Each macro's clock buffer stands outside the edge that holds its clock
 pins (the west edge for the upright peak list B) and is fed only from a
-tree net driven in the macro's own zone.
+tree net driven in the macro's own zone. The placement estimate of the
+tree differs from the routed one by up to 0.35 ns (run 16), so the ECO
+stage measures each lead again with the extracted parasitics and puts a
+delay cell in front of a macro clock that leads by more than 0.95 ns, the
+one that brings the lead nearest 0.85 ns.
 
 The trees keep the kit's fanout limit of 8 (leaf clusters of 8 at most).
 Macro clock pins are placed about 0.7 ns ahead of their pin registers at

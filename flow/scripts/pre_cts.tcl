@@ -94,9 +94,13 @@ set hub_y        [expr {([$::clock_row4 yMax] + [$::clock_row3 yMin]) / 2}]
 set stage_length [expr {250 * $dbu}]
 set trunk_master [[ord::get_db] findMaster sg13g2_buf_8]
 
+# The corner zone takes every sink east of the rows up to the top of the
+# target list. With only the sinks under the list in it, the south-east
+# zone spanned the list, and the tree builder put that zone's root and
+# upper stages under it (clk skew 0.94 ns, run 17).
 proc ::clock_zone {x y} {
   set side [expr {$x < $::clock_rows_east ? "west" : "east"}]
-  if {$x >= [$::clock_targets xMin] && $y < [$::clock_targets yMin]} {
+  if {$x >= $::clock_rows_east && $y < [$::clock_targets yMax]} {
     return south_corner
   } elseif {$y < ([$::clock_row4 yMin] + [$::clock_row4 yMax]) / 2} {
     return south_$side
