@@ -121,20 +121,21 @@ close $lead_report
 # Repairs
 # ----------------------------------------------------------------------------
 
-# Every net gets a placement estimate, and the extraction then replaces it
-# on every net that it holds. The repairs see the extracted wires, and a
-# net that they create gets an estimate. With the extraction alone a new
-# net has no wire, and the resizer put buf_1 cells on 900 um nets (2.0 ns
-# slew on the MBIST address nets, run 16). The estimate is made after the
-# incremental route has started, since the resizer stops (EST-0104) on a
-# change made to the database after it.
+repair_timing -setup -setup_margin 0.0 -verbose
+repair_timing -hold -hold_margin 0.02 -max_buffer_percent 2 -verbose
+
+# Design rules last. Every net gets a placement estimate, and the
+# extraction then replaces it on every net that it holds, so the resizer
+# sees the extracted wires and gives a net that it creates an estimate.
+# With the extraction alone a new net has no wire, and the resizer put
+# buf_1 cells on 900 um nets (2.0 ns slew on the MBIST address nets, run
+# 16). The estimate comes after the other changes, since the resizer stops
+# on one made after it (EST-0104), and the timing repair, which stopped on
+# the incremental route with it (GRT-0703), runs on the extraction alone.
 estimate_parasitics -placement
 read_spef -corner slow $::env(SPEF_SLOW)
 read_spef -corner fast $::env(SPEF_FAST)
-
 repair_design -slew_margin 30 -cap_margin 20
-repair_timing -setup -setup_margin 0.0 -verbose
-repair_timing -hold -hold_margin 0.02 -max_buffer_percent 2 -verbose
 
 # Only new and resized cells move in legalization
 set locked {}
