@@ -118,6 +118,76 @@ foreach macro [$block getInsts] {
 close $lead_report
 
 # ----------------------------------------------------------------------------
+# Macro pins over their limits
+# ----------------------------------------------------------------------------
+
+# The resizer's estimate knows no detour, and in run 17 it left the MBIST
+# address nets to rows 1 and 2 (0.68 ns at slow against 0.60) and four
+# read-data outputs (70 fF against 64) as the extraction had found them.
+# Every macro pin on the extraction's list of violations gets a buffer of
+# its own: an output drives the old loads through a buffer beside the pin,
+# and the macro inputs of a net are driven by a buffer at their middle.
+set pin_index 0
+set pin_nets [dict create]
+set violations [open $::env(OUT_DIR)/eco_before.rpt]
+foreach line [split [read $violations] "\n"] {
+  if {![regexp {^(\S+)/([^/\s]+)\s.*VIOLATED} $line -> inst_name pin_name]} continue
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
+  set iterm [$inst findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  dict set pin_nets [[$iterm getNet] getName] [$iterm getNet]
+}
+close $violations
+
+foreach net [dict values $pin_nets] {
+  set macro_outputs {}
+  set macro_inputs {}
+  set others {}
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      if {[$iterm isOutputSignal]} {
+        lappend macro_outputs $iterm
+      } else {
+        lappend macro_inputs $iterm
+      }
+    } elseif {![$iterm isOutputSignal]} {
+      lappend others $iterm
+    }
+  }
+  if {[llength $macro_outputs]} {
+    set moved $others
+    set anchor_pins $macro_outputs
+    set master sg13g2_buf_4
+  } else {
+    set moved $macro_inputs
+    set anchor_pins $macro_inputs
+    set master sg13g2_buf_8
+  }
+  if {![llength $moved]} continue
+
+  set xs {}
+  set ys {}
+  foreach iterm $anchor_pins {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] macro_pin_buffer_$pin_index]
+  set output [odb::dbNet_create $block macro_pin_buffer_${pin_index}_net]
+  incr pin_index
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  $buffer setPlacementStatus PLACED
+}
+utl::info FLW 955 "eco: $pin_index buffers at macro pins over their limits"
+
+# ----------------------------------------------------------------------------
 # Repairs
 # ----------------------------------------------------------------------------
 
