@@ -49,8 +49,12 @@ proc ::fanout {net} {
 # target list, while their registers stand above it (596 ps clock slew at
 # typ, 39 nets across the list, run 16). A tree buffer that has a macro
 # between itself and every one of its sinks is moved to the middle of its
-# sinks. Leaf nets go first, so that a parent moved later follows the new
-# places of its children.
+# sinks. So is one that stands in another zone than all of its sinks: in
+# run 18 the builder put the south-east zone's root and upper stages under
+# the target list, though every sink of the zone was above it (clk at 3.57
+# ns there against 2.61 ns at the earliest registers). The builder's dummy
+# loads follow their driver. Leaf nets go first, so that a parent moved
+# later follows the new places of its children.
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -76,7 +80,7 @@ foreach inst [$block getInsts] {
 }
 
 set moved 0
-for {set round 0} {$round < 6} {incr round} {
+for {set round 0} {$round < 10} {incr round} {
   set moved_now 0
   foreach buffer $tree_buffers {
     set net [[$buffer findITerm X] getNet]
@@ -84,12 +88,21 @@ for {set round 0} {$round < 6} {incr round} {
     lassign [$buffer getLocation] bx by
     set xs {}
     set ys {}
+    set zones {}
     set separated 1
+    set dummies {}
     foreach sink [$net getITerms] {
       if {![$sink isInputSignal]} continue
+      if {[string match clkload* [[$sink getInst] getName]]} {
+        lappend dummies [$sink getInst]
+        continue
+      }
       lassign [[$sink getInst] getLocation] x y
       lappend xs $x
       lappend ys $y
+      if {[::clock_zone $x $y] ni $zones} {
+        lappend zones [::clock_zone $x $y]
+      }
       set blocked 0
       foreach box $macro_boxes {
         if {[::apart $bx $by $x $y $box]} {
@@ -99,11 +112,18 @@ for {set round 0} {$round < 6} {incr round} {
       }
       if {!$blocked} {
         set separated 0
-        break
       }
     }
-    if {!$separated || ![llength $xs]} continue
-    $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    if {![llength $xs]} continue
+    set astray [expr {[llength $zones] == 1 && [::clock_zone $bx $by] ne [lindex $zones 0]}]
+    if {!$separated && !$astray} continue
+    set center_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set center_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    if {abs($center_x - $bx) + abs($center_y - $by) < 2 * [$block getDefUnits]} continue
+    $buffer setLocation $center_x $center_y
+    foreach dummy $dummies {
+      $dummy setLocation $center_x $center_y
+    }
     incr moved_now
   }
   incr moved $moved_now
