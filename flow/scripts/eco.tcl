@@ -118,50 +118,67 @@ foreach macro [$block getInsts] {
 close $lead_report
 
 # ----------------------------------------------------------------------------
-# Macro pins over their limits
+# Pins over their limits
 # ----------------------------------------------------------------------------
 
-# The resizer's estimate knows no detour, and in run 17 it left the MBIST
-# address nets to rows 1 and 2 (0.68 ns at slow against 0.60) and four
-# read-data outputs (70 fF against 64) as the extraction had found them.
-# Every macro pin on the extraction's list of violations gets a buffer of
-# its own: an output drives the old loads through a buffer beside the pin,
-# and the macro inputs of a net are driven by a buffer at their middle.
+# The resizer's estimate knows no detour, and it leaves some nets as the
+# extraction had found them: in run 17 the MBIST address nets to rows 1
+# and 2 (0.68 ns at slow against 0.60) and four read-data outputs (70 fF
+# against 64), in run 18 fifteen pins of write-data gates whose nets reach
+# both banks of a row (2.80 ns against 2.51). Every net with a pin on the
+# extraction's slew or capacitance list gets a buffer. A macro output
+# drives its loads through a buffer beside the pin, a net's macro inputs
+# are driven by a buffer at their middle, and a cell drives its loads
+# through a buffer beside it.
 set pin_index 0
 set pin_nets [dict create]
+set section ""
 set violations [open $::env(OUT_DIR)/eco_before.rpt]
 foreach line [split [read $violations] "\n"] {
+  if {[regexp {^max (\S+)} $line -> section]} continue
+  if {$section ni {slew capacitance}} continue
   if {![regexp {^(\S+)/([^/\s]+)\s.*VIOLATED} $line -> inst_name pin_name]} continue
   set inst [$block findInst $inst_name]
-  if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  if {$inst eq "NULL"} continue
   set iterm [$inst findITerm $pin_name]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
   dict set pin_nets [[$iterm getNet] getName] [$iterm getNet]
 }
 close $violations
 
 foreach net [dict values $pin_nets] {
+  set driver ""
   set macro_outputs {}
   set macro_inputs {}
-  set others {}
+  set loads {}
   foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      if {[$iterm isOutputSignal]} {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+      if {[[[$iterm getInst] getMaster] isBlock]} {
         lappend macro_outputs $iterm
-      } else {
+      }
+    } else {
+      lappend loads $iterm
+      if {[[[$iterm getInst] getMaster] isBlock]} {
         lappend macro_inputs $iterm
       }
-    } elseif {![$iterm isOutputSignal]} {
-      lappend others $iterm
     }
   }
+  if {$driver eq "" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
   if {[llength $macro_outputs]} {
-    set moved $others
+    set moved $loads
     set anchor_pins $macro_outputs
     set master sg13g2_buf_4
-  } else {
+  } elseif {[llength $macro_inputs]} {
     set moved $macro_inputs
     set anchor_pins $macro_inputs
+    set master sg13g2_buf_8
+  } else {
+    set moved $loads
+    set anchor_pins [list $driver]
     set master sg13g2_buf_8
   }
   if {![llength $moved]} continue
@@ -173,8 +190,8 @@ foreach net [dict values $pin_nets] {
     lappend xs $x
     lappend ys $y
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] macro_pin_buffer_$pin_index]
-  set output [odb::dbNet_create $block macro_pin_buffer_${pin_index}_net]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] pin_buffer_$pin_index]
+  set output [odb::dbNet_create $block pin_buffer_${pin_index}_net]
   incr pin_index
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $output
@@ -185,7 +202,7 @@ foreach net [dict values $pin_nets] {
   $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
   $buffer setPlacementStatus PLACED
 }
-utl::info FLW 955 "eco: $pin_index buffers at macro pins over their limits"
+utl::info FLW 955 "eco: $pin_index buffers at pins over their limits"
 
 # ----------------------------------------------------------------------------
 # Repairs
