@@ -45,8 +45,22 @@ signoff: eco
 	$(MAKE) --no-print-directory check-scan NETLIST=$(FINAL_NETLIST) CHAINS=$(SCAN_CHAINS) || \
 	  echo check-scan >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory check-layout || echo check-layout >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory rtl-synthesis || echo rtl-synthesis >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "FAIL signoff:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 	@echo "PASS signoff: sign-off run and every own check"
+
+# The rtl check of signoff on the synthesised netlist. Together with the
+# equiv check of the final netlist against the synthesised one, it stands
+# in for the rtl check of the final netlist, which finds no partner for
+# registers that synthesis merged once the global-route repair has
+# resized their fan-out (signoff/pending).
+.PHONY: rtl-synthesis
+
+rtl-synthesis:
+	@mkdir -p build/signoff
+	signoff run signoff/mimetite_rsp.toml -D odb=$(BUILD)/synth.odb --only rtl \
+	  --out build/signoff/rtl_synthesis | tee build/signoff/rtl_synthesis.log
+	grep -q '^PASS  rtl ' build/signoff/rtl_synthesis.log
 
 # ----------------------------------------------------------------------------
 # Layer RC from the sign-off extraction
