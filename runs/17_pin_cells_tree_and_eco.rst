@@ -1,6 +1,6 @@
-====================================================================
+=====================================================================
 Run 17: tie cells at their pins, tree buffers beside their sinks, ECO
-====================================================================
+=====================================================================
 
 Run 17 is ``make signoff`` in a fresh clone, started at commit 1ef5774
 with 8 threads. It was stopped at the tree stage and resumed at c431f5b,

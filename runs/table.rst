@@ -27,6 +27,10 @@ Run  Stage      WNS, ns   TNS, ns   Hold WNS  Overflow  DRC    Cell area,
 14   grt (4)    -0.480    --        +0.019    0         --     --
 15   grt (3)    -0.871    -9.8      +0.050    0         --     --
 16   signoff    +0.158    0.00      +0.017    0         0      884,810
+17   eco (5)    -0.133    -0.1      +0.050    0         --     --
+18   signoff    +0.056    0.00      +0.028    0         0      888,530
+19   cts (6)    --        --        --        --        --     --
+20   signoff    +0.154    0.00      +0.038    0         0      887,300
 ===  =========  ========  ========  ========  ========  =====  ===========
 
 Runs 01 and 03 were read with ideal clocks and the function constraints. The worst slack of run 01 is ``tck`` (a recovery check into the ``tdo`` flop, removed in the RTL afterwards), and its clk setup slack was +0.128 ns. Its overflow comes from 10 rip-up rounds at an adjustment of 0.3 on every layer. Run 02 is a simulation and has no row. The
@@ -49,3 +53,10 @@ stage (``GRT-0232``), and run 15 was stopped in the final stage once run
 16 superseded it. Run 16 is
 ``make signoff`` on the ECO layout, read as run 12 (setup at slow in func
 and mbist, hold at fast), with every mode meeting setup and hold.
+
+Run 17 (5) stopped in its ECO stage, and its slack is the repair result at
+global route with global-route parasitics. Run 19 (6) was a fresh clone
+of the same commits as run 18, stopped at the tree stage to free the
+cores for run 20. Runs 18 and 20 are ``make signoff`` on the ECO layout,
+read as run 16; both began at the tree stage from run 17's placement,
+which is the same database as run 16's.

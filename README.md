@@ -8,65 +8,68 @@ solves range, radial velocity and azimuth for up to 64 targets per
 measurement. It is implemented flat in IHP SG13G2 at 133 MHz with twelve
 SRAM macros, eight scan chains and March C- MBIST under an IEEE 1149.1 TAP.
 
-![Routed block after the ECO round, run 16](runs/16_routed.png)
+![Routed block after the ECO round, run 20](runs/20_routed.png)
 
 The specification is in `doc/`: the plan (`doc/plan.rst`), the ports and
 registers (`doc/interface.rst`), the design review table
-(`doc/design_review.rst`) and the integration notes
+(`doc/design_review.rst`) and the integration notes for the chip team
 (`doc/integration.rst`). `runs/` holds the table of runs and a record of
 each run that decided something.
 
-## Status
+## Release 1.0
 
-The design is **not signed off**. The last `make signoff` from a clean
-clone (run 16, `runs/16_signoff.rst`) reached GDS, an ECO round and a
-`signoff` verdict in every mode. Setup and hold are met in every mode and
-corner, and DRC, LVS, antennas, IR drop, equivalence, crossings, gate
-simulation, coverage and mutants pass. Still open: slew and capacitance
-on some macro pins, clock-pin slew at typ on one leaf tree, and the
-project's own clk skew and macro clock lead at the slow corner. Every miss
-stands in `signoff/pending` with its figure, and `signoff` then reports
-`SIGNOFF OPEN`. The RTL is frozen at commit 51a9168, with one later change
-listed in `runs/rtl_freeze.rst`. The table gives each target of the
-specification against the latest measured figure and the run that made
-it.
+Release 1.0 is the commit tagged `release-1.0`, whose layout is that of run 20
+(`runs/20_release.rst`). The design is **not signed off**. On run 20's
+build `signoff run --record` ends with `SIGNOFF OPEN` and
+`signoff run --release` with `SIGNOFF FAIL`, because two checks stay open.
+Each miss stands in `signoff/pending` with its figure and cause:
 
-| Target | Limit | Measured | Run |
+- slew on two pins and capacitance on one at the slow corner, at most
+  2 ps and 34 fF over their limits, left by buffers of the ECO round,
+  which has no extraction after its route;
+- the rtl check of the final netlist, a fault of the check (a `tool:`
+  row): it finds no partner for 130 registers that synthesis merged. The
+  equiv check proves the final netlist equal to the synthesised one, and
+  `make rtl-synthesis`, the rtl check on the synthesised netlist, stands
+  in and passes.
+
+Everything else passes: setup and hold in all four modes at every
+corner, clock slew, DRC, LVS, antennas, IR drop, equivalence, crossings,
+gate simulation, coverage and mutants, and the project's own checks of
+floorplan, reset, MBIST, scan and clocks. Run 20 began at the tree stage
+from a build folder whose earlier stages matched the commit's inputs; no
+whole run from an empty build folder was made at the release commit.
+
+## Targets and results
+
+The table gives each target of the specification against the figure of
+run 20 at release 1.0.
+
+| Target | Limit | Measured | Measured by |
 |---|---|---|---|
-| Latency, last sample to last target (U = 2) | 8,108 cycles | 7,415 cycles | bench `test=workload`, run 16 |
-| Cells without buffers and ties | 33,000 planned, 66,000 ceiling | 38,852 on the ECO layout (48,968 mapped at synthesis) | `signoff` size, run 16 |
-| Bench runs on RTL and the ECO netlist | all pass | 10 of 10; gate simulation 20 of 20 | run 16 |
-| Line and branch coverage | 90% each | 99.5%, 98.4% | run 16 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | run 16 |
-| Equivalence, RTL match, crossings | proved, every crossing listed | pass, 15 of 15 items | run 16 |
-| Setup, slow corner, every mode | 0 ns | +0.158 ns (func, mbist), +0.164 ns (capture), +0.972 ns (shift) | run 16 |
-| Hold, every corner and mode | 0 ns | +0.017 ns at fast | run 16 |
-| Slew and capacitance | Liberty limits | 111 and 10 pins over at slow (open) | run 16 |
-| Clock-pin slew at typ | 150 ps | 596 ps on 160 of 6,323 pins (open) | run 16 |
-| clk skew (own check) | 0.75 ns | 0.888 ns at slow (open), 0.530 ns at fast | `check-layout`, run 16 |
-| Macro clock lead at slow (own check) | 0.5 to 1.0 ns | 8 of 12 in band, 4 at 1.016 to 1.050 ns (open) | `check-layout`, run 16 |
-| Hold buffers | under 8% of cell area | 0.47% | run 16 |
-| Outline and utilization | 3,590,000 um2 at most, 52% | 3,588,242 um2, 52.4% | run 16 |
-| Global-route overflow | 0 | 4 gcells one track over, none after detailed routing | run 16 |
-| DRC, LVS | clean | 0 markers of 862 rules, LVS pass | run 16 |
-| Antenna | clean | 0 nets | run 16 |
-| Static IR drop at the FFT-phase power | 1.6% per rail | VDD 0.491%, VSS 0.535% | run 16 |
-| Power on the workload, typ | estimate | 100.1 mW | run 16 |
-| Scan chains | 8 within 1% | 787 to 788 flops, shift passes on the ECO netlist | `check-scan`, run 16 |
-| MBIST through the TAP on the ECO netlist | pass, report a fault | pass, faults found with macro and address | `check-mbist`, run 16 |
-
-Peak list B stands upright on the east edge, the target list's pins face
-the solver, and the top of the clk tree is placed from the floorplan
-(`doc/plan.rst`, sections 8 and 9). The remaining misses have known
-causes. The placer put peak list B's tie cells at the upright macro's
-south-east corner, as if its pins faced east, which gives the worst
-slews, and the tree builder placed the south-east leaf buffers under the
-target list. The layer RC of the flow is fitted to the sign-off
-extraction by `flow/scripts/fit_layer_rc.py`; global-route slack was
-0.16 ns pessimistic on average against sign-off in run 16. No SDC limits
-clock-path slew, so the project's own clock-slew check has nothing to
-judge. The views for chip integration (`make views`) were written from
-run 16's ECO database.
+| Latency, last sample to last target (U = 2) | 8,108 cycles | 7,415 cycles | bench `test=workload` |
+| Cells without buffers and ties | 33,000 planned, 66,000 ceiling | 38,852 on the ECO layout (48,968 mapped at synthesis) | `signoff` size |
+| Bench runs on RTL and the ECO netlist | all pass | 10 of 10; gate simulation 20 of 20 | `signoff` bench, gatesim |
+| Line and branch coverage | 90% each | 99.5%, 98.4% | `signoff` coverage |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | `signoff` mutants |
+| Equivalence with synthesis, crossings | proved, every crossing listed | pass (6,321 registers), 15 of 15 items | `signoff` equiv, crossings |
+| RTL against the final netlist | proved | fails on 130 merged registers (open, `tool:`); passes on the synthesised netlist | `signoff` rtl, `make rtl-synthesis` |
+| Setup, slow corner, every mode | 0 ns | +0.154 ns (func, mbist, capture), +0.960 ns (shift) | `signoff` slack |
+| Hold, every corner and mode | 0 ns | +0.038 ns at fast | `signoff` slack |
+| Slew and capacitance | Liberty limits | 2 and 1 pins over at slow, worst 0.5971 of 0.5952 ns and 334 of 300 fF (open) | `signoff` electrical |
+| Clock-pin slew at typ | 150 ps | 76 ps | `signoff` clocks |
+| clk skew (own check) | 0.75 ns | 0.522 ns at slow, 0.239 ns at fast | `check-layout` |
+| Macro clock lead at slow (own check) | 0.5 to 1.0 ns | 12 of 12, 0.671 to 0.933 ns | `check-layout` |
+| Clock nets across a macro (own check) | none | none of 1,449 | `check-layout` |
+| Hold buffers | under 8% of cell area | 0.17% | `check-layout` |
+| Outline and utilization | 3,590,000 um2 at most, 52% | 3,588,242 um2, 52.5% | `signoff` size, `check-layout` |
+| Global-route overflow | 0 | 0 | run 20 global route |
+| DRC, LVS | clean | 0 markers of 862 rules, LVS pass | `signoff` drc, lvs |
+| Antenna | clean | 0 nets | `signoff` antenna |
+| Static IR drop at the FFT-phase power | 1.6% per rail | VDD 0.507%, VSS 0.422% | `signoff` ir |
+| Power on the workload, typ | estimate | 99.5 mW | `signoff` power |
+| Scan chains | 8 within 1% | 787 to 788 flops, shift passes on the ECO netlist | `check-scan` |
+| MBIST through the TAP on the ECO netlist | pass, report a fault | pass, faults found with macro and address | `check-mbist` |
 
 ## Building and testing
 
@@ -84,12 +87,30 @@ floorplan and scan check with its self-test. It takes about 20 minutes on
 
 `make place`, `make cts`, `make grt`, `make route`, `make final` and
 `make eco` build the stages into `build/mimetite_rsp/`, each rerun only
-when the content of its inputs changes. `make signoff` runs the whole sign-off and every own
-check (`check-floorplan`, `check-reset`, `check-mbist`, `check-scan`,
-`check-layout`); each own check has a `-selftest` target that shows it
-failing on a bad input. `make views` writes the Liberty view of each
-corner, the SPEF, the netlist and the abstract LEF into
-`build/mimetite_rsp/views/`, next to the GDS (`build/mimetite_rsp/eco.gds`).
+when the content of its inputs changes. `make signoff` runs the whole
+flow, the sign-off and every own check (`check-floorplan`,
+`check-reset`, `check-mbist`, `check-scan`, `check-layout` and
+`rtl-synthesis`); each own check has a `-selftest` target that shows it
+failing on a bad input. A whole run takes about three hours on 8 threads.
+
+## Hand-off views
+
+`make views` writes the views for chip integration from the ECO database
+into `build/mimetite_rsp/views/` and reads each one back in the tool that
+takes it (`make views-check`, report `read_back.rpt`):
+
+| View | File |
+|---|---|
+| GDS with the SRAM layouts, as signed off | `mimetite_rsp.gds` |
+| LEF abstract with antenna figures | `mimetite_rsp.lef` |
+| Liberty at slow, typ and fast | `mimetite_rsp_{slow,typ,fast}.lib` |
+| Netlist with and without supply pins | `mimetite_rsp_pg.v`, `mimetite_rsp.v` |
+| SPEF per corner | `mimetite_rsp_{slow,typ,fast}.spef` |
+| SDC per mode | `mimetite_rsp_{func,mbist,shift,capture}.sdc` |
+| Pin table, checked against the hub order | `mimetite_rsp_pins.csv` |
+
+No view is committed. `doc/integration.rst` describes each one, and
+`runs/20_release.rst` gives the read-back of run 20.
 
 ## Tools
 
