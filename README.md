@@ -18,7 +18,7 @@ each run that decided something.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `release-1.0`, whose layout is that of run 20
+Release 1.0 is commit e7a61b6 (tag `release-1.0`), whose layout is that of run 20
 (`runs/20_release.rst`). The design is **not signed off**. On run 20's
 build `signoff run --record` ends with `SIGNOFF OPEN` and
 `signoff run --release` with `SIGNOFF FAIL`, because two checks stay open.
