@@ -20,13 +20,15 @@ each run that decided something.
 
 Release 1.0 is commit e7a61b6 (tag `release-1.0`), whose layout is that of run 20
 (`runs/20_release.rst`). The design is **not signed off**. On run 20's
-build `signoff run --record` ends with `SIGNOFF OPEN` and
-`signoff run --release` with `SIGNOFF FAIL`, because two checks stay open.
-Each miss stands in `signoff/pending` with its figure and cause:
+build `signoff run --record` ends with `SIGNOFF OPEN`, and
+`signoff run --release` with `SIGNOFF FAIL` on the same two checks and on
+the record, which it compared with run 16's figures while the record run
+went on beside it. Each miss stands in `signoff/pending` with its figure
+and cause:
 
 - slew on two pins and capacitance on one at the slow corner, at most
   2 ps and 34 fF over their limits, left by buffers of the ECO round,
-  which has no extraction after its route;
+  which has no extraction after its route,
 - the rtl check of the final netlist, a fault of the check (a `tool:`
   row): it finds no partner for 130 registers that synthesis merged. The
   equiv check proves the final netlist equal to the synthesised one, and
@@ -37,7 +39,7 @@ Everything else passes: setup and hold in all four modes at every
 corner, clock slew, DRC, LVS, antennas, IR drop, equivalence, crossings,
 gate simulation, coverage and mutants, and the project's own checks of
 floorplan, reset, MBIST, scan and clocks. Run 20 began at the tree stage
-from a build folder whose earlier stages matched the commit's inputs; no
+from a build folder whose earlier stages matched the commit's inputs. No
 whole run from an empty build folder was made at the release commit.
 
 ## Targets and results
