@@ -216,12 +216,17 @@ $(BUILD)/final_timing.rpt: $(BUILD)/final.gds flow/scripts/stage_report.tcl
 	  $(REPORT) -log $(BUILD)/final_report.log flow/scripts/stage_report.tcl
 
 # ----------------------------------------------------------------------------
-# ECO round on the routed block
+# ECO rounds on the routed block
 # ----------------------------------------------------------------------------
 
 # The ECO database is a flow variant of its own, so that the flow's final
 # report and GDS steps run on it unchanged
 ECO_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/mimetite_rsp/eco
+
+# Each round starts from the previous round's extraction. A later round
+# stops at once, leaving the layout as it is, when no pin is over its slew
+# or capacitance limit and no hold is missed.
+ECO_ROUNDS = 1 2 3
 ECO_INPUTS  = $(BUILD)/final.gds flow/config.mk $(FLOW_SDC) \
               flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/layer_rc.tcl \
               flow/scripts/clock_procs.tcl
@@ -230,16 +235,26 @@ ECO_INPUTS  = $(BUILD)/final.gds flow/config.mk $(FLOW_SDC) \
 
 eco: $(BUILD)/eco.gds $(BUILD)/eco_timing.rpt
 
-$(eval $(call stamp,eco,$(ECO_INPUTS),,$(BUILD)/final.gds))
+$(eval $(call stamp,eco,$(ECO_INPUTS),ECO_ROUNDS=$(ECO_ROUNDS),$(BUILD)/final.gds))
 
 $(BUILD)/eco.gds: $(BUILD)/eco.hash
 	$(ORFS) FLOW_VARIANT=eco clean_finish
 	mkdir -p $(ECO_RESULTS)
-	DB=$(BUILD)/final.odb SDC=$(FLOW_SDC) SPEF_SLOW=$(BUILD)/final_slow.spef SPEF_FAST=$(BUILD)/final_fast.spef \
-	  OUT_DIR=$(ECO_RESULTS) $(REPORT) -log $(BUILD)/eco.log flow/scripts/eco.tcl
-	QT_QPA_PLATFORM=offscreen $(ORFS) FLOW_VARIANT=eco do-6_report do-gds
-	DB=$(ECO_RESULTS)/6_final.odb OUT=$(BUILD)/eco \
-	  $(REPORT) -log $(BUILD)/eco_extract.log flow/scripts/extract.tcl
+	rm -f $(BUILD)/eco_*.log $(BUILD)/eco_round*.rpt
+	db=$(BUILD)/final.odb; parasitics=$(BUILD)/final; \
+	for round in $(ECO_ROUNDS); do \
+	  rm -f $(ECO_RESULTS)/eco_clean; \
+	  ROUND=$$round DB=$$db SDC=$(FLOW_SDC) SPEF_SLOW=$${parasitics}_slow.spef SPEF_FAST=$${parasitics}_fast.spef \
+	    OUT_DIR=$(ECO_RESULTS) $(REPORT) -log $(BUILD)/eco_$$round.log flow/scripts/eco.tcl; \
+	  if [ -f $(ECO_RESULTS)/eco_clean ]; then break; fi; \
+	  for report in eco_before eco_macro_clocks eco_drc eco_antennas; do \
+	    cp $(ECO_RESULTS)/$$report.rpt $(BUILD)/eco_round$${round}_$${report#eco_}.rpt; \
+	  done; \
+	  QT_QPA_PLATFORM=offscreen $(ORFS) FLOW_VARIANT=eco do-6_report do-gds; \
+	  DB=$(ECO_RESULTS)/6_final.odb OUT=$(BUILD)/eco \
+	    $(REPORT) -log $(BUILD)/eco_extract_$$round.log flow/scripts/extract.tcl; \
+	  db=$(ECO_RESULTS)/6_final.odb; parasitics=$(BUILD)/eco; \
+	done
 	cp $(ECO_RESULTS)/6_final.odb $(BUILD)/eco.odb
 	cp $(ECO_RESULTS)/6_final.v $(BUILD)/eco.v
 	cp $(ECO_RESULTS)/6_final.gds $@

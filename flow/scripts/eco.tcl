@@ -1,9 +1,30 @@
 # ============================================================================
-# eco.tcl    Repair round on the routed block
+# eco.tcl    One repair round on the routed block (ROUND, default 1)
 # ============================================================================
 
 read_db $::env(DB)
 set block [ord::get_db_block]
+
+# Rounds after the first start from the previous round's extracted layout.
+# Their new cells carry the round in their names.
+set round [expr {[info exists ::env(ROUND)] ? $::env(ROUND) : 1}]
+set tag   [expr {$round == 1 ? "" : "r${round}_"}]
+
+# A cell of the given master put in at (x, y), driven from net, that
+# drives the pins moved. Its output net takes the cell's name.
+proc eco_buffer {block master name net moved x y} {
+  set inst   [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $output
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
 
 define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) {
@@ -34,6 +55,21 @@ foreach inst [$block getInsts] {
 tee -file $::env(OUT_DIR)/eco_before.rpt {report_worst_slack -max}
 tee -file $::env(OUT_DIR)/eco_before.rpt -append {report_worst_slack -min}
 tee -file $::env(OUT_DIR)/eco_before.rpt -append {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+
+# A later round stops here when the previous one left no pin over its slew
+# or capacitance limit and no hold miss. Setup does not decide it: the flow
+# constraints' 7.5 ns budget on the scan-mode fan-out, which no sign-off
+# mode times, reads -0.72 ns after the first round (run 20).
+set pins_over  [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set hold_worst [sta::worst_slack_cmd min]
+utl::info FLW 956 [format "eco round %d: %d pins over slew or capacitance, worst hold %.3f ns" \
+                     $round $pins_over [expr {$hold_worst * 1e9}]]
+if {$round > 1 && $pins_over == 0 && $hold_worst >= 0} {
+  set marker [open $::env(OUT_DIR)/eco_clean w]
+  puts $marker "round $round: nothing left to repair"
+  close $marker
+  exit
+}
 
 # ----------------------------------------------------------------------------
 # Incremental global route
@@ -88,18 +124,10 @@ foreach macro [$block getInsts] {
       set driver [$iterm getInst]
     }
   }
-  set delay [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $delay_masters 0]] macro_clock_delay_$delay_index]
-  set delayed [odb::dbNet_create $block macro_clock_delay_${delay_index}_net]
-  $delayed setSigType CLOCK
+  set delay [eco_buffer $block [lindex $delay_masters 0] macro_clock_delay_${tag}$delay_index $feed $clock_pins \
+               {*}[$driver getLocation]]
+  [[$delay findITerm X] getNet] setSigType CLOCK
   incr delay_index
-  [$delay findITerm A] connect $feed
-  [$delay findITerm X] connect $delayed
-  foreach iterm $clock_pins {
-    $iterm disconnect
-    $iterm connect $delayed
-  }
-  $delay setLocation {*}[$driver getLocation]
-  $delay setPlacementStatus PLACED
 
   set best_master ""
   set best_error 1e9
@@ -152,7 +180,7 @@ close $violations
 foreach net [dict values $pin_nets] {
   set driver ""
   set macro_outputs {}
-  set macro_inputs {}
+  set macro_inputs [dict create]
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -163,44 +191,41 @@ foreach net [dict values $pin_nets] {
     } else {
       lappend loads $iterm
       if {[[[$iterm getInst] getMaster] isBlock]} {
-        lappend macro_inputs $iterm
+        dict lappend macro_inputs [[$iterm getInst] getName] $iterm
       }
     }
   }
   if {$driver eq "" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+
+  # Each entry: the pins that the new buffer drives, and the pins that it
+  # stands among. The inputs of one macro get a buffer of their own, since
+  # a buffer at the middle of three macros' pins still drove 300 um to
+  # each end (0.597 ns at slow against 0.595, run 20).
   if {[llength $macro_outputs]} {
-    set moved $loads
-    set anchor_pins $macro_outputs
+    set groups [list [list $loads $macro_outputs]]
     set master sg13g2_buf_4
-  } elseif {[llength $macro_inputs]} {
-    set moved $macro_inputs
-    set anchor_pins $macro_inputs
+  } elseif {[dict size $macro_inputs]} {
+    set groups [lmap pins [dict values $macro_inputs] {list $pins $pins}]
     set master sg13g2_buf_8
   } else {
-    set moved $loads
-    set anchor_pins [list $driver]
+    set groups [list [list $loads [list $driver]]]
     set master sg13g2_buf_8
   }
-  if {![llength $moved]} continue
 
-  set xs {}
-  set ys {}
-  foreach iterm $anchor_pins {
-    lassign [$iterm getAvgXY] found x y
-    lappend xs $x
-    lappend ys $y
+  foreach group $groups {
+    lassign $group moved anchor_pins
+    if {![llength $moved]} continue
+    set xs {}
+    set ys {}
+    foreach iterm $anchor_pins {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    eco_buffer $block $master pin_buffer_${tag}$pin_index $net $moved \
+      [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    incr pin_index
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] pin_buffer_$pin_index]
-  set output [odb::dbNet_create $block pin_buffer_${pin_index}_net]
-  incr pin_index
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $output
-  foreach iterm $moved {
-    $iterm disconnect
-    $iterm connect $output
-  }
-  $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-  $buffer setPlacementStatus PLACED
 }
 utl::info FLW 955 "eco: $pin_index buffers at pins over their limits"
 
@@ -208,10 +233,17 @@ utl::info FLW 955 "eco: $pin_index buffers at pins over their limits"
 # Repairs
 # ----------------------------------------------------------------------------
 
-repair_timing -setup -setup_margin 0.0 -verbose
+# A later round repairs hold only. Its setup and design-rule repairs
+# reworked nets that the first round had settled: in a trial second round
+# on run 20's layout, the fan-out repair split the MBIST element broadcast,
+# whose twelve loads it counts with their antenna diodes, with a buf_1 of
+# 1.77 ns, and the worst setup at slow fell from +0.154 to +0.02 ns.
+if {$round == 1} {
+  repair_timing -setup -setup_margin 0.0 -verbose
+}
 repair_timing -hold -hold_margin 0.02 -max_buffer_percent 2 -verbose
 
-# Design rules last. Every net gets a placement estimate, and the
+# Design rules last, in the first round. Every net gets a placement estimate, and the
 # extraction then replaces it on every net that it holds, so the resizer
 # sees the extracted wires and gives a net that it creates an estimate.
 # With the extraction alone a new net has no wire, and the resizer put
@@ -219,10 +251,12 @@ repair_timing -hold -hold_margin 0.02 -max_buffer_percent 2 -verbose
 # 16). The estimate comes after the other changes, since the resizer stops
 # on one made after it (EST-0104), and the timing repair, which stopped on
 # the incremental route with it (GRT-0703), runs on the extraction alone.
-estimate_parasitics -placement
-read_spef -corner slow $::env(SPEF_SLOW)
-read_spef -corner fast $::env(SPEF_FAST)
-repair_design -slew_margin 30 -cap_margin 20
+if {$round == 1} {
+  estimate_parasitics -placement
+  read_spef -corner slow $::env(SPEF_SLOW)
+  read_spef -corner fast $::env(SPEF_FAST)
+  repair_design -slew_margin 30 -cap_margin 20
+}
 
 # Only new and resized cells move in legalization
 set locked {}
@@ -329,7 +363,7 @@ if {[catch {detailed_route -output_drc $::env(OUT_DIR)/eco_drc.rpt -verbose 1} m
 
 # Diodes on the nets that the new routes left over the antenna ratio, as
 # the flow's own routing stage does
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
   repair_antennas sg13g2_antennanp
   detailed_route -output_drc $::env(OUT_DIR)/eco_drc.rpt -verbose 1
 }
