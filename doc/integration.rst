@@ -11,11 +11,11 @@ clocked by the hub at 133 MHz (``clk``) and 50 MHz (``pclk``) and by the
 test pads at 20 MHz (``tck``). The ports and registers are given in the
 interface specification, and the processing in the plan.
 
-Every figure in this document comes from run 20, whose ECO database is the
-layout of release 1.0 and the one the views are written from. Run 20 kept
+Every figure in this document comes from run 21, whose ECO database is the
+layout of release 1.1 and the one the views are written from. Run 21 has
 run 16's floorplan and placement, so outline, pins and supply straps are
 the same in both. The block is not signed off, and the
-misses that stay open are marked in section 7.2. Figures that rest on the
+miss that stays open is marked in section 7.2. Figures that rest on the
 SRAM macros as black boxes are marked *(black box)*, and those that rest
 on typical-only data are marked *(typical only)*. The typical-only data
 are the power, taken at the typical corner alone, and the parasitics,
@@ -28,7 +28,7 @@ corners scale their capacitance by 1.12 and 0.88.
 2.1 Outline
 -----------
 
-The table gives the outline as the run 20 database holds it, with the
+The table gives the outline as the run 21 database holds it, with the
 origin at the lower-left corner of the die.
 
 =====================  ==========================================
@@ -40,17 +40,17 @@ Core                   x = 10.08 to 2,269.92 um,
 Signal routing         Metal1 to Metal5
 Supply                 TopMetal1 (pins), Metal5 and Metal1 inside
 TopMetal2, TopVia2     none drawn
-Cell utilization       52.4% of the core
+Cell utilization       52.5% of the core
 =====================  ==========================================
 
-TopMetal2 over the block belongs to the chip. The merged GDS of run 20
+TopMetal2 over the block belongs to the chip. The merged GDS of run 21
 holds no shape on TopMetal2 or TopVia2.
 
 2.2 Signal pins
 ---------------
 
 Signal pins lie on two edges only. The north and east edges carry no pin.
-The table gives their layers and positions in the run 20 database, where n
+The table gives their layers and positions in the run 21 database, where n
 counts the pins of an edge from 1 and each position is a pin's centre.
 
 =====  =====  ======  ===============  ==============================
@@ -101,7 +101,7 @@ the scan pins.
 ---------------
 
 The block's supply pins ``VDD`` and ``VSS`` are its vertical TopMetal1
-straps. The table gives them as the run 20 database holds them.
+straps. The table gives them as the run 21 database holds them.
 
 =====================  ==================================================
 Item                   Value
@@ -144,7 +144,7 @@ themselves. Lines must be 5.0 um apart wherever one of them is wider than
 -----------------
 
 Static drop from the supply at the cells must stay within 2% per rail at
-1.25 times the FFT-phase power. The FFT-phase power of run 20 is 99.5 mW,
+1.25 times the FFT-phase power. The FFT-phase power of run 21 is 99.5 mW,
 about 83 mA per rail at 1.2 V *(typical only)*. It is taken at the typical
 corner from the workload run between the figures ``fft_start_ns`` and
 ``fft_end_ns`` (63,064 to 97,624 ns), with activity from a simulation
@@ -156,7 +156,7 @@ supply to the taps. The table gives the shares.
 
 ====  =================  =================  =================  =================
 Rail  Block, FFT phase   Block, 1.25 x      Left to the chip,  Worst point in
-      (run 20)           (scaled)           1.25 x             the block (um)
+      (run 21)           (scaled)           1.25 x             the block (um)
 ====  =================  =================  =================  =================
 VDD   0.507%, 6.08 mV    0.634%, 7.61 mV    1.366%, 16.39 mV   1,454.9, 536.3
 VSS   0.422%, 5.07 mV    0.528%, 6.34 mV    1.472%, 17.66 mV   1,449.1, 472.2
@@ -165,7 +165,7 @@ VSS   0.422%, 5.07 mV    0.528%, 6.34 mV    1.472%, 17.66 mV   1,449.1, 472.2
 At 1.25 times the FFT-phase power the block draws about 104 mA per rail.
 The specification's limit for the block alone is 1.6% at the FFT-phase
 power, which is the whole 2% at 1.25 times it. The shares above are
-therefore those of the run 20 layout, and a later layout must be measured
+therefore those of the run 21 layout, and a later layout must be measured
 again.
 
 4. Clocks and resets
@@ -197,8 +197,8 @@ on each clock, which must cover the jitter of the chip's clocks, and with
 The port budgets of section 5 count from the mean clock arrival at the
 block's registers, midway between early and late, so the chip balances the
 hub's clocks against these means. The table gives the means from the
-sign-off of run 20 and, at slow and fast, the spread of the late arrivals
-(with the 5% derate) from the project's layout check of run 20, both on
+sign-off of run 21 and, at slow and fast, the spread of the late arrivals
+(with the 5% derate) from the project's layout check of run 21, both on
 the extracted parasitics *(typical only)*. The last column gives the
 number of registers on port paths and how far they lie from the mean at
 most. The typical corner has no layout-check figures.
@@ -207,13 +207,13 @@ most. The typical corner has no layout-check figures.
 Clock   Mean, slow, typ, fast  Late, slow      Late, fast      Skew, slow and  Port registers
         (ns)                   (ns)            (ns)            fast (ns)       at slow (ns)
 ======  =====================  ==============  ==============  ==============  ==============
-clk     2.677, 1.670, 1.113    2.555 to 3.077  1.032 to 1.271  0.522, 0.239    204, 0.253
+clk     2.675, 1.669, 1.112    2.553 to 3.082  1.032 to 1.272  0.529, 0.240    204, 0.259
 pclk    0.567, 0.359, 0.245    0.590 to 0.606  0.249 to 0.260  0.016, 0.011    55, 0.010
 tck     0.789, 0.497, 0.336    0.814 to 0.871  0.338 to 0.360  0.057, 0.023    34, 0.045
 ======  =====================  ==============  ==============  ==============  ==============
 
 The ``clk`` skew is within the project's limit of 0.75 ns at both
-corners, and every macro clock leads its pin registers by 0.671 to 0.933
+corners, and every macro clock leads its pin registers by 0.673 to 0.932
 ns at slow (band 0.5 to 1.0 ns).
 
 4.3 Resets
@@ -327,7 +327,7 @@ are kept out of the chains. Chain 0 begins at the TAP's falling-edge
 (``sg13g2_dllrq_1``) stands at each change of clock: ``scan_lockup_0_1``,
 open while ``tck`` is low, after the TAP's data register, and
 ``scan_lockup_0_2``, open while ``pclk`` is low, after the APB bridge. The
-other chains hold ``clk`` flops only. The table gives the chains of run 20
+other chains hold ``clk`` flops only. The table gives the chains of run 21
 with the west-edge positions of ``scan_in[i]`` and ``scan_out[i]`` for
 chain i.
 
@@ -383,7 +383,7 @@ Clocks       one 40 ns        capture pulse    The capture constraints time ``cl
              phase                             50 ns.
 ===========  ===============  ===============  =============================================
 
-Run 20's scan check loaded and unloaded all eight chains on the ECO netlist
+Run 21's scan check loaded and unloaded all eight chains on the ECO netlist
 with one capture pulse on ``clk`` alone, ``pclk`` and ``tck`` stopped, and
 the hub's inputs idle. A full load takes 788 shift cycles, 31.5 us.
 
@@ -410,7 +410,7 @@ fail vector (bits 13:2), and the index of the first failing macro
 of the plan (section 11.2): 0 to 7 are the buffer banks from
 ``u_mem_ch0a_even`` to ``u_mem_ch1b_odd``, 8 the window, 9 and 10 peak
 lists A and B, and 11 the target list. The table gives the status read by
-run 20's MBIST check on the ECO netlist, with the kit's behavioural macro
+run 21's MBIST check on the ECO netlist, with the kit's behavioural macro
 models and faults forced into them.
 
 ==========================  ============  =====================================
@@ -466,26 +466,25 @@ input paths at the slow corner.
 7.2 Sign-off figures
 --------------------
 
-The table gives run 20's sign-off figures for the layout that the views
-come from, with the basis of each. Setup and hold are met in all modes
-and corners. Three electrical pins and the rtl check stay open (README,
-release 1.0).
+The table gives run 21's sign-off figures for the layout that the views
+come from, with the basis of each. Setup, hold, slew, capacitance and
+fanout are met in all modes and corners. The rtl check stays open as a
+fault of the check (README, release 1.1).
 
 ==============================  ====================================  ===============
-Figure                          Run 20                                Basis
+Figure                          Run 21                                Basis
 ==============================  ====================================  ===============
 DRC                             0 markers of 862 rules, density       *black box*
                                 not checked
 LVS                             pass                                  *black box*
 Antenna                         0 nets
-Setup, slow, all modes          +0.154 ns (func, mbist, capture),     *typical only*
+Setup, slow, all modes          +0.145 ns (func, mbist, capture),     *typical only*
                                 +0.960 ns (shift)
-Hold, all corners and modes     +0.038 ns at fast                     *typical only*
-Slew and capacitance            2 and 1 pins over at slow, worst      *typical only*
-                                0.5971 ns of 0.5952 and 334 fF of
-                                300 fF (open)
+Hold, all corners and modes     +0.039 ns at fast                     *typical only*
+Slew and capacitance            none over; worst at slow 0.5263 ns    *typical only*
+                                of 0.5952 and 63.4 fF of 64 fF
 Clock-pin slew at typ           76 ps against 150 ps                  *typical only*
-``clk`` skew (project)          0.522 ns at slow, 0.239 ns at fast    *typical only*
+``clk`` skew (project)          0.529 ns at slow, 0.240 ns at fast    *typical only*
 Macro clock lead, slow          12 of 12 within 0.5 to 1.0 ns         *typical only*
 (project)
 Power in the FFT phase          99.5 mW                               *typical only*

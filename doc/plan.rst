@@ -729,3 +729,14 @@ Sign-off runs the installed ``signoff`` command on
 utilization, chain lengths and lockup latches, hold-buffer area, clock skew
 and insertion delay, the MBIST and scan simulations on the final netlist,
 and a four-state reset simulation.
+
+The routed layout is finished by a scripted ECO stage on the routed
+database (``flow/scripts/eco.tcl``) of up to three rounds. The first
+round works on the final stage's extraction: it delays macro clocks that
+lead by more than 0.95 ns, buffers every pin that the extraction finds
+over its slew or capacitance limit, repairs setup, hold and design rules,
+and routes only the changed nets and their neighbours, with antenna
+repair after the route. Each later round reads the extraction of the
+previous round's layout, buffers the pins still over a limit and repairs
+hold, and stops at once when nothing is left (run 21: round 2 found no
+pin over a limit and a worst hold of +0.031 ns).

@@ -31,6 +31,7 @@ Run  Stage      WNS, ns   TNS, ns   Hold WNS  Overflow  DRC    Cell area,
 18   signoff    +0.056    0.00      +0.028    0         0      888,530
 19   cts (6)    --        --        --        --        --     --
 20   signoff    +0.154    0.00      +0.038    0         0      887,300
+21   signoff    +0.145    0.00      +0.039    0         0      887,285
 ===  =========  ========  ========  ========  ========  =====  ===========
 
 Runs 01 and 03 were read with ideal clocks and the function constraints. The worst slack of run 01 is ``tck`` (a recovery check into the ``tdo`` flop, removed in the RTL afterwards), and its clk setup slack was +0.128 ns. Its overflow comes from 10 rip-up rounds at an adjustment of 0.3 on every layer. Run 02 is a simulation and has no row. The
@@ -60,3 +61,7 @@ of the same commits as run 18, stopped at the tree stage to free the
 cores for run 20. Runs 18 and 20 are ``make signoff`` on the ECO layout,
 read as run 16; both began at the tree stage from run 17's placement,
 which is the same database as run 16's.
+
+Run 21 is a whole run from an empty build folder on a fresh clone:
+``make final`` at 539babb, then ``make signoff`` at a3740c6, which
+changes only the ECO stage, read as run 16 (``runs/21_closure.rst``).
