@@ -18,8 +18,8 @@ each run that decided something.
 
 ## Release 1.1
 
-Release 1.1 is the commit that lands run 21 (`runs/21_closure.rst`), whose
-ECO layout it hands off; release 1.0 (tag `release-1.0`, commit e7a61b6)
+Release 1.1 is commit 4cae367 (tag `release-1.1`), which lands run 21
+(`runs/21_closure.rst`) and hands off its ECO layout; release 1.0 (tag `release-1.0`, commit e7a61b6)
 was run 20's. Run 21 is a whole run from an empty build folder on a fresh
 clone: `make final` at 539babb and `make signoff` at a3740c6, which
 changes only the ECO stage. The release commit changes no flow input
