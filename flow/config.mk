@@ -54,6 +54,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 7500
 export REMOVE_ABC_BUFFERS     = 1
 export SYNTH_HIERARCHICAL     = 0
 
+# Every register of the RTL stays its own flop: flat synthesis merged 130
+# equal registers in release 1.1, pin registers of facing macros among them
+# (see the hook's header)
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/scripts/synth_keep_regs.tcl
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------

@@ -9,6 +9,7 @@ foreach lib $::env(SLOW_LIB_FILES) {
 }
 read_slang -D SYNTHESIS --keep-hierarchy --compat=vcs --ignore-assertions --top mimetite_rsp {*}$::env(RTL_FILES)
 hierarchy -check -top mimetite_rsp
+source flow/scripts/synth_keep_regs.tcl
 
 # Every rsp_ module keeps its boundary, so that cells can be counted by
 # instance. Cross-boundary optimization is lost, which makes the count a
