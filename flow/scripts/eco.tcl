@@ -56,15 +56,40 @@ tee -file $::env(OUT_DIR)/eco_before.rpt {report_worst_slack -max}
 tee -file $::env(OUT_DIR)/eco_before.rpt -append {report_worst_slack -min}
 tee -file $::env(OUT_DIR)/eco_before.rpt -append {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 
+# Macro outputs above 90% of their Liberty limits at slow (64 fF, 1.0 ns).
+# Release 1.1 ended with a read-data output at 63.36 fF, so these nets get
+# a buffer beside the pin like the pins over a limit.
+set macro_cap_ceiling  [expr {0.9 * 64e-15}]
+set macro_slew_ceiling [expr {0.9 * 1.0e-9}]
+set margin_nets [dict create]
+set margin_report [open $::env(OUT_DIR)/eco_macro_outputs.rpt w]
+puts $margin_report [format "%-40s %9s %9s" "macro output" "cap (fF)" "slew (ns)"]
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set name "[$macro getName]/[[$iterm getMTerm] getName]"
+    set pin [sta::find_pin $name]
+    set vertex [lindex [$pin vertices] 0]
+    set cap  [[$pin net] capacitance slow max]
+    set slew [expr {max([$vertex slew rise max], [$vertex slew fall max])}]
+    if {$cap > $macro_cap_ceiling || $slew > $macro_slew_ceiling} {
+      dict set margin_nets [[$iterm getNet] getName] [$iterm getNet]
+      puts $margin_report [format "%-40s %9.2f %9.3f" $name [expr {$cap * 1e15}] [expr {$slew * 1e9}]]
+    }
+  }
+}
+close $margin_report
+
 # A later round stops here when the previous one left no pin over its slew
-# or capacitance limit and no hold miss. Setup does not decide it: the flow
+# or capacitance limit, no macro output above its ceiling and no hold miss. Setup does not decide it: the flow
 # constraints' 7.5 ns budget on the scan-mode fan-out, which no sign-off
 # mode times, reads -0.72 ns after the first round (run 20).
 set pins_over  [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 set hold_worst [sta::worst_slack_cmd min]
-utl::info FLW 956 [format "eco round %d: %d pins over slew or capacitance, worst hold %.3f ns" \
-                     $round $pins_over [expr {$hold_worst * 1e9}]]
-if {$round > 1 && $pins_over == 0 && $hold_worst >= 0} {
+utl::info FLW 956 [format "eco round %d: %d pins over slew or capacitance, %d macro outputs above 90%%, worst hold %.3f ns" \
+                     $round $pins_over [dict size $margin_nets] [expr {$hold_worst * 1e9}]]
+if {$round > 1 && $pins_over == 0 && [dict size $margin_nets] == 0 && $hold_worst >= 0} {
   set marker [open $::env(OUT_DIR)/eco_clean w]
   puts $marker "round $round: nothing left to repair"
   close $marker
@@ -176,6 +201,7 @@ foreach line [split [read $violations] "\n"] {
   dict set pin_nets [[$iterm getNet] getName] [$iterm getNet]
 }
 close $violations
+set pin_nets [dict merge $pin_nets $margin_nets]
 
 foreach net [dict values $pin_nets] {
   set driver ""
@@ -251,11 +277,46 @@ repair_timing -hold -hold_margin 0.02 -max_buffer_percent 2 -verbose
 # 16). The estimate comes after the other changes, since the resizer stops
 # on one made after it (EST-0104), and the timing repair, which stopped on
 # the incremental route with it (GRT-0703), runs on the extraction alone.
+#
+# Antenna diodes leave their nets during this repair. Its fan-out count
+# takes them for loads, where sign-off does not: in run 21 it split the
+# scan-mode net (4 gates and 6 diodes) with a buf_2 that drove 0.46 pF at
+# 1.45 ns, and the flow's 7.5 ns budget on that bit was missed by 0.64 ns.
+# Each diode goes back onto the net of the gate nearest it among those
+# that its net reached, so that it stays on the wire that it protects.
 if {$round == 1} {
+  set diodes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} continue
+    set diode [$inst findITerm A]
+    set net [$diode getNet]
+    if {$net eq "NULL"} continue
+    lassign [$inst getLocation] diode_x diode_y
+    set anchor ""
+    set best 1e12
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
+      lassign [$iterm getAvgXY] found x y
+      set distance [expr {abs($x - $diode_x) + abs($y - $diode_y)}]
+      if {$distance < $best} {
+        set best $distance
+        set anchor $iterm
+      }
+    }
+    $diode disconnect
+    lappend diodes [list $diode $anchor $net]
+  }
+
   estimate_parasitics -placement
   read_spef -corner slow $::env(SPEF_SLOW)
   read_spef -corner fast $::env(SPEF_FAST)
   repair_design -slew_margin 30 -cap_margin 20
+
+  foreach entry $diodes {
+    lassign $entry diode anchor net
+    $diode connect [expr {$anchor eq "" ? $net : [$anchor getNet]}]
+  }
+  utl::info FLW 957 "eco: [llength $diodes] antenna diodes held out of the design-rule repair"
 }
 
 # Only new and resized cells move in legalization
