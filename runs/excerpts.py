@@ -5,9 +5,11 @@
 BUILD_FOLDER is the build folder of the run (the target of build/), RUN
 its number. Writes the worst clk setup path at slow and hold path at fast
 in func, the electrical and DRC items of the sign-off report, and the
-global-route congestion table. A missing report stops it with an error.
+global-route congestion table. Paths are given with the build folder as
+build/. A missing report stops it with an error.
 """
 import json
+import os
 import re
 import sys
 
@@ -72,5 +74,14 @@ text = [
     "-----------------------",
     *congestion,
 ]
+roots = sorted({os.path.realpath(build), os.path.abspath(build), build.rstrip("/")}, key=len, reverse=True)
+
+
+def relative(line):
+    for root in roots:
+        line = line.replace(root + "/", "build/")
+    return line
+
+
 with open(out_path, "w") as out:
-    out.write("\n".join(text) + "\n")
+    out.write("\n".join(relative(line) for line in text) + "\n")

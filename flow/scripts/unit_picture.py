@@ -111,13 +111,59 @@ for inst in block.getInsts():
         areas[unit] += master.getWidth() * master.getHeight() / dbu / dbu
     fill(inst.getBBox(), UNLABELLED if unit is None else UNITS[unit][2])
 
-# Legend swatches along the bottom, in the order of UNITS
-swatch = max(8, width // 60)
-for index, (_, _, colour) in enumerate(UNITS):
-    for y in range(height - swatch - 2, height - 2):
-        for x in range(4 + index * (swatch + 4), 4 + index * (swatch + 4) + swatch):
-            if x < width:
-                pixels[y][x] = colour
+# ----------------------------------------------------------------------------
+# Legend
+# ----------------------------------------------------------------------------
+
+# A 5 x 7 font for the unit names, one string of five columns a row
+FONT = {
+    "A": "01110 10001 10001 11111 10001 10001 10001", "B": "11110 10001 10001 11110 10001 10001 11110",
+    "C": "01110 10001 10000 10000 10000 10001 01110", "D": "11110 10001 10001 10001 10001 10001 11110",
+    "E": "11111 10000 10000 11110 10000 10000 11111", "F": "11111 10000 10000 11110 10000 10000 10000",
+    "G": "01110 10001 10000 10111 10001 10001 01111", "H": "10001 10001 10001 11111 10001 10001 10001",
+    "I": "01110 00100 00100 00100 00100 00100 01110", "L": "10000 10000 10000 10000 10000 10000 11111",
+    "M": "10001 11011 10101 10101 10001 10001 10001", "N": "10001 11001 10101 10011 10001 10001 10001",
+    "O": "01110 10001 10001 10001 10001 10001 01110", "P": "11110 10001 10001 11110 10000 10000 10000",
+    "Q": "01110 10001 10001 10001 10101 10010 01101", "R": "11110 10001 10001 11110 10100 10010 10001",
+    "S": "01111 10000 10000 01110 00001 00001 11110", "T": "11111 00100 00100 00100 00100 00100 00100",
+    "U": "10001 10001 10001 10001 10001 10001 01110", "V": "10001 10001 10001 10001 10001 01010 00100",
+    "W": "10001 10001 10001 10101 10101 10101 01010", "Y": "10001 10001 01010 00100 00100 00100 00100",
+    ",": "00000 00000 00000 00000 00110 00100 01000", " ": "00000 00000 00000 00000 00000 00000 00000",
+}
+SCALE = 2
+TEXT = (255, 255, 255)
+
+
+def text(x, y, string):
+    for character in string.upper():
+        rows = FONT[character].split()
+        for row_index, row in enumerate(rows):
+            for column, bit in enumerate(row):
+                if bit == "1":
+                    for dy in range(SCALE):
+                        for dx in range(SCALE):
+                            px, py = x + column * SCALE + dx, y + row_index * SCALE + dy
+                            if 0 <= px < width and 0 <= py < len(pixels):
+                                pixels[py][px] = TEXT
+        x += 6 * SCALE
+
+
+# Swatch and name of each unit in rows below the die
+entries = [(name, colour) for name, _, colour in UNITS] + [("SRAM", MACRO), ("no unit", UNLABELLED)]
+line_height = 9 * SCALE + 6
+column_width = 240
+columns = max(1, width // column_width)
+legend_rows = (len(entries) + columns - 1) // columns
+pixels.extend([[BACKGROUND] * width for _ in range(legend_rows * line_height + 8)])
+for index, (name, colour) in enumerate(entries):
+    x = 6 + (index % columns) * column_width
+    y = height + 6 + (index // columns) * line_height
+    for py in range(y, y + 7 * SCALE):
+        for px in range(x, x + 7 * SCALE):
+            if px < width:
+                pixels[py][px] = colour
+    text(x + 7 * SCALE + 6, y, name)
+height = len(pixels)
 
 # ----------------------------------------------------------------------------
 # PNG
