@@ -97,7 +97,10 @@ sends one per microsecond. The word format is given in the plan, section
 
 A word is transferred in each cycle in which ``tgt_valid`` and
 ``tgt_ready`` are both high. Once ``tgt_valid`` is high, it and
-``tgt_data`` hold until the transfer. Words leave in target order.
+``tgt_data`` hold until the transfer. Words leave in target order. With
+``tgt_ready`` held high, the cycle of each word after the first word of its
+measurement follows from the two peak lists, including the CORDIC taking a
+pair in the 24th cycle of its products (plan, section 5.3).
 
 =======  ==========  ================================================
 Bits     Field       Meaning

@@ -371,6 +371,49 @@ sample, 4,617 cycles for the FFT at U = 2 and 9,225 at U = 1, 557 cycles
 for a CFAR pass, and 34 cycles per target through the CORDIC with 12 to
 about 150 cycles to the first pair.
 
+5.3 Back-end timing
+-------------------
+
+Pairing, CORDIC, solver and target output follow fixed cycle rules, so
+with ``tgt_ready`` held high each target word leaves in a cycle that the
+two peak lists alone decide. The table gives the rules, with cycle n the
+cycle of the event in the first column.
+
+==================================  ==============================================
+Event in cycle n                    Consequence
+==================================  ==============================================
+Pairing requests a list entry       the entry arrives in cycle n + 3 and can
+                                    be taken from the list's four-entry queue
+                                    from cycle n + 4; reads stop while four
+                                    entries are queued or in flight
+Search step                         pass 1 and pass 2 each take at most one A
+                                    or B entry per cycle from the queue heads
+Pair found while the found          the search stops until the found register
+register is still occupied          is free
+Found pair moves to the output      its four points are read in cycle n + 1,
+register                            and it is offered from cycle n + 5 once
+                                    the next pair is found or the search has
+                                    ended
+CORDIC starts a pair (issue step    one product step per cycle up to step 31;
+0, with the pair offered and the    step 16 waits while the rotator has not yet
+previous z_ab in the rotator)       taken the previous pair's z_ch
+CORDIC issue step 23, the 24th      the CORDIC takes the offered pair; the found
+cycle of the pair's products        pair moves to the output register and a
+                                    stopped search takes its next step in
+                                    cycle n + 1
+Rotator loads z_ab or z_ch          16 micro-rotations, done in cycle n + 17
+==================================  ==============================================
+
+With dense pairs the rotator sets the pace of 34 cycles per target and the
+hand-over step stays hidden. It shows when a stopped search has a long way
+to the next pair or to its end. In the scene ``handover`` three pairs at
+bins 100, 104 and 108 stop the search, which then walks 31 unpaired A peaks
+in both passes before it ends. The second target leaves 34 cycles after the
+first and the third 128 cycles after it. A hand-over in issue step 21 would
+move the third target to 126 cycles (bench run ``test=scenes``). The
+reference model carries these rules and gives the cycle of every target
+of each bench scene, counted from the first target of its measurement.
+
 6. Errors, limits and mode changes
 ==================================
 
@@ -452,6 +495,17 @@ the macro inputs and never reads an unknown macro output. The test
 protocol holds ``rst_n`` and ``presetn`` high through shift and capture,
 because a reset edge would reach the macro pin-register enables within one
 capture cycle. The capture constraints hold both by case analysis.
+
+An open gate makes its registers load in every ``clk`` cycle. For a CFAR
+detector this matters only between its start and its first cell, 6 cycles
+in which the window would otherwise stand still. A gated scan enable high
+in those cycles adds the cell values of that time to the reference sum, and
+both detectors take the same values, since they share the gated scan
+enable. A measurement whose ramps carry one signal therefore keeps equal
+peak lists and pairs only equal bins with the gated scan enable high
+across the detector start (bench run ``test=tap``). Outside a detector
+pass the window needs no care, because a start clears the sum and no cell
+from before it is used.
 
 7.2 MBIST
 ---------

@@ -34,7 +34,8 @@ WINDOW = [math.floor(65535 * math.sin(math.pi * (n + 0.5) / 512) ** 2 + 0.5)
 
 
 def config_writes(config):
-    writes = [(model.ADDR_WINDOW + 4 * n, WINDOW[n]) for n in range(256)]
+    window = config.get("window", WINDOW)
+    writes = [(model.ADDR_WINDOW + 4 * n, window[n]) for n in range(256)]
     for addr, (name, width, _) in model.CONFIG_FIELDS.items():
         writes.append((addr, config[name] & ((1 << width) - 1)))
     writes.append((model.ADDR_CTRL, 1))
@@ -296,6 +297,56 @@ def case_multimatch():
     return case_planned(3003, plan, config, 30.0, 24000)
 
 
+# Three pairs close together stall the search, which then walks 31 unpaired
+# A peaks in both passes. The third target waits for the end of that walk,
+# so it leaves in a cycle set by the CORDIC's hand-over step.
+def case_handover():
+    plan = [Tone(k, k, 1.0) for k in (100, 104, 108)]
+    plan += [Tone(k, k, 0.8, ramps="A") for k in range(150, 460, 10)]
+    plan += [Tone(480, 480, 1.0, ramps="B")]
+    config = make_config(cfar_factor=24, **REALISTIC_SOLVER)
+    return case_planned(5005, plan, config, 20.0, 24000)
+
+
+# Both ramps carry the same 70 tones, so both detectors see one spectrum and
+# more than 64 peaks. The first and last step of each ramp are full-scale
+# words under a window end of 65535, which leaves large words in the input
+# unit's write register for the detectors' first cycles.
+MIRROR_EDGE_WORD = 0x7530_7530_7530_7530
+
+
+def case_mirror():
+    rng = random.Random(6006)
+    window = [65535] + WINDOW[1:]
+    config = make_config(cfar_factor=8, range_bin=4096, window=window)
+    bins = [7 * slot + 8 for slot in range(70)]
+
+    for attempt in range(50):
+        tones = [Tone(k, k, rng.uniform(0.6, 1.0),
+                      phase=rng.uniform(-math.pi, math.pi),
+                      phase_ch=rng.uniform(-math.pi, math.pi),
+                      gain_ch=rng.uniform(0.8, 1.2)) for k in bins]
+        samples = synthesize(rng, tones, 30.0, peak=20000)
+        words = [data for _, data in samples[0::2]]
+        words[0] = words[-1] = MIRROR_EDGE_WORD
+        samples = []
+        for step, data in enumerate(words):
+            samples.append((model.TAG_FIRST if step == 0 else 0, data))
+            samples.append((model.TAG_RAMP_B, data))
+
+        trial = dict(config, cfar_floor=0)
+        result, _ = simulate(trial, samples)
+        cells = model.cells(result.spectra[0], result.spectra[1])
+        config["cfar_floor"] = min(cells[k] for k in bins) // 2
+
+        result, status = simulate(config, samples)
+        if (peak_bins(result.peaks_a) == bins[:64]
+                and result.peaks_a == result.peaks_b
+                and status & model.STATUS_PEAKS_A_OVERFLOW):
+            return config, samples, result, status
+    raise RuntimeError("mirror scene not found")
+
+
 # Each boundary tone is (bin, ramp, cell below the floor, channel 0 angle,
 # channel 1 angle), angles in degrees at the tone bin. Every tone has a strong
 # partner at the same bin of the other ramp, so it decides one target.
@@ -429,6 +480,8 @@ CASES = {
     "overflow":   case_overflow,
     "multimatch": case_multimatch,
     "floor":      case_floor,
+    "handover":   case_handover,
+    "mirror":     case_mirror,
 }
 
 # ----------------------------------------------------------------------------
@@ -455,6 +508,11 @@ def write_case(name, config, samples, result, status):
     write_lines(str(base) + ".spec.hex",
                 ["%08X" % model.pack_complex(*z)
                  for spectrum in result.spectra for z in spectrum])
+
+    cycles = model.target_cycles(peak_bins(result.peaks_a),
+                                 peak_bins(result.peaks_b))
+    write_lines(str(base) + ".time.hex",
+                ["%08X" % (cycle - cycles[0]) for cycle in cycles])
 
 
 def describe(name, result, status):

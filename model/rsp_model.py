@@ -473,3 +473,428 @@ def run(apb_writes, samples):
     for result in results:
         status |= result.status
     return results, status, unit.drop_count
+
+# ----------------------------------------------------------------------------
+# Back-end timing
+# ----------------------------------------------------------------------------
+
+# Cycle rules of pairing, CORDIC, solver and target output, from the pairing
+# start to the last target word, with tgt_ready held high. Only control state
+# is kept, since no data value moves a cycle.
+
+PAIR_IDLE, PAIR_PASS1, PAIR_DRAIN, PAIR_PASS2, PAIR_FINISH = range(5)
+
+LIST_READ_CYCLES = 3
+POINT_READ_CYCLES = 3
+QUEUE_ENTRIES = 4
+CORDIC_LAST_STEP = 31
+CORDIC_CH_STEP = 16
+CORDIC_RELEASE_STEP = 23
+ROTATIONS = 16
+SOLVER_LAST_STEP = 9
+TARGET_LIST_ENTRIES = 64
+SKID_CREDITS = 2
+
+
+class ListReader:
+
+    def __init__(self, bins):
+        self.bins = list(bins)
+        self.length = 0
+        self.remain = 0
+        self.issued = 0
+        self.read_en = False
+        self.read_addr = 0
+        self.flight = [None] * LIST_READ_CYCLES
+        self.last_pending = False
+        self.queue = [0] * QUEUE_ENTRIES
+        self.count = 0
+        self.has_bin0 = False
+        self.has_bin511 = False
+
+    def busy(self):
+        return self.read_en or any(f is not None for f in self.flight)
+
+
+class PairingTiming:
+
+    def __init__(self, bins_a, bins_b):
+        self.lists = [ListReader(bins_a), ListReader(bins_b)]
+        self.phase = PAIR_IDLE
+        self.prior_valid = False
+        self.prior_a = 0
+        self.claim_valid = False
+        self.claim_b = 0
+        self.claimed_bin0 = False
+        self.claimed_bin511 = False
+        self.found_valid = False
+        self.out_loaded = False
+        self.out_full = False
+        self.point_read = False
+        self.point_flight = [False] * POINT_READ_CYCLES
+        self.pair_total = 0
+        self.done = False
+
+    def pair_valid(self):
+        return self.out_full and (self.found_valid or self.phase == PAIR_FINISH)
+
+    def pair_last(self):
+        return not self.found_valid
+
+    # One search step on the queue heads
+    def search(self, found_free):
+        a, b = self.lists
+        head = [a.queue[0], b.queue[0]]
+        second = [a.queue[1], b.queue[1]]
+        head_ready = [a.count != 0, b.count != 0]
+        second_ready = [a.count > 1, b.count > 1]
+        head_left = [a.remain != 0, b.remain != 0]
+        second_left = [a.remain > 1, b.remain > 1]
+
+        pop = [False, False]
+        found_load = False
+        next_b = head[1]
+        pass_end = False
+
+        if self.phase == PAIR_PASS1:
+            if not head_left[0] or not head_left[1]:
+                pass_end = True
+            elif head_ready[0] and head_ready[1]:
+                if head[0] == head[1]:
+                    if found_free:
+                        found_load = True
+                        pop = [True, True]
+                elif head[0] < head[1]:
+                    pop[0] = True
+                else:
+                    pop[1] = True
+
+        elif self.phase == PAIR_PASS2:
+            bin_a = head[0]
+            window_a = head_ready[0] and (second_ready[0] or not second_left[0])
+            b_behind = head_left[1] and head[1] + 1 < bin_a
+            b_below = head_left[1] and head[1] + 1 == bin_a
+            window_b = (not head_left[1]
+                        or (head_ready[1] and (b_behind or not b_below
+                                               or second_ready[1]
+                                               or not second_left[1])))
+            b_equal = ((head_left[1] and head[1] == bin_a)
+                       or (b_below and second_left[1] and second[1] == bin_a))
+            below_in_b = b_below or (bin_a == 0 and b.has_bin511)
+            below_in_a = ((self.prior_valid and self.prior_a + 1 == bin_a)
+                          or (bin_a == 0 and a.has_bin511))
+            below_claimed = self.claim_valid and self.claim_b + 1 == bin_a
+            above_in_b = ((head_left[1] and head[1] == bin_a + 1)
+                          or (b_below and second_left[1]
+                              and second[1] == bin_a + 1)
+                          or (bin_a == 511 and b.has_bin0))
+            above_in_a = ((second_left[0] and second[0] == bin_a + 1)
+                          or (bin_a == 511 and a.has_bin0))
+            above_claimed = ((bin_a == 510 and self.claimed_bin511)
+                             or (bin_a == 511 and self.claimed_bin0))
+            take_below = (not b_equal and below_in_b and not below_in_a
+                          and not below_claimed)
+            take_above = (not b_equal and not take_below and above_in_b
+                          and not above_in_a and not above_claimed)
+
+            next_b = (bin_a + (-1 if take_below else 1)) % POINTS
+            if not head_left[0]:
+                pass_end = True
+            elif window_a and window_b:
+                if b_behind:
+                    pop[1] = True
+                elif not (take_below or take_above) or found_free:
+                    pop[0] = True
+                    found_load = take_below or take_above
+
+        return pop, found_load, next_b, pass_end
+
+    def clock(self, start, pair_ready):
+        handoff = self.found_valid and not self.out_loaded
+        found_free = not self.found_valid or handoff
+        pop, found_load, next_b, pass_end = self.search(found_free)
+        accept = self.pair_valid() and pair_ready
+        drained = not any(r.busy() for r in self.lists)
+        handover = self.phase == PAIR_DRAIN and drained
+        found_total = self.pair_total + int(self.found_valid)
+        pass1_complete = found_total in (self.lists[0].length,
+                                         self.lists[1].length)
+        head_a = self.lists[0].queue[0]
+        searching = self.phase in (PAIR_PASS1, PAIR_PASS2)
+
+        # List readers and queues
+        for index, r in enumerate(self.lists):
+            arrive = r.flight[-1]
+            push = arrive is not None and not r.last_pending
+            occupancy = (r.count + int(r.read_en)
+                         + sum(f is not None for f in r.flight))
+            read_next = (searching and r.issued != r.length
+                         and occupancy < (5 if pop[index] else 4))
+
+            queue = r.queue[1:] + [0] if pop[index] else list(r.queue)
+            fill = r.count - int(pop[index])
+            if push and fill < QUEUE_ENTRIES:
+                queue[fill] = r.bins[arrive]
+            r.queue = queue
+
+            if start:
+                r.length = len(r.bins)
+                r.remain = r.length
+                r.issued = 0
+                r.read_en = r.length != 0
+                r.read_addr = (r.length - 1) & 0x3F
+                r.flight = [None] * LIST_READ_CYCLES
+                r.last_pending = r.length != 0
+                r.count = 0
+                r.has_bin0 = False
+                r.has_bin511 = False
+                continue
+
+            r.flight = [r.read_addr if r.read_en else None] + r.flight[:-1]
+            r.read_en = read_next
+            if read_next:
+                r.read_addr = r.issued & 0x3F
+            if arrive is not None:
+                r.last_pending = False
+                r.has_bin0 |= r.bins[arrive] == 0
+                r.has_bin511 |= r.bins[arrive] == 511
+            if handover:
+                r.remain = r.length
+                r.issued = 0
+                r.count = 0
+            else:
+                r.issued += int(read_next)
+                r.remain -= int(pop[index])
+                r.count += int(push) - int(pop[index])
+
+        # Pass 2 claims
+        if start:
+            self.prior_valid = False
+            self.claim_valid = False
+            self.claimed_bin0 = False
+            self.claimed_bin511 = False
+        elif self.phase == PAIR_PASS2 and pop[0]:
+            self.prior_valid = True
+            self.prior_a = head_a
+            if found_load:
+                self.claim_valid = True
+                self.claim_b = next_b
+                self.claimed_bin0 |= next_b == 0
+                self.claimed_bin511 |= next_b == 511
+
+        # Phase
+        self.done = False
+        if start:
+            self.phase = PAIR_PASS1
+        elif self.phase == PAIR_PASS1 and pass_end:
+            self.phase = PAIR_FINISH if pass1_complete else PAIR_DRAIN
+        elif self.phase == PAIR_DRAIN and drained:
+            self.phase = PAIR_PASS2
+        elif self.phase == PAIR_PASS2 and pass_end:
+            self.phase = PAIR_FINISH
+        elif self.phase == PAIR_FINISH:
+            if ((self.pair_total == 0 and not self.found_valid)
+                    or (accept and self.pair_last())):
+                self.phase = PAIR_IDLE
+                self.done = True
+
+        # Found pair, offered pair and point reads
+        if start:
+            self.found_valid = False
+            self.out_loaded = False
+            self.out_full = False
+            self.point_read = False
+            self.point_flight = [False] * POINT_READ_CYCLES
+            self.pair_total = 0
+            return
+        if found_load:
+            self.found_valid = True
+        elif handoff:
+            self.found_valid = False
+        if self.point_flight[-1]:
+            self.out_full = True
+        elif accept:
+            self.out_full = False
+        self.point_flight = [self.point_read] + self.point_flight[:-1]
+        self.point_read = handoff
+        if handoff:
+            self.out_loaded = True
+            self.pair_total += 1
+        elif accept:
+            self.out_loaded = False
+
+
+# The CORDIC issues 32 product steps per pair and takes the offered pair in
+# step 23. Step 16 waits while the rotator still holds the previous pair's
+# z_ab and its z_ch has not been loaded.
+class CordicTiming:
+
+    def __init__(self):
+        self.issuing = False
+        self.issue_step = 0
+        self.mul = None
+        self.part = None
+        self.sum_done = False
+        self.sum_ch = False
+        self.norm_ab_valid = False
+        self.norm_ch_valid = False
+        self.rot_active = False
+        self.rot_ch = False
+        self.rot_step = 0
+
+    def step(self):
+        return self.issue_step if self.issuing else 0
+
+    def issue(self, pair_valid):
+        if self.issuing:
+            return self.step() != CORDIC_CH_STEP or not self.norm_ch_valid
+        return pair_valid and not self.norm_ab_valid
+
+    def pair_ready(self, pair_valid):
+        return self.issue(pair_valid) and self.step() == CORDIC_RELEASE_STEP
+
+    def angle_valid(self):
+        return self.rot_active and self.rot_step == ROTATIONS and self.rot_ch
+
+    def idle(self):
+        return not (self.issuing or self.mul is not None or self.part is not None
+                    or self.sum_done or self.norm_ab_valid
+                    or self.norm_ch_valid or self.rot_active)
+
+    def clock(self, pair_valid, angle_ready):
+        step = self.step()
+        issue = self.issue(pair_valid)
+        rot_done = self.rot_active and self.rot_step == ROTATIONS
+        angle_taken = self.angle_valid() and angle_ready
+        load_ab = self.norm_ab_valid and (not self.rot_active or angle_taken)
+        load_ch = rot_done and not self.rot_ch and self.norm_ch_valid
+        sum_done = self.sum_done
+        sum_ch = self.sum_ch
+
+        if issue:
+            self.issuing = step != CORDIC_LAST_STEP
+            self.issue_step = (step + 1) % 32
+        part = self.part
+        self.sum_done = part is not None and part % 16 == 15
+        if part is not None:
+            self.sum_ch = part >= 16
+        self.part = self.mul
+        self.mul = step if issue else None
+
+        if sum_done and not sum_ch:
+            self.norm_ab_valid = True
+        elif load_ab:
+            self.norm_ab_valid = False
+        if sum_done and sum_ch:
+            self.norm_ch_valid = True
+        elif load_ch:
+            self.norm_ch_valid = False
+
+        if load_ab:
+            self.rot_active, self.rot_ch, self.rot_step = True, False, 0
+        elif load_ch:
+            self.rot_ch, self.rot_step = True, 0
+        elif angle_taken:
+            self.rot_active = False
+        elif self.rot_active and self.rot_step < ROTATIONS:
+            self.rot_step += 1
+
+
+class SolverTiming:
+
+    def __init__(self):
+        self.held = False
+        self.issuing = False
+        self.issue_step = 0
+        self.mul = None
+        self.part = None
+        self.word_valid = False
+
+    def angle_ready(self):
+        return not self.held
+
+    def idle(self):
+        return not (self.held or self.issuing or self.mul is not None
+                    or self.part is not None or self.word_valid)
+
+    def clock(self, angle_valid, word_ready):
+        step = self.issue_step if self.issuing else 0
+        pipe_busy = self.mul is not None or self.part is not None
+        issue = self.issuing or (self.held and not pipe_busy
+                                 and not self.word_valid)
+        part = self.part
+
+        if angle_valid and not self.held:
+            self.held = True
+        elif issue and step == SOLVER_LAST_STEP:
+            self.held = False
+        if issue:
+            self.issuing = step != SOLVER_LAST_STEP
+            self.issue_step = step + 1
+        self.part = self.mul
+        self.mul = step if issue else None
+
+        if part == SOLVER_LAST_STEP:
+            self.word_valid = True
+        elif word_ready:
+            self.word_valid = False
+
+
+# Target list FIFO and two-entry skid buffer, tgt_ready held high
+class OutputTiming:
+
+    def __init__(self):
+        self.written = 0
+        self.read = 0
+        self.list_rd_en = False
+        self.read_pipe = [False] * 3
+        self.tgt_valid = False
+        self.skid_valid = False
+
+    def word_ready(self):
+        return self.written - self.read < TARGET_LIST_ENTRIES
+
+    def clock(self, word_valid):
+        write = word_valid and self.word_ready()
+        credit_used = (int(self.list_rd_en) + sum(self.read_pipe)
+                       + int(self.tgt_valid) + int(self.skid_valid))
+        read = (self.written != self.read and not write
+                and credit_used < SKID_CREDITS)
+        arrive = self.read_pipe[-1]
+
+        self.written += int(write)
+        self.read += int(read)
+        self.read_pipe = [self.list_rd_en] + self.read_pipe[:-1]
+        self.list_rd_en = read
+        self.tgt_valid, self.skid_valid = (self.skid_valid or arrive,
+                                           self.skid_valid and arrive)
+
+
+# Cycles of the target words on tgt_data, counted from the pairing start
+def target_cycles(bins_a, bins_b, limit=20000):
+    pairing = PairingTiming(bins_a, bins_b)
+    cordic = CordicTiming()
+    solver = SolverTiming()
+    output = OutputTiming()
+    cycles = []
+    for cycle in range(limit):
+        if output.tgt_valid:
+            cycles.append(cycle)
+        if cycle > 0 and pairing.phase == PAIR_IDLE and cordic.idle() \
+                and solver.idle() and output.read == output.written \
+                and not output.list_rd_en and not any(output.read_pipe) \
+                and not output.tgt_valid and not output.skid_valid:
+            return cycles
+
+        pair_valid = pairing.pair_valid()
+        pair_ready = cordic.pair_ready(pair_valid)
+        angle_valid = cordic.angle_valid()
+        angle_ready = solver.angle_ready()
+        word_valid = solver.word_valid
+        word_ready = output.word_ready()
+
+        pairing.clock(cycle == 0, pair_ready)
+        cordic.clock(pair_valid, angle_ready)
+        solver.clock(angle_valid, word_ready)
+        output.clock(word_valid)
+    raise RuntimeError("back end still busy after %d cycles" % limit)

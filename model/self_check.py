@@ -405,6 +405,45 @@ def case_floor():
 
 
 @check
+def case_times():
+    for name in case_names():
+        result, _ = check_case(name)
+        cycles = model.target_cycles([k for k, _ in result.peaks_a],
+                                     [k for k, _ in result.peaks_b])
+        offsets = [cycle - cycles[0] for cycle in cycles]
+        assert read_hex(str(CASE_DIR / name) + ".time.hex") == offsets, name
+
+
+# The third target waits for the search, which resumes after the hand-over
+@check
+def case_handover():
+    result, _ = check_case("handover")
+    bins = ([k for k, _ in result.peaks_a], [k for k, _ in result.peaks_b])
+    assert len(result.targets) == 3
+    saved = model.CORDIC_RELEASE_STEP
+    try:
+        shifted = {}
+        for step in (saved - 2, saved, saved + 2):
+            model.CORDIC_RELEASE_STEP = step
+            cycles = model.target_cycles(*bins)
+            shifted[step] = [cycle - cycles[0] for cycle in cycles]
+    finally:
+        model.CORDIC_RELEASE_STEP = saved
+    assert shifted[saved - 2][2] == shifted[saved][2] - 2, shifted
+    assert shifted[saved + 2][2] == shifted[saved][2] + 2, shifted
+    assert shifted[saved - 2][:2] == shifted[saved][:2], shifted
+
+
+@check
+def case_mirror():
+    result, status = check_case("mirror")
+    assert result.peaks_a == result.peaks_b
+    assert status & model.STATUS_PEAKS_A_OVERFLOW
+    assert status & model.STATUS_PEAKS_B_OVERFLOW
+    assert all(a == b for a, b in result.pairs) and len(result.pairs) == 64
+
+
+@check
 def case_size():
     total = sum(path.stat().st_size for path in CASE_DIR.iterdir())
     assert total < CASE_LIMIT_BYTES, total

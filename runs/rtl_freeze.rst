@@ -67,11 +67,24 @@ the window write request       scheme ``other`` that ``signoff`` does not
 4. Mutant survivors
 ===================
 
-The bench catches 26 of the 30 mutants of the default draw (85%, the bar
-exactly). Mutant 9, which moved the MBIST running flag, is caught since
-the interface specification fixes that flag to the ``clk`` edge and the
-bench reads MBIST_STAT with ``clk`` held. The table gives what is known of
-the four survivors.
+The mutant run of release 1.2 development (2026-12-26) catches 28 of the
+30 mutants of the default draw (93.3%, bar 85%) and 20 of the 20 control
+mutants. Mutant 9, which moved the MBIST running flag, is caught since the
+interface specification fixes that flag to the ``clk`` edge and the bench
+reads MBIST_STAT with ``clk`` held. Mutant 28, the CORDIC hand-over in
+issue step 21, is caught by run ``test=scenes``. The plan now fixes the
+back-end timing to the cycle (plan, section 5.3), the reference model
+gives the cycle of every target, and the bench checks it at
+``tgt_valid``. In the scene ``handover`` the mutant's third target leaves
+126 cycles after the first instead of 128. Mutant 22, the test enable of
+CFAR B's window gate stuck at 0, is caught by run ``test=tap``. That run
+holds the gated scan enable high for 20 ``clk`` edges, from about 8 before
+the CFAR start, on a measurement whose two ramps carry one signal. Both
+detectors must then keep equal lists. With the mutant, list B keeps its
+normal 64 peaks and overflows, while list A loses most of its peaks to
+the cells that its open gate adds to the reference sum.
+
+The table gives what is known of the two survivors.
 
 ========  ===========================================  =====================================
 Mutant    Change                                       Finding
@@ -84,17 +97,38 @@ Mutant    Change                                       Finding
                                                        next ``clk`` edge after ``rst_n``
                                                        falls: one extra macro read, which
                                                        changes no content.
-22        Test enable of CFAR B's window gate stuck    Not caught. It acts only in scan mode
-          at 0                                         with ``scan_en`` high in the first
-                                                       cycles after CFAR B starts, where the
-                                                       result depends on stale bank content
-                                                       that neither specification nor model
-                                                       predicts.
 24        Booth digit compare ``bits == 3'b011`` of    Equivalent. Bits 15:13 of the twiddle
           the butterfly                                imaginary part are 000 or have bit 15
                                                        set, so neither 011 nor 001 occurs.
-28        CORDIC hand-over at step 21 instead of 23    Not equivalent, timing only. The
-                                                       pairing search restarts two cycles
-                                                       earlier, and the specification does
-                                                       not fix output timing to the cycle.
 ========  ===========================================  =====================================
+
+The new checks have limits, which the table lists.
+
+==========================  ====================================================
+Check                       Limit
+==========================  ====================================================
+Target cycles               Counted from the first target of each measurement.
+                            The path from the last sample word to the first
+                            target is checked only through the latency figure
+                            of run ``test=workload``. Runs with a random
+                            consumer are not timed.
+Scan enable across the      Checks that the two detectors agree, not the values
+CFAR start                  that the open gates take. Those values come from the
+                            wrappers' scan words and the FFT's last reads, which
+                            the reference model does not hold. A change that
+                            acted on both detectors alike would pass.
+CFAR start cycle            The tap run places the gated scan enable by a bench
+                            constant, 4,628 ``clk`` cycles after the last sample
+                            word, taken from the design. The plan gives the FFT
+                            and CFAR times only as unit figures.
+Scan enable with CFAR B     Shows at no port of the RTL. A CFAR start clears
+idle                        the reference sum and shifts no older cell into a
+                            tested position, because ``leave_lead``,
+                            ``enter_lag`` and ``leave_lag`` and the peak test
+                            use window cells only once ``fill`` has counted
+                            them. Only the netlist's scan chains would show it.
+Gate-level runs             Not repeated for these changes. The sign-off
+                            configuration holds ``scan_en`` at 0 on the final
+                            netlist, so the tap run there checks only that
+                            equal ramps give equal lists.
+==========================  ====================================================

@@ -59,6 +59,7 @@ module mimetite_rsp_tb;
   localparam real CORE_RESET_NS  = 120.0;
   localparam int  LATENCY_BUDGET = 8108;
   localparam int  FFT_CYCLES     = 4608;
+  localparam int  CFAR_START     = 4628;  // clk cycles from the last sample word
 
   localparam int MAX_CFG = 1024;
   localparam int MAX_SMP = 4096;
@@ -251,6 +252,7 @@ module mimetite_rsp_tb;
   logic [71:0] cfg_lines [MAX_CFG];
   logic [71:0] smp_lines [MAX_SMP];
   logic [71:0] exp_lines [MAX_EXP];
+  logic [71:0] time_lines [MAX_EXP];
   int          cfg_count;
   int          smp_count;
   int          exp_target_count;
@@ -267,9 +269,11 @@ module mimetite_rsp_tb;
     for (int i = 0; i < MAX_CFG; i++) cfg_lines[i] = {1'b1, 71'd0};
     for (int i = 0; i < MAX_SMP; i++) smp_lines[i] = {1'b1, 71'd0};
     for (int i = 0; i < MAX_EXP; i++) exp_lines[i] = {1'b1, 71'd0};
+    for (int i = 0; i < MAX_EXP; i++) time_lines[i] = {1'b1, 71'd0};
     $readmemh({prefix, ".cfg.hex"}, cfg_lines);
     $readmemh({prefix, ".smp.hex"}, smp_lines);
     $readmemh({prefix, ".exp.hex"}, exp_lines);
+    $readmemh({prefix, ".time.hex"}, time_lines);
 
     cfg_count = 0;
     while (cfg_count < MAX_CFG && !cfg_lines[cfg_count][71]) cfg_count++;
@@ -290,6 +294,9 @@ module mimetite_rsp_tb;
     if (exp_lines_count != exp_target_count + 2 || exp_target_count > 64) begin
       fail($sformatf("case %s: exp file has %0d lines for %0d targets",
                      name, exp_lines_count, exp_target_count));
+    end
+    if (exp_target_count > 0 && (time_lines[exp_target_count - 1][71] || !time_lines[exp_target_count][71])) begin
+      fail($sformatf("case %s: time file does not give %0d targets", name, exp_target_count));
     end
     if (cfg_lines[cfg_count - 1][43:32] != REG_CTRL) begin
       fail($sformatf("case %s: cfg does not end with CTRL", name));
@@ -499,6 +506,7 @@ module mimetite_rsp_tb;
   // ==========================================================================
 
   real last_word_time;
+  int  last_word_cycle;
   int  words_sent;
 
   // Called at a drive point, returns at the next one
@@ -509,6 +517,7 @@ module mimetite_rsp_tb;
     @(posedge clk);
     last_word_time = $realtime;
     #(clk_quarter_ns);
+    last_word_cycle = clk_count;
     smp_valid = 1'b0;
     smp_tag   = 2'($urandom);
     smp_data  = {$urandom, $urandom};
@@ -537,6 +546,10 @@ module mimetite_rsp_tb;
   int          ready_left;
   int          ready_pattern;
   int          stop_traffic;
+  int          clk_count;
+  int          target_cycles [$];
+  int          sink_collect;
+  logic [63:0] collected_targets [$];
 
   localparam int READY_HIGH   = 0;
   localparam int READY_LOW    = 1;
@@ -569,12 +582,17 @@ module mimetite_rsp_tb;
     end
   endtask
 
+  always @(posedge clk) clk_count++;
+
   // Values at mid-cycle are the ones of the next edge, where the word moves
   always @(negedge clk) begin
     if (judge && rst_n && tgt_valid && tgt_ready) begin
       received_count++;
       last_target_time = $realtime + clk_period_ns / 2.0;
-      if (expected_targets.size() == 0) begin
+      target_cycles.push_back(clk_count);
+      if (sink_collect > 0) begin
+        collected_targets.push_back(tgt_data);
+      end else if (expected_targets.size() == 0) begin
         fail($sformatf("unexpected target %016h", tgt_data));
       end else begin
         logic [63:0] expected;
@@ -865,6 +883,25 @@ module mimetite_rsp_tb;
 
   task automatic expect_case_targets();
     for (int i = 0; i < exp_target_count; i++) expected_targets.push_back(exp_lines[i + 2][63:0]);
+    target_cycles.delete();
+  endtask
+
+  // With tgt_ready held high, each target leaves in its cycle of the
+  // back-end timing, counted from the first target of the measurement
+  task automatic check_target_cycles();
+    if (target_cycles.size() != exp_target_count) begin
+      fail($sformatf("%0d target cycles recorded for %0d targets", target_cycles.size(), exp_target_count));
+      return;
+    end
+    for (int i = 0; i < exp_target_count; i++) begin
+      int seen;
+
+      seen = target_cycles[i] - target_cycles[0];
+      if (seen != int'(time_lines[i][31:0])) begin
+        fail($sformatf("target %0d left %0d cycles after the first, expected %0d",
+                       i, seen, int'(time_lines[i][31:0])));
+      end
+    end
   endtask
 
   // Waits for DONE with the buffers free, and for every queued target unless stalled
@@ -929,6 +966,7 @@ module mimetite_rsp_tb;
     ready_mode = READY_HIGH;
     run_case("workload", 3 * LATENCY_BUDGET);
     if (exp_target_count != 64) fail($sformatf("workload has %0d targets, not 64", exp_target_count));
+    check_target_cycles();
 
     if (errors > 0) return;
     latency   = int'((last_target_time - last_word_time) / clk_period_ns);
@@ -947,11 +985,11 @@ module mimetite_rsp_tb;
   // the one before, and every case sees stray values written while its words
   // arrive. Neither write may reach the measurement in progress.
   task automatic test_scenes();
-    string       names [8];
+    string       names [9];
     logic [31:0] stray [8];
     logic [31:0] status;
 
-    names = '{"random1", "random2", "overflow", "random3", "edge", "edge_low", "multimatch", "floor"};
+    names = '{"random1", "random2", "overflow", "random3", "edge", "edge_low", "multimatch", "floor", "handover"};
     stray = '{32'h000, 32'hFF, 32'h1FFFF, 32'h1234, 32'h8000, 32'h7FFF, 32'hC3C3, 32'h0001};
     ready_mode = READY_HIGH;
     foreach (names[i]) begin
@@ -982,6 +1020,7 @@ module mimetite_rsp_tb;
       wait_measurement(3 * LATENCY_BUDGET);
       meas_expected++;
       check_result(exp_sticky, 0, exp_target_count);
+      check_target_cycles();
       clear_status();
     end
   endtask
@@ -2117,6 +2156,61 @@ module mimetite_rsp_tb;
     wait_measurement(3 * LATENCY_BUDGET);
     meas_expected++;
     check_result(exp_sticky, 0, exp_target_count);
+
+    test_scan_enable_detect();
+  endtask
+
+  // Gated scan enable across the CFAR start, on two equal ramps. Whatever the
+  // open window gates take, both lists must agree, and with RANGE_BIN = 4096
+  // alone the range field of an equal-bin pair is its half-bin position.
+  // clk stands still during the TAP scans.
+  task automatic test_scan_enable_detect();
+    logic [31:0] status;
+    logic [31:0] count;
+    logic        previous;
+    int          edges;
+
+    load_case("mirror");
+    apply_config(1);
+    sink_collect = 1;
+    collected_targets.delete();
+    send_samples(0, smp_count, 0);
+    while (clk_count < last_word_cycle + CFAR_START - 8) clk_step();
+
+    clk_hold();
+    edges = clk_count;
+    tap_set_bit(IR_SCAN_MODE, 1'b1, previous);
+    scan_en = 1'b1;
+    clk_pulse(20);
+    scan_en = 1'b0;
+    tap_set_bit(IR_SCAN_MODE, 1'b0, previous);
+    if (clk_count != edges + 20) fail($sformatf("%0d clk edges with clk held, expected 20", clk_count - edges));
+    clk_release();
+
+    wait_measurement(3 * LATENCY_BUDGET);
+    clk_wait(200);
+    sink_collect = 0;
+    meas_expected++;
+    apb_read(REG_STATUS, status);
+    apb_read(REG_TARGET_COUNT, count);
+    note($sformatf("scan enable across the CFAR start: STATUS %08h, %0d targets", status, count));
+    if (status[5] !== status[6]) fail($sformatf("peak lists overflow unequally, STATUS %08h", status));
+    if (collected_targets.size() != int'(count)) begin
+      fail($sformatf("%0d targets delivered, TARGET_COUNT %0d", collected_targets.size(), count));
+    end
+    if (status[5] && count != 64) fail($sformatf("both lists overflow but %0d targets", count));
+    foreach (collected_targets[i]) begin
+      logic [63:0] word;
+      logic [15:0] half_bin;
+
+      word     = collected_targets[i];
+      half_bin = (word[15:7] < 9'd256) ? 16'(2 * word[15:7]) : 16'(2 * word[15:7]) - 16'd1024;
+      if (word[63:48] !== half_bin || word[47:16] !== 32'h0 || word[6:1] !== 6'(i)
+          || word[0] !== (i == collected_targets.size() - 1)) begin
+        fail($sformatf("target %0d %016h is not an equal-bin pair", i, word));
+      end
+    end
+    apb_write(REG_STATUS, 32'hFF);
   endtask
 
   // ==========================================================================
@@ -2135,6 +2229,9 @@ module mimetite_rsp_tb;
     judge          = 1'b0;
     clk            = 1'b0;
     clk_held       = 1'b0;
+    clk_count      = 0;
+    sink_collect   = 0;
+    last_word_cycle = 0;
     pclk           = 1'b0;
     tck            = 1'b0;
     rst_n          = 1'b0;
