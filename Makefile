@@ -42,7 +42,8 @@ MODE_SDCS = flow/sdc/mimetite_rsp_func.sdc \
 FLOW_SDC  = flow/sdc/mimetite_rsp_flow.sdc
 
 SYNTH_INPUTS     = $(RTL_FILES) flow/config.mk $(FLOW_SDC) \
-                   flow/scripts/cell_count.tcl flow/scripts/cell_count.py
+                   flow/scripts/cell_count.tcl flow/scripts/cell_count.py \
+                   flow/scripts/synth_keep_regs.tcl
 FLOORPLAN_INPUTS = $(BUILD)/synth.odb flow/config.mk \
                    flow/scripts/make_tracks.tcl flow/scripts/fastroute.tcl \
                    flow/scripts/pin_place.tcl flow/scripts/scan_replace.tcl \
@@ -264,6 +265,15 @@ $(BUILD)/eco_timing.rpt: $(BUILD)/eco.gds flow/scripts/stage_report.tcl
 	  SPEF_SLOW=$(BUILD)/eco_slow.spef SPEF_FAST=$(BUILD)/eco_fast.spef OUT=$@ \
 	  $(REPORT) -log $(BUILD)/eco_report.log flow/scripts/stage_report.tcl
 
+# Pin register nets of the final layout, and the share of the ECO's first
+# list of pins over a limit that sits on them
+.PHONY: pin-nets
+
+pin-nets: $(BUILD)/eco.gds
+	DB=$(BUILD)/final.odb OUT=$(BUILD)/pin_nets.rpt VIOLATIONS=$(BUILD)/eco_round1_before.rpt \
+	  $(REPORT) -log $(BUILD)/pin_nets.log flow/scripts/pin_nets.tcl
+	cat $(BUILD)/pin_nets.rpt
+
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
@@ -276,42 +286,95 @@ $(BUILD)/eco_timing.rpt: $(BUILD)/eco.gds flow/scripts/stage_report.tcl
 #   View                           File in $(VIEWS)
 #   GDS with the SRAM layouts      mimetite_rsp.gds
 #   LEF abstract                   mimetite_rsp.lef
-#   Liberty per corner             mimetite_rsp_{slow,typ,fast}.lib
+#   Liberty per corner, late       mimetite_rsp_{slow,typ,fast}.lib
+#   Liberty per corner, early      mimetite_rsp_{slow,typ,fast}_early.lib
 #   Netlist with supply pins       mimetite_rsp_pg.v
 #   Netlist for timing             mimetite_rsp.v
 #   Parasitics per corner          mimetite_rsp_{slow,typ,fast}.spef
 #   Constraints per mode           mimetite_rsp_{func,mbist,shift,capture}.sdc
 #   Pin table                      mimetite_rsp_pins.csv
 #   Read-back report               read_back.rpt
+#   Model against flat timing      model_vs_flat.txt
+#
+# A mode whose constraints differ per corner gets one SDC per corner,
+# mimetite_rsp_MODE_CORNER.sdc, in place of its single file.
 
 VIEWS        = $(BUILD)/views
 VIEW_STAGE   = $(if $(wildcard $(BUILD)/eco.gds),eco,final)
 VIEW_SDC     = flow/sdc/mimetite_rsp_func.sdc
+VIEW_WORK    = $(VIEWS)/work
 VIEW_INPUTS  = $(BUILD)/$(VIEW_STAGE).odb $(BUILD)/$(VIEW_STAGE).gds $(MODE_SDCS) \
-               flow/scripts/timing_view.tcl flow/scripts/netlist_view.tcl flow/scripts/abstract.py
+               flow/scripts/timing_view.tcl flow/scripts/sdc_view.tcl flow/scripts/model_margin.py \
+               flow/scripts/netlist_view.tcl flow/scripts/abstract.py \
+               tests/views/read_flat.tcl tests/views/read_model.tcl tests/views/worst_paths.tcl
 VIEW_PYTHON  = openroad -no_splash -threads $(NUM_CORES) -python -exit
 
-.PHONY: views views-check check-pin-order check-pin-order-selftest
+.PHONY: views views-check views-check-selftest check-pin-order check-pin-order-selftest
 
 views: views-check
 
 $(eval $(call stamp,views,$(VIEW_INPUTS),$(VIEW_STAGE),$(BUILD)/$(VIEW_STAGE).gds))
 
-# Each timing view is written in a session with only its own corner loaded
+# The hand-off SDC of a mode, or of a mode and corner, as a shell word
+view_sdc = $$(sdc=$(VIEWS)/mimetite_rsp_$(1)_$(2).sdc; [ -f $$sdc ] || sdc=$(VIEWS)/mimetite_rsp_$(1).sdc; echo $$sdc)
+
+# $(1) mode. Each SDC is resolved with all corners loaded, so that the
+# register it names for a budget is nearest the mean at each of them.
+define sdc_view
+	DB=$(BUILD)/$(VIEW_STAGE).odb CORNERS="slow typ fast" PARASITICS=$(BUILD)/$(VIEW_STAGE) \
+	  SDC=flow/sdc/mimetite_rsp_$(1).sdc OUT=$(VIEWS)/mimetite_rsp_$(1).sdc \
+	  $(REPORT) -log $(VIEW_WORK)/sdc_$(1).log flow/scripts/sdc_view.tcl
+
+endef
+
+# $(1) corner, $(2) its libraries. The model is written in a session with
+# only its own corner loaded, and its arcs are then margined by the
+# difference at each port between the model in a wrapper top and the flat
+# netlist, both timed with the function constraints.
+define timing_view
+	DB=$(BUILD)/$(VIEW_STAGE).odb CORNER=$(1) LIB_FILES="$(2)" SPEF=$(BUILD)/$(VIEW_STAGE)_$(1).spef \
+	  SDC=$(VIEW_SDC) OUT=$(VIEW_WORK)/mimetite_rsp_$(1).lib $(REPORT) -log $(VIEWS)/$(1).log flow/scripts/timing_view.tcl
+	LEF_FILES="$(VIEW_TECH_LEF) $(VIEW_LEFS)" LIB_FILES="$(2)" NETLIST=$(VIEWS)/mimetite_rsp.v \
+	  SPEF=$(VIEWS)/mimetite_rsp_$(1).spef SDC=$(VIEW_SDC) MODE=func CORNER=$(1) FIGURES=$(VIEW_WORK)/flat_$(1).tcl \
+	  $(REPORT) -log $(VIEW_WORK)/flat_$(1).log tests/views/read_flat.tcl
+	CELL_LIB=$(firstword $(2)) MODEL=$(VIEW_WORK)/mimetite_rsp_$(1).lib \
+	  NETLIST=$(VIEWS)/mimetite_rsp.v SDC=$(call view_sdc,func,$(1)) CORNER=$(1) \
+	  FLAT_FIGURES=$(VIEW_WORK)/flat_$(1).tcl FIGURES=$(VIEW_WORK)/model_$(1).tcl WORK=$(VIEW_WORK) \
+	  sta -no_splash -exit tests/views/read_model.tcl > $(VIEW_WORK)/model_$(1).log 2>&1
+	python3 flow/scripts/model_margin.py $(VIEW_WORK)/mimetite_rsp_$(1).lib $(VIEW_WORK)/flat_$(1).tcl \
+	  $(VIEW_WORK)/model_$(1).tcl $(VIEWS)/mimetite_rsp_$(1).lib $(VIEWS)/mimetite_rsp_$(1)_early.lib \
+	  --note "generated by timing_view.tcl and model_margin.py from $(VIEW_STAGE).odb, $(VIEW_STAGE)_$(1).spef and $(notdir $(VIEW_SDC))" \
+	  > $(VIEW_WORK)/margin_$(1).log
+
+endef
+
 $(VIEWS)/mimetite_rsp.lef: $(BUILD)/views.hash
-	mkdir -p $(VIEWS)
-	DB=$(BUILD)/$(VIEW_STAGE).odb CORNER=slow LIB_FILES="$(SLOW_LIB_FILES)" SPEF=$(BUILD)/$(VIEW_STAGE)_slow.spef \
-	  SDC=$(VIEW_SDC) OUT=$(VIEWS)/mimetite_rsp_slow.lib $(REPORT) -log $(VIEWS)/slow.log flow/scripts/timing_view.tcl
-	DB=$(BUILD)/$(VIEW_STAGE).odb CORNER=typ LIB_FILES="$(TYP_LIB_FILES)" SPEF=$(BUILD)/$(VIEW_STAGE)_typ.spef \
-	  SDC=$(VIEW_SDC) OUT=$(VIEWS)/mimetite_rsp_typ.lib $(REPORT) -log $(VIEWS)/typ.log flow/scripts/timing_view.tcl
-	DB=$(BUILD)/$(VIEW_STAGE).odb CORNER=fast LIB_FILES="$(FAST_LIB_FILES)" SPEF=$(BUILD)/$(VIEW_STAGE)_fast.spef \
-	  SDC=$(VIEW_SDC) OUT=$(VIEWS)/mimetite_rsp_fast.lib $(REPORT) -log $(VIEWS)/fast.log flow/scripts/timing_view.tcl
+	rm -rf $(VIEW_WORK)
+	mkdir -p $(VIEWS) $(VIEW_WORK)
 	for corner in slow typ fast; do cp $(BUILD)/$(VIEW_STAGE)_$$corner.spef $(VIEWS)/mimetite_rsp_$$corner.spef; done
-	cp $(MODE_SDCS) $(VIEWS)/
-	cp $(BUILD)/$(VIEW_STAGE).gds $(VIEWS)/mimetite_rsp.gds
 	DB=$(BUILD)/$(VIEW_STAGE).odb OUT=$(VIEWS)/mimetite_rsp $(REPORT) -log $(VIEWS)/netlist.log flow/scripts/netlist_view.tcl
+	$(foreach mode,func mbist shift capture,$(call sdc_view,$(mode)))
+	$(call timing_view,slow,$(SLOW_LIB_FILES))
+	$(call timing_view,typ,$(TYP_LIB_FILES))
+	$(call timing_view,fast,$(FAST_LIB_FILES))
+	cp $(BUILD)/$(VIEW_STAGE).gds $(VIEWS)/mimetite_rsp.gds
 	DB=$(BUILD)/$(VIEW_STAGE).odb OUT=$@ PINS=$(VIEWS)/mimetite_rsp_pins.csv \
 	  $(VIEW_PYTHON) flow/scripts/abstract.py > $(VIEWS)/abstract.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+# The routed layout and the cells coloured by unit, from the database that
+# the views come from
+.PHONY: pictures
+
+pictures: $(BUILD)/$(VIEW_STAGE).odb
+	DB=$< OUT=$(BUILD)/routed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/scripts/layout_picture.tcl > $(BUILD)/pictures.log 2>&1
+	PICTURE_DB=$< PICTURE_OUT=$(BUILD)/units.png \
+	  $(VIEW_PYTHON) flow/scripts/unit_picture.py >> $(BUILD)/pictures.log 2>&1
+	grep '^unit_picture' $(BUILD)/pictures.log
 
 # ----------------------------------------------------------------------------
 # Pin order
@@ -339,31 +402,53 @@ check-pin-order-selftest: $(VIEWS)/mimetite_rsp.lef
 # ----------------------------------------------------------------------------
 
 # Each view is read once in the tool that takes it, and every part runs so
-# that one failure hides no other. The Liberty model is timed in a wrapper
-# top against the flat netlist with its parasitics. A warning that names a
-# view counts as a failure.
-READ_BACK  = $(VIEWS)/read_back
-VIEW_QUERY = $(shell $(ORFS_QUERY) print-$(1) | sed -n 's/^$(1): //p')
-VIEW_LEFS  = $(call VIEW_QUERY,SC_LEF) $(call VIEW_QUERY,ADDITIONAL_LEFS)
-SRAM_GDS   = $(call VIEW_QUERY,ADDITIONAL_GDS)
+# that one failure hides no other. A warning that names a view counts as a
+# failure.
+#
+# Each hand-off SDC is read in plain sta with the flat netlist and its
+# parasitics, and each port's worst setup and hold slack is held to the
+# reference session within 5 ps. The reference reads the signed-off mode
+# SDC in openroad, as sign-off does. The Liberty models are timed in a
+# wrapper top with the function constraints, and no port path may be more
+# than 10 ps more optimistic there than in the reference.
+READ_BACK     = $(VIEWS)/read_back
+VIEW_QUERY    = $(shell $(ORFS_QUERY) print-$(1) | sed -n 's/^$(1): //p')
+VIEW_TECH_LEF = $(call VIEW_QUERY,TECH_LEF)
+VIEW_LEFS     = $(call VIEW_QUERY,SC_LEF) $(call VIEW_QUERY,ADDITIONAL_LEFS)
+SRAM_GDS      = $(call VIEW_QUERY,ADDITIONAL_GDS)
+VIEW_LIBS_slow = $(SLOW_LIB_FILES)
+VIEW_LIBS_typ  = $(TYP_LIB_FILES)
+VIEW_LIBS_fast = $(FAST_LIB_FILES)
+SDC_LIMIT_PS   = 5
+MODEL_LIMIT_PS = 10
 
-# $(1) corner, $(2) its libraries, $(3) mode
+# $(1) corner, $(2) its libraries, $(3) mode, $(4) folder, $(5) hand-off SDC
 define read_flat
+	LEF_FILES="$(VIEW_TECH_LEF) $(VIEW_LEFS)" LIB_FILES="$(2)" NETLIST=$(VIEWS)/mimetite_rsp.v \
+	  SPEF=$(VIEWS)/mimetite_rsp_$(1).spef SDC=flow/sdc/mimetite_rsp_$(3).sdc MODE=$(3) CORNER=$(1) \
+	  FIGURES=$(4)/signoff_$(3)_$(1).tcl $(REPORT) -log $(4)/signoff_$(3)_$(1).log tests/views/read_flat.tcl \
+	  > /dev/null 2>&1 || echo signoff_$(3)_$(1) >> $(4)/failed
 	LIB_FILES="$(2)" NETLIST=$(VIEWS)/mimetite_rsp.v SPEF=$(VIEWS)/mimetite_rsp_$(1).spef \
-	  SDC=$(VIEWS)/mimetite_rsp_$(3).sdc MODE=$(3) CORNER=$(1) OUT=$(READ_BACK)/report \
-	  $(if $(filter func,$(3)),FLAT_FIGURES=$(READ_BACK)/flat_$(1).tcl) \
+	  SDC=$(5) MODE=$(3) CORNER=$(1) OUT=$(4)/report FIGURES=$(4)/flat_$(3)_$(1).tcl \
 	  sta -no_splash -threads $(NUM_CORES) -exit tests/views/read_flat.tcl \
-	  > $(READ_BACK)/flat_$(3)_$(1).log 2>&1 || echo flat_$(3)_$(1) >> $(READ_BACK)/failed
+	  > $(4)/flat_$(3)_$(1).log 2>&1 || echo flat_$(3)_$(1) >> $(4)/failed
+	sdc=$(5); python3 tests/views/compare_ports.py sdc $(4)/signoff_$(3)_$(1).tcl $(4)/flat_$(3)_$(1).tcl \
+	  --label "$$(basename $$sdc), $(1)" --limit_ps $(SDC_LIMIT_PS) >> $(4)/report 2> $(4)/compare_$(3)_$(1).log || \
+	  echo compare_$(3)_$(1) >> $(4)/failed
 
 endef
 
-# $(1) corner, $(2) its standard-cell library
+# $(1) corner, $(2) its standard-cell library, $(3) folder, $(4) late model
 define read_model
-	CELL_LIB=$(2) MODEL=$(VIEWS)/mimetite_rsp_$(1).lib NETLIST=$(VIEWS)/mimetite_rsp.v \
-	  SDC=$(VIEWS)/mimetite_rsp_func.sdc CORNER=$(1) FLAT_FIGURES=$(READ_BACK)/flat_$(1).tcl \
-	  WORK=$(READ_BACK) OUT=$(READ_BACK)/report \
-	  sta -no_splash -exit tests/views/read_model.tcl > $(READ_BACK)/model_$(1).log 2>&1 || \
-	  echo model_$(1) >> $(READ_BACK)/failed
+	CELL_LIB=$(2) MODEL=$(4) MODEL_EARLY=$(VIEWS)/mimetite_rsp_$(1)_early.lib NETLIST=$(VIEWS)/mimetite_rsp.v \
+	  SDC=$(call view_sdc,func,$(1)) CORNER=$(1) FLAT_FIGURES=$(3)/signoff_func_$(1).tcl \
+	  FIGURES=$(3)/model_$(1).tcl WORK=$(3) OUT=$(3)/report \
+	  sta -no_splash -exit tests/views/read_model.tcl > $(3)/model_$(1).log 2>&1 || \
+	  echo model_$(1) >> $(3)/failed
+	python3 tests/views/compare_ports.py model $(3)/signoff_func_$(1).tcl $(3)/model_$(1).tcl \
+	  --label "$(notdir $(4)), $(1)" --limit_ps $(MODEL_LIMIT_PS) --table $(3)/model_vs_flat.txt \
+	  --title "$(notdir $(VIEWS))/$(notdir $(4)) and $(notdir $(VIEWS))/mimetite_rsp_$(1)_early.lib against $(notdir $(VIEWS))/mimetite_rsp.v with $(notdir $(VIEWS))/mimetite_rsp_$(1).spef" \
+	  >> $(3)/report 2> $(3)/compare_model_$(1).log || echo compare_model_$(1) >> $(3)/failed
 
 endef
 
@@ -376,13 +461,15 @@ views-check: $(VIEWS)/mimetite_rsp.lef
 	TECH_LEF=$(call VIEW_QUERY,TECH_LEF) CELL_LEFS="$(VIEW_LEFS)" LEF=$(VIEWS)/mimetite_rsp.lef \
 	  NETLIST=$(VIEWS)/mimetite_rsp_pg.v OUT=$(READ_BACK)/report \
 	  $(VIEW_PYTHON) tests/views/read_physical.py > $(READ_BACK)/physical.log 2>&1 || echo physical >> $(READ_BACK)/failed
-	$(call read_flat,slow,$(SLOW_LIB_FILES),func)
-	$(call read_flat,typ,$(TYP_LIB_FILES),func)
-	$(call read_flat,fast,$(FAST_LIB_FILES),func)
-	$(foreach mode,mbist shift capture,$(call read_flat,slow,$(SLOW_LIB_FILES),$(mode)))
-	$(call read_model,slow,$(firstword $(SLOW_LIB_FILES)))
-	$(call read_model,typ,$(firstword $(TYP_LIB_FILES)))
-	$(call read_model,fast,$(firstword $(FAST_LIB_FILES)))
+	$(foreach corner,slow typ fast,$(foreach mode,func mbist shift capture,\
+	  $(call read_flat,$(corner),$(VIEW_LIBS_$(corner)),$(mode),$(READ_BACK),$(call view_sdc,$(mode),$(corner)))))
+	{ echo "# model_vs_flat.txt: generated by make views-check with compare_ports.py"; \
+	  echo "# Worst slack at each port of each corner's Liberty models in a wrapper top and of the flat"; \
+	  echo "# netlist with its parasitics, both under the function constraints. A positive view-flat"; \
+	  echo "# is optimism of the model."; } > $(READ_BACK)/model_vs_flat.txt
+	$(foreach corner,slow typ fast,\
+	  $(call read_model,$(corner),$(firstword $(VIEW_LIBS_$(corner))),$(READ_BACK),$(VIEWS)/mimetite_rsp_$(corner).lib))
+	cp $(READ_BACK)/model_vs_flat.txt $(VIEWS)/model_vs_flat.txt
 	python3 tests/views/check_pin_order.py $(VIEWS)/mimetite_rsp_pins.csv > $(READ_BACK)/pin_order.log 2>&1 || \
 	  echo pin_order >> $(READ_BACK)/failed
 	sed -n 's/^\(PASS\|FAIL\|NOTE\) /\1 mimetite_rsp_pins.csv, /p' $(READ_BACK)/pin_order.log >> $(READ_BACK)/report
@@ -394,6 +481,28 @@ views-check: $(VIEWS)/mimetite_rsp.lef
 	cat $(VIEWS)/read_back.rpt
 	@if grep -q '^FAIL' $(VIEWS)/read_back.rpt; then echo "FAIL views-check"; exit 1; fi
 	@echo "PASS views-check"
+
+# The comparisons must fail on a hand-off SDC whose tgt_ready budgets have
+# lost their reference register, as at_mean_arrival gives them before the
+# tree, and on a late model whose tgt_ready setup arc is 50 ps optimistic
+SELFTEST = $(VIEWS)/selftest
+
+views-check-selftest: $(VIEWS)/mimetite_rsp.lef
+	rm -rf $(SELFTEST)
+	mkdir -p $(SELFTEST)
+	sdc=$(call view_sdc,func,slow); \
+	  sed '/tgt_ready/s/ -reference_pin \[get_pins {[^}]*}\]//' $$sdc > $(SELFTEST)/$$(basename $$sdc); \
+	  ! cmp -s $$sdc $(SELFTEST)/$$(basename $$sdc)
+	python3 tests/views/optimistic_arc.py $(VIEWS)/mimetite_rsp_slow.lib tgt_ready 50 $(SELFTEST)/mimetite_rsp_slow.lib
+	$(call read_flat,slow,$(SLOW_LIB_FILES),func,$(SELFTEST),$(SELFTEST)/$$(basename $(call view_sdc,func,slow)))
+	$(call read_model,slow,$(firstword $(SLOW_LIB_FILES)),$(SELFTEST),$(SELFTEST)/mimetite_rsp_slow.lib)
+	cat $(SELFTEST)/report
+	if [ -s $(SELFTEST)/failed ]; then echo "FAIL views-check-selftest: sessions stopped:" $$(cat $(SELFTEST)/failed); exit 1; fi
+	grep -q '^FAIL mimetite_rsp_func[_a-z]*\.sdc, slow: .* at tgt_ready ' $(SELFTEST)/report || \
+	  { echo "FAIL views-check-selftest: the SDC comparison passed the unresolved tgt_ready budgets"; exit 1; }
+	grep -q '^FAIL mimetite_rsp_slow\.lib, slow: .*optimism 50\.[0-9] ps at tgt_ready setup' $(SELFTEST)/report || \
+	  { echo "FAIL views-check-selftest: the model comparison passed the optimistic tgt_ready arc"; exit 1; }
+	@echo "PASS views-check-selftest: both comparisons failed on the altered views"
 
 FORCE:
 

@@ -444,24 +444,37 @@ GDS            ``mimetite_rsp.gds``                      merged layout as signed
 LEF            ``mimetite_rsp.lef``                      outline, signal pins as placed, TopMetal1
                                                          supply pins, obstructions per layer and
                                                          antenna figures on the signal pins
-Liberty        ``mimetite_rsp_{slow,typ,fast}.lib``      timing model per corner, each written
-                                                         with only its own corner loaded
+Liberty        ``mimetite_rsp_{slow,typ,fast}.lib``      late timing model per corner, for setup
+               ``mimetite_rsp_{corner}_early.lib``       early timing model per corner, for hold
 Netlist        ``mimetite_rsp_pg.v``                     with supply pins, for the chip's LVS
                ``mimetite_rsp.v``                        without them, for timing
 SPEF           ``mimetite_rsp_{slow,typ,fast}.spef``     parasitics per corner *(typical only)*
 SDC            ``mimetite_rsp_{mode}.sdc``               one file per mode (func, mbist, shift,
-                                                         capture), as signed off
+                                                         capture), standing alone
 Pin table      ``mimetite_rsp_pins.csv``                 name, edge, layer and position of every
                                                          pin, checked against the hub order
 =============  ========================================  ==========================================
 
-The SDC files source the clock-arrival procedures of the sign-off tool
-(``/opt/signoff/sdc.tcl``), which set each port budget against the mean
-clock arrival of this layout. A chip team that times the block without
-that tool must replace those lines with the mean register clock arrival of
-each clock (section 4.2). The Liberty models are written without
-the 5% derate of the flat sign-off, so they are about 0.4 ns optimistic on
-input paths at the slow corner.
+The signed-off mode constraints set each port budget against the mean
+clock arrival of this layout through a procedure of the sign-off tool. The
+hand-off SDC files name instead the clock pin of the register that
+procedure chooses, so that they read in any SDC timer. The register is the
+one nearest the mean arrival at the slow, typical and fast corners
+together, and one file serves all three. Should a later layout give a
+mode a value that differs per corner, that mode gets one file per corner,
+``mimetite_rsp_{mode}_{corner}.sdc``, and the header of each file says so.
+The read-back holds the worst slack at each port, setup and hold, in every
+mode and corner to within 5 ps of the signed-off constraints. In run 21
+the largest difference is 1.5 ps, at the fast corner.
+
+Each corner has two Liberty models, a late one for setup and an early one
+for hold, since one Liberty arc holds a single delay for both. The models
+are written without the 5% derate of the flat sign-off. Each port's
+constraints and output delays are therefore moved by the optimism that the
+model showed against the flat timing of the same corner, so that no port
+path through a model is more optimistic than the layout. The read-back
+compares every port of each corner again and fails at 10 ps of optimism.
+Its table, ``model_vs_flat.txt``, gives each port's slack in both.
 
 7.2 Sign-off figures
 --------------------

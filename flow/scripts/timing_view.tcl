@@ -19,7 +19,7 @@ set lines [lmap line [split [read $handle] \n] {
 }]
 close $handle
 # The filtered copy is a temporary file, so that the views folder holds
-# only the signed-off mode constraints
+# only the hand-off constraints
 set handle [file tempfile view_sdc timing_view.sdc]
 puts $handle [join $lines \n]
 close $handle

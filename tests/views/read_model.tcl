@@ -2,8 +2,14 @@
 # read_model.tcl    Liberty model of the block in a wrapper top
 # ============================================================================
 
+# The late model times setup and the early one hold
 read_liberty $::env(CELL_LIB)
-read_liberty $::env(MODEL)
+if {[info exists ::env(MODEL_EARLY)]} {
+  read_liberty -max $::env(MODEL)
+  read_liberty -min $::env(MODEL_EARLY)
+} else {
+  read_liberty $::env(MODEL)
+}
 
 # ----------------------------------------------------------------------------
 # Wrapper top
@@ -40,18 +46,14 @@ link_design mimetite_rsp_wrapper
 # Function constraints on the wrapper ports
 # ----------------------------------------------------------------------------
 
-# The SDC counts port budgets from the mean clock arrival at the port
-# registers, which the model holds inside its arcs. Each budget is moved
-# by that arrival, as the flat session of the corner measured it, so that
-# it counts from the clock port. Case analysis on internal pins has
-# nothing to act on and is left out. The derates are left out as well.
-# write_timing_model writes its arcs without them, and a derate here
-# would scale the clock latency held inside the arcs.
+# The hand-off SDC counts port budgets from a register clock pin, whose
+# arrival the model holds inside its arcs. Each budget is moved by the
+# mean arrival at the port registers, as the reference session of the
+# corner measured it, so that it counts from the clock port. Case analysis
+# on internal pins has nothing to act on and is left out. The derates are
+# left out as well, because a derate here would scale the clock latency
+# held inside the arcs. The model carries their effect in its margins.
 source $::env(FLAT_FIGURES)
-
-proc at_mean_arrival {clock} {
-  return [list -clock $clock]
-}
 
 proc shifted {sign arguments} {
   set clock ""
@@ -59,12 +61,10 @@ proc shifted {sign arguments} {
   set moved 0
   for {set i 0} {$i < [llength $arguments]} {incr i} {
     set word [lindex $arguments $i]
-    if {$word in {-clock -reference_pin}} {
+    if {$word eq "-clock"} {
       incr i
-      if {$word eq "-clock"} {
-        set clock [lindex $arguments $i]
-        lappend result $word $clock
-      }
+      set clock [lindex $arguments $i]
+      lappend result $word $clock
     } elseif {!$moved && [string is double -strict $word]} {
       lappend result [expr {$word + $sign * $::arrival($clock)}]
       set moved 1
@@ -88,6 +88,7 @@ set handle [open $::env(SDC)]
 set lines [split [read $handle] \n]
 close $handle
 set kept [lmap line $lines {
+  set line [regsub {\s-reference_pin\s+\[get_pins\s+\{[^\}]*\}\]} $line ""]
   expr {[regexp {^\s*source |get_pins|set_timing_derate} $line] ? "" : $line}
 }]
 set wrapper_sdc [file join $::env(WORK) mimetite_rsp_wrapper_$::env(CORNER).sdc]
@@ -115,10 +116,20 @@ proc against_flat {side found} {
     return "no path"
   }
   set port [lindex [split [lindex $found 1] /] end]
-  set flat [expr {[info exists ::flat($side,$port)] ? [format "%+.3f ns" $::flat($side,$port)] : "no path"}]
+  set flat "no path"
+  if {[info exists ::slack($side,$port)] && $::slack($side,$port) ne "none"} {
+    set flat [format "%+.3f ns" $::slack($side,$port)]
+  }
   return "[describe $found] (flat $flat)"
 }
 
-set handle [open $::env(OUT) a]
-puts $handle "INFO func $::env(CORNER) model: setup [against_flat max [worst max]], hold [against_flat min [worst min]]"
+if {[info exists ::env(OUT)]} {
+  set handle [open $::env(OUT) a]
+  puts $handle "INFO func $::env(CORNER) model: setup [against_flat max [worst max]], hold [against_flat min [worst min]]"
+  close $handle
+}
+
+set handle [open $::env(FIGURES) w]
+puts $handle "# func $::env(CORNER) figures of [file tail $::env(MODEL)] in a wrapper, from read_model.tcl"
+write_port_figures $handle
 close $handle

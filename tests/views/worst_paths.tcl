@@ -31,3 +31,15 @@ proc port_worst {side} {
   return $inputs
 }
 
+# One line a port and side, 'none' where no path is timed
+proc write_port_figures {handle} {
+  foreach side {max min} {
+    foreach {ports direction} [list [all_inputs -no_clocks] -from [all_outputs] -to] {
+      foreach port $ports {
+        set found [worst $side $direction $port]
+        set slack [expr {$found eq "" ? "none" : [format %.4f [lindex $found 0]]}]
+        puts $handle [format "set {slack(%s,%s)} %s" $side [get_full_name $port] $slack]
+      }
+    }
+  }
+}
