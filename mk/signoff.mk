@@ -49,11 +49,9 @@ signoff: eco
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "FAIL signoff:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 	@echo "PASS signoff: sign-off run and every own check"
 
-# The rtl check of signoff on the synthesised netlist. Together with the
-# equiv check of the final netlist against the synthesised one, it stands
-# in for the rtl check of the final netlist, which finds no partner for
-# registers that synthesis merged once the global-route repair has
-# resized their fan-out (signoff/pending).
+# The rtl check of signoff on the synthesised netlist, which shows a
+# synthesis fault apart from the layout. The sign-off run holds the final
+# netlist to the RTL itself.
 .PHONY: rtl-synthesis
 
 rtl-synthesis:
