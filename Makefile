@@ -141,7 +141,8 @@ REPORT = SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
            QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(NUM_CORES) -exit
 
 CTS_INPUTS   = $(BUILD)/placed.odb flow/config.mk $(FLOW_SDC) \
-               flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/clock_procs.tcl
+               flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/clock_procs.tcl \
+               flow/scripts/tree_fanout.tcl
 GRT_INPUTS   = $(BUILD)/cts.odb flow/config.mk flow/scripts/pre_grt.tcl \
                flow/scripts/route_capacity.tcl flow/scripts/fastroute.tcl \
                flow/scripts/post_grt.tcl

@@ -117,3 +117,38 @@ DR-33  Macro inputs need hold buffers after all:   minor     None in the design,
        fast-corner lead 0.24 to 0.51 ns against               buffers stay under 8%
        hold times of 0.34 to 0.40 ns
 =====  ==========================================  ========  ==============================================  =========================================
+
+Release 1.1 was read again as a chip team receiving it would read it: the
+netlist against the plan's register structure, the hand-off views in a
+timer without the project's tools, the electrical margins and the mutant
+survivors. The findings are listed below, with run 22 as the cover.
+
+=====  ==========================================  ========  ==============================================  =========================================
+ID     Failing case                                Severity  Fix                                             Cover
+=====  ==========================================  ========  ==============================================  =========================================
+DR-34  Flat synthesis merged 130 equal             serious   Every register cell kept in synthesis, so that  rtl check of the final netlist and pin
+       registers, 80 of them address pin                      registers map one to one onto the RTL           register report, run 22
+       registers: one flop drove two macros
+       across a band from one clock zone, and
+       the rtl check found no partner for them
+DR-35  The hand-off SDC sources a procedure of     serious   Each mode's SDC written with the register       views read-back, SDC comparison, run 22
+       the sign-off tool and reads in no other                that the procedure chooses, checked in plain
+       timer                                                  sta within 5 ps of the signed-off constraints
+DR-36  The Liberty models carry no derate and      serious   Late and early model per corner, each port's    views read-back, model comparison,
+       are 0.4 ns optimistic at ``tgt_ready``                 arcs moved by the measured optimism, checked    run 22
+                                                              to 10 ps
+DR-37  A read-data output at 63.36 fF of its       moderate  Every macro output above 90% of a limit at      ECO macro output report and sign-off
+       64 fF limit at slow                                    slow buffered beside its pin in the ECO         electrical, run 22
+DR-38  The ECO's fan-out repair counts antenna     moderate  Diodes held off their nets during that repair   flow timing after the ECO, run 22
+       diodes as loads and split the scan-mode                and put back on the net of the nearest gate
+       net with a buf_2 (1.45 ns slew, flow
+       budget missed by 0.644 ns)
+DR-39  The specification leaves the back-end       minor     Cycle rules in the plan (section 5.3), in the   mutant run, bench run ``test=scenes``
+       cycle open, so a CORDIC hand-over two                  reference model and checked at ``tgt_valid``
+       steps early passes every test
+DR-40  A stuck test enable of CFAR B's window      minor     Gated scan enable held high across the CFAR     mutant run, bench run ``test=tap``
+       gate passes every test                                 start on a scene with equal ramps, where both
+                                                              detectors must agree
+DR-41  Records print absolute build paths, and     minor     Writers give paths from the build folder, and   ``runs/22_release.rst``
+       the unit picture names no unit                         the unit picture carries a legend
+=====  ==========================================  ========  ==============================================  =========================================

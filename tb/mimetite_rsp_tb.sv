@@ -129,6 +129,14 @@ module mimetite_rsp_tb;
 
   logic judge;
 
+  // A netlist with scan chains shows them at scan_out while the gated scan
+  // enable is high, where the RTL ties scan_out low
+  logic scan_chains_seen;
+
+  always @(negedge clk) begin
+    if (scan_en && scan_out !== 8'h00) scan_chains_seen = 1'b1;
+  end
+
   rsp_tb_stream_check u_check (
     .clk         (clk),
     .pclk        (pclk),
@@ -145,6 +153,7 @@ module mimetite_rsp_tb;
     .apb_pslverr (apb_pslverr),
     .irq         (irq),
     .tdo         (tdo),
+    .scan_en     (scan_en),
     .scan_out    (scan_out)
   );
 
@@ -2180,12 +2189,25 @@ module mimetite_rsp_tb;
     clk_hold();
     edges = clk_count;
     tap_set_bit(IR_SCAN_MODE, 1'b1, previous);
+    judge = 1'b0;
+    scan_chains_seen = 1'b0;
     scan_en = 1'b1;
     clk_pulse(20);
     scan_en = 1'b0;
     tap_set_bit(IR_SCAN_MODE, 1'b0, previous);
     if (clk_count != edges + 20) fail($sformatf("%0d clk edges with clk held, expected 20", clk_count - edges));
     clk_release();
+
+    // On a netlist the chains shifted every register in those edges, so the
+    // block is reset and the detectors' agreement is judged on the RTL alone
+    if (scan_chains_seen) begin
+      note("scan chains shifted with the gated scan enable high, block reset, lists not compared");
+      sink_collect = 0;
+      power_up();
+      clk_wait(20);
+      return;
+    end
+    judge = 1'b1;
 
     wait_measurement(3 * LATENCY_BUDGET);
     clk_wait(200);
@@ -2250,6 +2272,7 @@ module mimetite_rsp_tb;
     tdi            = 1'b0;
     scan_en        = 1'b0;
     scan_in        = 8'h00;
+    scan_chains_seen = 1'b0;
     tap_state      = TAP_RESET;
     tap_abort      = 0;
     errors         = 0;

@@ -20,6 +20,7 @@ module rsp_tb_stream_check (
   input logic        apb_pslverr,
   input logic        irq,
   input logic        tdo,
+  input logic        scan_en,
   input logic [7:0]  scan_out
 );
 
@@ -73,7 +74,7 @@ module rsp_tb_stream_check (
   // --------------------------------------------------------------------------
 
   always @(negedge clk) begin
-    if (judge) begin
+    if (judge && !scan_en) begin
       assert (scan_out == 8'h00)
         else $error("scan_out %h with scan_en low", scan_out);
     end

@@ -42,6 +42,16 @@ proc ::fanout {net} {
 }
 
 # ----------------------------------------------------------------------------
+# Tree fanout
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [file normalize [info script]]] tree_fanout.tcl]
+if {$split_count} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
 # Tree buffers beside their sinks
 # ----------------------------------------------------------------------------
 
