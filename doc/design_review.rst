@@ -121,25 +121,26 @@ DR-33  Macro inputs need hold buffers after all:   minor     None in the design,
 Release 1.1 was read again as a chip team receiving it would read it: the
 netlist against the plan's register structure, the hand-off views in a
 timer without the project's tools, the electrical margins and the mutant
-survivors. The findings are listed below, with run 22 as the cover.
+survivors. The findings are listed below. Run 22 was a trial of the fixes,
+and run 23, the release run, is the cover.
 
 =====  ==========================================  ========  ==============================================  =========================================
 ID     Failing case                                Severity  Fix                                             Cover
 =====  ==========================================  ========  ==============================================  =========================================
 DR-34  Flat synthesis merged 130 equal             serious   Every register cell kept in synthesis, so that  rtl check of the final netlist and pin
-       registers, 80 of them address pin                      registers map one to one onto the RTL           register report, run 22
+       registers, 80 of them address pin                      registers map one to one onto the RTL           register report, run 23
        registers: one flop drove two macros
        across a band from one clock zone, and
        the rtl check found no partner for them
-DR-35  The hand-off SDC sources a procedure of     serious   Each mode's SDC written with the register       views read-back, SDC comparison, run 22
+DR-35  The hand-off SDC sources a procedure of     serious   Each mode's SDC written with the register       views read-back, SDC comparison, run 23
        the sign-off tool and reads in no other                that the procedure chooses, checked in plain
        timer                                                  sta within 5 ps of the signed-off constraints
 DR-36  The Liberty models carry no derate and      serious   Late and early model per corner, each port's    views read-back, model comparison,
-       are 0.4 ns optimistic at ``tgt_ready``                 arcs moved by the measured optimism, checked    run 22
+       are 0.4 ns optimistic at ``tgt_ready``                 arcs moved by the measured optimism, checked    run 23
                                                               to 10 ps
 DR-37  A read-data output at 63.36 fF of its       moderate  Every macro output above 90% of a limit at      ECO macro output report and sign-off
-       64 fF limit at slow                                    slow buffered beside its pin in the ECO         electrical, run 22
-DR-38  The ECO's fan-out repair counts antenna     moderate  Diodes held off their nets during that repair   flow timing after the ECO, run 22
+       64 fF limit at slow                                    slow buffered beside its pin in the ECO         electrical, run 23
+DR-38  The ECO's fan-out repair counts antenna     moderate  Diodes held off their nets during that repair   flow timing after the ECO, run 23
        diodes as loads and split the scan-mode                and put back on the net of the nearest gate
        net with a buf_2 (1.45 ns slew, flow
        budget missed by 0.644 ns)
@@ -149,6 +150,13 @@ DR-39  The specification leaves the back-end       minor     Cycle rules in the 
 DR-40  A stuck test enable of CFAR B's window      minor     Gated scan enable held high across the CFAR     mutant run, bench run ``test=tap``
        gate passes every test                                 start on a scene with equal ramps, where both
                                                               detectors must agree
-DR-41  Records print absolute build paths, and     minor     Writers give paths from the build folder, and   ``runs/22_release.rst``
+DR-41  Records print absolute build paths, and     minor     Writers give paths from the build folder, and   ``runs/23_release.rst``
        the unit picture names no unit                         the unit picture carries a legend
+DR-42  The tree builder gave two stages of CFAR    serious   Tree stages over 8 children split into copies   sign-off fanout, run 23
+       B's south-east gate tree 16 children                   on the same input net after the tree is built
+       each, over the fanout limit of 8 (run 22)
+DR-43  The ``tap`` run's scan enable step shifts   moderate  scan_out judged with ``scan_en`` low, and the   gate simulation, run 23
+       the chains of the final netlist, which the             block reset when scan_out moves in the step
+       RTL does not have, and fails in gate
+       simulation (run 22)
 =====  ==========================================  ========  ==============================================  =========================================

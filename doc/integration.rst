@@ -11,16 +11,19 @@ clocked by the hub at 133 MHz (``clk``) and 50 MHz (``pclk``) and by the
 test pads at 20 MHz (``tck``). The ports and registers are given in the
 interface specification, and the processing in the plan.
 
-Every figure in this document comes from run 21, whose ECO database is the
-layout of release 1.1 and the one the views are written from. Run 21 has
-run 16's floorplan and placement, so outline, pins and supply straps are
-the same in both. The block is not signed off, and the
-miss that stays open is marked in section 7.2. Figures that rest on the
-SRAM macros as black boxes are marked *(black box)*, and those that rest
-on typical-only data are marked *(typical only)*. The typical-only data
-are the power, taken at the typical corner alone, and the parasitics,
-because the kit's extraction rules are nominal and the slow and fast
-corners scale their capacitance by 1.12 and 0.88.
+Every figure in this document comes from run 23, whose ECO database is the
+layout of release 1.2 and the one the views are written from. Run 23 was
+built whole from an empty build folder on the floorplan of run 21, the
+layout of release 1.1. Its outline, signal pins and full-height supply
+straps are those of run 21, and only the short supply pieces at x = 719.66
+and 726.50 um have exchanged their rails (section 3.1). Run 23's sign-off
+failed one check, the record check (section 7.2), so its report does not
+sign the block off. Figures that rest on the SRAM macros as black boxes
+are marked *(black box)*, and those that rest on typical-only data are
+marked *(typical only)*. The typical-only data are the power, taken at the
+typical corner alone, and the parasitics, because the kit's extraction
+rules are nominal and the slow and fast corners scale their capacitance by
+1.12 and 0.88.
 
 2. Outline and pins
 ===================
@@ -28,7 +31,7 @@ corners scale their capacitance by 1.12 and 0.88.
 2.1 Outline
 -----------
 
-The table gives the outline as the run 21 database holds it, with the
+The table gives the outline as the run 23 database holds it, with the
 origin at the lower-left corner of the die.
 
 =====================  ==========================================
@@ -40,17 +43,17 @@ Core                   x = 10.08 to 2,269.92 um,
 Signal routing         Metal1 to Metal5
 Supply                 TopMetal1 (pins), Metal5 and Metal1 inside
 TopMetal2, TopVia2     none drawn
-Cell utilization       52.5% of the core
+Cell utilization       52.7% of the core
 =====================  ==========================================
 
-TopMetal2 over the block belongs to the chip. The merged GDS of run 21
+TopMetal2 over the block belongs to the chip. The merged GDS of run 23
 holds no shape on TopMetal2 or TopVia2.
 
 2.2 Signal pins
 ---------------
 
 Signal pins lie on two edges only. The north and east edges carry no pin.
-The table gives their layers and positions in the run 21 database, where n
+The table gives their layers and positions in the run 23 database, where n
 counts the pins of an edge from 1 and each position is a pin's centre.
 
 =====  =====  ======  ===============  ==============================
@@ -101,7 +104,7 @@ the scan pins.
 ---------------
 
 The block's supply pins ``VDD`` and ``VSS`` are its vertical TopMetal1
-straps. The table gives them as the run 21 database holds them.
+straps. The table gives them as the run 23 database holds them.
 
 =====================  ==================================================
 Item                   Value
@@ -111,8 +114,9 @@ Width, pitch           6.00 um, 75.60 um per rail, rails alternating
 Centres, ``VSS``       x = 28.98 + 75.60 k um, k = 0 to 29
 Centres, ``VDD``       x = 66.78 + 75.60 k um, k = 0 to 29
 Extent                 y = 10.71 to 1,561.77 um, just beyond the core
-Shorter pieces         seven, in gaps between macros at x = 719.66,
-                       726.50 and 1,449.26 um
+Shorter pieces         seven, in gaps between macros,
+                       ``VDD`` at x = 719.66 and 1,449.26 um,
+                       ``VSS`` at x = 726.50 um
 =====================  ==================================================
 
 3.2 Taps
@@ -144,7 +148,7 @@ themselves. Lines must be 5.0 um apart wherever one of them is wider than
 -----------------
 
 Static drop from the supply at the cells must stay within 2% per rail at
-1.25 times the FFT-phase power. The FFT-phase power of run 21 is 99.5 mW,
+1.25 times the FFT-phase power. The FFT-phase power of run 23 is 99.8 mW,
 about 83 mA per rail at 1.2 V *(typical only)*. It is taken at the typical
 corner from the workload run between the figures ``fft_start_ns`` and
 ``fft_end_ns`` (63,064 to 97,624 ns), with activity from a simulation
@@ -156,16 +160,16 @@ supply to the taps. The table gives the shares.
 
 ====  =================  =================  =================  =================
 Rail  Block, FFT phase   Block, 1.25 x      Left to the chip,  Worst point in
-      (run 21)           (scaled)           1.25 x             the block (um)
+      (run 23)           (scaled)           1.25 x             the block (um)
 ====  =================  =================  =================  =================
-VDD   0.507%, 6.08 mV    0.634%, 7.61 mV    1.366%, 16.39 mV   1,454.9, 536.3
-VSS   0.422%, 5.07 mV    0.528%, 6.34 mV    1.472%, 17.66 mV   1,449.1, 472.2
+VDD   0.596%, 7.15 mV    0.745%, 8.94 mV    1.255%, 15.06 mV   1,471.4, 446.5
+VSS   0.428%, 5.13 mV    0.534%, 6.41 mV    1.466%, 17.59 mV   1,455.8, 426.8
 ====  =================  =================  =================  =================
 
 At 1.25 times the FFT-phase power the block draws about 104 mA per rail.
 The specification's limit for the block alone is 1.6% at the FFT-phase
 power, which is the whole 2% at 1.25 times it. The shares above are
-therefore those of the run 21 layout, and a later layout must be measured
+therefore those of the run 23 layout, and a later layout must be measured
 again.
 
 4. Clocks and resets
@@ -197,8 +201,8 @@ on each clock, which must cover the jitter of the chip's clocks, and with
 The port budgets of section 5 count from the mean clock arrival at the
 block's registers, midway between early and late, so the chip balances the
 hub's clocks against these means. The table gives the means from the
-sign-off of run 21 and, at slow and fast, the spread of the late arrivals
-(with the 5% derate) from the project's layout check of run 21, both on
+sign-off of run 23 and, at slow and fast, the spread of the late arrivals
+(with the 5% derate) from the project's layout check of run 23, both on
 the extracted parasitics *(typical only)*. The last column gives the
 number of registers on port paths and how far they lie from the mean at
 most. The typical corner has no layout-check figures.
@@ -207,13 +211,13 @@ most. The typical corner has no layout-check figures.
 Clock   Mean, slow, typ, fast  Late, slow      Late, fast      Skew, slow and  Port registers
         (ns)                   (ns)            (ns)            fast (ns)       at slow (ns)
 ======  =====================  ==============  ==============  ==============  ==============
-clk     2.675, 1.669, 1.112    2.553 to 3.082  1.032 to 1.272  0.529, 0.240    204, 0.259
-pclk    0.567, 0.359, 0.245    0.590 to 0.606  0.249 to 0.260  0.016, 0.011    55, 0.010
-tck     0.789, 0.497, 0.336    0.814 to 0.871  0.338 to 0.360  0.057, 0.023    34, 0.045
+clk     2.678, 1.671, 1.114    2.545 to 3.159  1.036 to 1.292  0.614, 0.256    204, 0.212
+pclk    0.544, 0.345, 0.236    0.557 to 0.585  0.238 to 0.249  0.028, 0.011    60, 0.014
+tck     0.727, 0.457, 0.306    0.751 to 0.807  0.304 to 0.327  0.056, 0.024    34, 0.033
 ======  =====================  ==============  ==============  ==============  ==============
 
 The ``clk`` skew is within the project's limit of 0.75 ns at both
-corners, and every macro clock leads its pin registers by 0.673 to 0.932
+corners, and every macro clock leads its pin registers by 0.656 to 0.880
 ns at slow (band 0.5 to 1.0 ns).
 
 4.3 Resets
@@ -320,28 +324,30 @@ BYPASS       0b1111  1      bypass, also selected by all other codes
 6.2 Scan chains
 ---------------
 
-The block has eight scan chains of 787 or 788 flops, 6,299 in all. The TAP
+The block has eight scan chains of 803 or 804 flops, 6,426 in all.
+Synthesis keeps every register of the RTL as its own flop, 6,460 in
+run 23, so the chains hold 127 flops more than in release 1.1. The TAP
 state machine, its instruction register and the scan-mode and MBIST bits
 are kept out of the chains. Chain 0 begins at the TAP's falling-edge
-``tdo`` flop and crosses from ``tck`` to ``pclk`` to ``clk``. A lockup latch
-(``sg13g2_dllrq_1``) stands at each change of clock: ``scan_lockup_0_1``,
-open while ``tck`` is low, after the TAP's data register, and
-``scan_lockup_0_2``, open while ``pclk`` is low, after the APB bridge. The
-other chains hold ``clk`` flops only. The table gives the chains of run 21
-with the west-edge positions of ``scan_in[i]`` and ``scan_out[i]`` for
-chain i.
+``tdo`` flop and crosses from ``tck`` to ``pclk`` to ``clk``. A lockup
+latch (``sg13g2_dllrq_1``) stands at each change of clock:
+``scan_lockup_0_1``, open while ``tck`` is low, after the TAP's data
+register, and ``scan_lockup_0_2``, open while ``pclk`` is low, after the
+APB bridge. The other chains hold ``clk`` flops only. The table gives the
+chains of run 23 with the west-edge positions of ``scan_in[i]`` and
+``scan_out[i]`` for chain i.
 
 =====  ==================  ===================  =====  ===========================  =======
 Chain  ``scan_in`` y (um)  ``scan_out`` y (um)  Flops  Clocks, in chain order       Lockups
 =====  ==================  ===================  =====  ===========================  =======
-0      80.64               90.72                787    tck falling, tck, pclk, clk  2
-1      100.80              110.88               788    clk                          0
-2      120.96              131.04               787    clk                          0
-3      141.12              151.20               788    clk                          0
-4      161.28              171.36               787    clk                          0
-5      181.44              191.52               787    clk                          0
-6      201.60              211.68               788    clk                          0
-7      221.76              231.84               787    clk                          0
+0      80.64               90.72                803    tck falling, tck, pclk, clk  2
+1      100.80              110.88               804    clk                          0
+2      120.96              131.04               803    clk                          0
+3      141.12              151.20               803    clk                          0
+4      161.28              171.36               803    clk                          0
+5      181.44              191.52               804    clk                          0
+6      201.60              211.68               803    clk                          0
+7      221.76              231.84               803    clk                          0
 =====  ==================  ===================  =====  ===========================  =======
 
 ``scan_en`` is gated inside the block by the scan-mode bit, and each
@@ -383,9 +389,9 @@ Clocks       one 40 ns        capture pulse    The capture constraints time ``cl
              phase                             50 ns.
 ===========  ===============  ===============  =============================================
 
-Run 21's scan check loaded and unloaded all eight chains on the ECO netlist
+Run 23's scan check loaded and unloaded all eight chains on the ECO netlist
 with one capture pulse on ``clk`` alone, ``pclk`` and ``tck`` stopped, and
-the hub's inputs idle. A full load takes 788 shift cycles, 31.5 us.
+the hub's inputs idle. A full load takes 804 shift cycles, 32.2 us.
 
 6.4 MBIST
 ---------
@@ -410,7 +416,7 @@ fail vector (bits 13:2), and the index of the first failing macro
 of the plan (section 11.2): 0 to 7 are the buffer banks from
 ``u_mem_ch0a_even`` to ``u_mem_ch1b_odd``, 8 the window, 9 and 10 peak
 lists A and B, and 11 the target list. The table gives the status read by
-run 21's MBIST check on the ECO netlist, with the kit's behavioural macro
+run 23's MBIST check on the ECO netlist, with the kit's behavioural macro
 models and faults forced into them.
 
 ==========================  ============  =====================================
@@ -464,8 +470,8 @@ together, and one file serves all three. Should a later layout give a
 mode a value that differs per corner, that mode gets one file per corner,
 ``mimetite_rsp_{mode}_{corner}.sdc``, and the header of each file says so.
 The read-back holds the worst slack at each port, setup and hold, in every
-mode and corner to within 5 ps of the signed-off constraints. In run 21
-the largest difference is 1.5 ps, at the fast corner.
+mode and corner to within 5 ps of the signed-off constraints. In run 23
+the largest difference is 1.4 ps, at the slow corner.
 
 Each corner has two Liberty models, a late one for setup and an early one
 for hold, since one Liberty arc holds a single delay for both. The models
@@ -479,29 +485,33 @@ Its table, ``model_vs_flat.txt``, gives each port's slack in both.
 7.2 Sign-off figures
 --------------------
 
-The table gives run 21's sign-off figures for the layout that the views
+The table gives run 23's sign-off figures for the layout that the views
 come from, with the basis of each. Setup, hold, slew, capacitance and
-fanout are met in all modes and corners. The rtl check stays open as a
-fault of the check (README, release 1.1).
+fanout are met in all modes and corners. The rtl check, open in
+release 1.1, proves run 23's ECO netlist equal to the RTL at all 101
+outputs, 6,597 registers and 3,388 macro inputs. The one check that failed
+is the record check, which compares a run's figures with the project's
+record of sign-off figures. That record still held run 21's figures, with
+3,463 excepted endpoints where run 23 has 3,586.
 
 ==============================  ====================================  ===============
-Figure                          Run 21                                Basis
+Figure                          Run 23                                Basis
 ==============================  ====================================  ===============
 DRC                             0 markers of 862 rules, density       *black box*
                                 not checked
 LVS                             pass                                  *black box*
 Antenna                         0 nets
-Setup, slow, all modes          +0.145 ns (func, mbist, capture),     *typical only*
-                                +0.960 ns (shift)
-Hold, all corners and modes     +0.039 ns at fast                     *typical only*
-Slew and capacitance            none over; worst at slow 0.5263 ns    *typical only*
-                                of 0.5952 and 63.4 fF of 64 fF
-Clock-pin slew at typ           76 ps against 150 ps                  *typical only*
-``clk`` skew (project)          0.529 ns at slow, 0.240 ns at fast    *typical only*
+Setup, slow, all modes          +0.032 ns (func, mbist, capture),     *typical only*
+                                +0.991 ns (shift)
+Hold, all corners and modes     +0.028 ns at slow                     *typical only*
+Slew and capacitance            none over; worst at slow 0.514 ns     *typical only*
+                                of 0.5952 and 57.1 fF of 64 fF
+Clock-pin slew at typ           86 ps against 150 ps                  *typical only*
+``clk`` skew (project)          0.614 ns at slow, 0.256 ns at fast    *typical only*
 Macro clock lead, slow          12 of 12 within 0.5 to 1.0 ns         *typical only*
 (project)
-Power in the FFT phase          99.5 mW                               *typical only*
-Static IR drop                  VDD 0.507%, VSS 0.422%                *typical only*
+Power in the FFT phase          99.8 mW                               *typical only*
+Static IR drop                  VDD 0.596%, VSS 0.428%                *typical only*
 ==============================  ====================================  ===============
 
 DRC and LVS treat the three SRAM masters as the kit's black boxes and do

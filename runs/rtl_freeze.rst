@@ -127,8 +127,9 @@ idle                        the reference sum and shifts no older cell into a
                             ``enter_lag`` and ``leave_lag`` and the peak test
                             use window cells only once ``fill`` has counted
                             them. Only the netlist's scan chains would show it.
-Gate-level runs             Not repeated for these changes. The sign-off
-                            configuration holds ``scan_en`` at 0 on the final
-                            netlist, so the tap run there checks only that
-                            equal ramps give equal lists.
+Gate-level runs             On a netlist the step shifts the scan chains,
+                            which show at ``scan_out``. The run then resets the
+                            block and compares no lists, so gate simulation
+                            checks only that the step leaves the block
+                            working. Gate simulation passed 20 of 20 in run 23.
 ==========================  ====================================================

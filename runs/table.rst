@@ -32,6 +32,8 @@ Run  Stage      WNS, ns   TNS, ns   Hold WNS  Overflow  DRC    Cell area,
 19   cts (6)    --        --        --        --        --     --
 20   signoff    +0.154    0.00      +0.038    0         0      887,300
 21   signoff    +0.145    0.00      +0.039    0         0      887,285
+22   signoff    +0.083    0.00      +0.030    0         0      896,707
+23   signoff    +0.032    0.00      +0.028    0         0      896,081
 ===  =========  ========  ========  ========  ========  =====  ===========
 
 Runs 01 and 03 were read with ideal clocks and the function constraints. The worst slack of run 01 is ``tck`` (a recovery check into the ``tdo`` flop, removed in the RTL afterwards), and its clk setup slack was +0.128 ns. Its overflow comes from 10 rip-up rounds at an adjustment of 0.3 on every layer. Run 02 is a simulation and has no row. The
@@ -65,3 +67,9 @@ which is the same database as run 16's.
 Run 21 is a whole run from an empty build folder on a fresh clone:
 ``make final`` at 539babb, then ``make signoff`` at a3740c6, which
 changes only the ECO stage, read as run 16 (``runs/21_closure.rst``).
+
+Run 22 is a trial from an empty build folder of the flow with every RTL
+register kept apart (``runs/22_trial.rst``), and run 23 the release run of
+release 1.2, one ``make signoff`` from an empty build folder at commit
+4da67d9 (``runs/23_release.rst``). Both are read as run 16, except that
+run 23's hold figure is the worst of all corners, at slow in shift.
