@@ -16,9 +16,9 @@ layout of release 1.2 and the one the views are written from. Run 23 was
 built whole from an empty build folder on the floorplan of run 21, the
 layout of release 1.1. Its outline, signal pins and full-height supply
 straps are those of run 21, and only the short supply pieces at x = 719.66
-and 726.50 um have exchanged their rails (section 3.1). Run 23's sign-off
-failed one check, the record check (section 7.2), so its report does not
-sign the block off. Figures that rest on the SRAM macros as black boxes
+and 726.50 um have exchanged their rails (section 3.1). The block is signed off.
+``signoff run --release`` on run 23's build passed every check, after the
+record of sign-off figures had been renewed from that build (section 7.2). Figures that rest on the SRAM macros as black boxes
 are marked *(black box)*, and those that rest on typical-only data are
 marked *(typical only)*. The typical-only data are the power, taken at the
 typical corner alone, and the parasitics, because the kit's extraction
@@ -489,10 +489,12 @@ The table gives run 23's sign-off figures for the layout that the views
 come from, with the basis of each. Setup, hold, slew, capacitance and
 fanout are met in all modes and corners. The rtl check, open in
 release 1.1, proves run 23's ECO netlist equal to the RTL at all 101
-outputs, 6,597 registers and 3,388 macro inputs. The one check that failed
-is the record check, which compares a run's figures with the project's
-record of sign-off figures. That record still held run 21's figures, with
-3,463 excepted endpoints where run 23 has 3,586.
+outputs, 6,597 registers and 3,388 macro inputs. The sign-off run of
+``make signoff`` failed only the record check, which compares a run's
+figures with the project's record of sign-off figures. That record still
+held run 21's figures, with 3,463 excepted endpoints where run 23 has
+3,586. Once ``signoff run --record`` had renewed it from run 23's build,
+``signoff run --release`` on the same build ended ``SIGNOFF PASS``.
 
 ==============================  ====================================  ===============
 Figure                          Run 23                                Basis

@@ -655,6 +655,9 @@ delay cell in front of a macro clock that leads by more than 0.95 ns, the
 one that brings the lead nearest 0.85 ns.
 
 The trees keep the kit's fanout limit of 8 (leaf clusters of 8 at most).
+The tree builder's upper stages can exceed it, so any tree stage with more
+than 8 children is split after the tree is built into copies on the same
+input net (run 22 found two stages of 16).
 Macro clock pins are placed about 0.7 ns ahead of their pin registers at
 the slow corner. The macro input hold times are 0.85 to 1.05 ns at slow and
 0.34 to 0.40 ns at fast, so with balanced clocks each of the 1,340 macro
@@ -788,9 +791,12 @@ The routed layout is finished by a scripted ECO stage on the routed
 database (``flow/scripts/eco.tcl``) of up to three rounds. The first
 round works on the final stage's extraction: it delays macro clocks that
 lead by more than 0.95 ns, buffers every pin that the extraction finds
-over its slew or capacitance limit, repairs setup, hold and design rules,
-and routes only the changed nets and their neighbours, with antenna
-repair after the route. Each later round reads the extraction of the
-previous round's layout, buffers the pins still over a limit and repairs
-hold, and stops at once when nothing is left (run 21: round 2 found no
-pin over a limit and a worst hold of +0.031 ns).
+over its slew or capacitance limit and every macro output above 90% of
+either limit, repairs setup, hold and design rules, and routes only the
+changed nets and their neighbours, with antenna repair after the route.
+The antenna diodes leave their nets during the design-rule repair, whose
+fan-out count would take them for loads. Each later round reads the
+extraction of the previous round's layout, buffers the pins still over a
+limit or a macro output still above 90%, repairs hold, and stops at once
+when nothing is left (run 23: round 2 mended 3 macro outputs and one hold
+miss, and round 3 found nothing).

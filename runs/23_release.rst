@@ -6,9 +6,13 @@ Run 23 is one ``make signoff`` from an empty build folder on a fresh
 clone at commit 4da67d9, with 8 threads on cores 7 to 14. Its first five
 minutes (synthesis, floorplan and the start of global placement) shared
 those cores with a run of an earlier commit that was then stopped.
+That run wrote its output to the same log file name as run 23 until it
+was stopped, so the first part of run 23's make log interleaves its
+lines. It had begun in a build folder that was deleted before run 23
+started, and run 23 cleaned each stage's results before building it.
 ``make views pictures pin-nets`` ran on the same build at the same
 commit. The sign-off runs with ``--record`` and ``--release`` were made
-afterwards from the release commit, which changes no flow input after
+afterwards from commit 64d5501, which changes no flow input after
 4da67d9. The pictures show the routed layout and the cells of each unit
 after the ECO.
 
@@ -176,9 +180,9 @@ record check alone, because ``runs/signoff.csv`` held run 21's figures.
 ``signoff run --record`` then renewed the file on this build, limited by
 ``--only`` to the checks that give its figures, and ``signoff run
 --release`` read the whole build again against the renewed file
-(@RELEASE@). signoff refuses ``--record`` and ``--release`` in one run.
-Both ran from the release commit, which changes no flow input after
-4da67d9.
+(``SIGNOFF PASS``, 30 checks passed, frozen, rebuilt, levels and
+faults not applicable, lock and record among the passed). signoff refuses ``--record`` and ``--release`` in one run.
+Both ran from commit 64d5501, which changes no flow input after 4da67d9.
 
 The weaknesses below stay open.
 

@@ -8,7 +8,7 @@ solves range, radial velocity and azimuth for up to 64 targets per
 measurement. It is implemented flat in IHP SG13G2 at 133 MHz with twelve
 SRAM macros, eight scan chains and March C- MBIST under an IEEE 1149.1 TAP.
 
-![Routed block after the ECO stage, run 21](runs/21_routed.png)
+![Routed block after the ECO stage, run 23](runs/23_routed.png)
 
 The specification is in `doc/`: the plan (`doc/plan.rst`), the ports and
 registers (`doc/interface.rst`), the design review table
@@ -16,66 +16,81 @@ registers (`doc/interface.rst`), the design review table
 (`doc/integration.rst`). `runs/` holds the table of runs and a record of
 each run that decided something.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 4cae367 (tag `release-1.1`), which lands run 21
-(`runs/21_closure.rst`) and hands off its ECO layout; release 1.0 (tag `release-1.0`, commit e7a61b6)
-was run 20's. Run 21 is a whole run from an empty build folder on a fresh
-clone: `make final` at 539babb and `make signoff` at a3740c6, which
-changes only the ECO stage. The release commit changes no flow input
-after a3740c6. The design is **not signed off**: on run 21's build
-`signoff run --record` ends with `SIGNOFF OPEN`, and the one check that
-stays open is on `signoff/pending`:
+Release 1.2 is tag `release-1.2`, which lands run 23 (`runs/23_release.rst`)
+and hands off its ECO layout. Run 23 is one `make signoff` from an empty
+build folder on a fresh clone at commit 4da67d9, with 8 threads, followed
+by `make views pictures pin-nets` on that build at the same commit. The
+release commit changes no flow input after 4da67d9. Release 1.1 (tag
+`release-1.1`, commit 4cae367) was run 21's and release 1.0 (tag
+`release-1.0`) run 20's.
 
-- the rtl check of the final netlist, a fault of the check (a `tool:`
-  row): it finds no partner for 130 registers that synthesis merged once
-  the resizer has swapped the commutative inputs of 68 gates at global
-  route. Those swaps alone, applied to the tree database on which the
-  check passes, make it fail (run 21, section 4). The equiv check proves
-  the final netlist equal to the synthesised one, and
-  `make rtl-synthesis`, the rtl check on the synthesised netlist, stands
-  in and passes.
+The design is **signed off**. On run 23's build, `signoff run --release`
+ends with `SIGNOFF PASS`. Every check passes or has nothing to judge,
+`signoff/pending` is empty, and the project's own checks of floorplan, reset, MBIST, scan and
+layout pass in the same `make signoff`. The sign-off run inside that
+`make signoff` failed only its record check, because `runs/signoff.csv`
+still held release 1.1's figures (3,463 excepted endpoints where the
+unmerged netlist has 3,586). `signoff run --record`, limited to the
+checks that give the recorded figures, renewed the file on the same
+build before the release run.
 
-Everything else passes: setup and hold in all four modes at every
-corner, slew, capacitance and fanout at every corner, clock slew, DRC,
-LVS, antennas, IR drop, equivalence, crossings, gate simulation, coverage
-and mutants, and the project's own checks of floorplan, reset, MBIST,
-scan and clocks. The slew and capacitance pins that release 1.0 left
-open are closed in run 21: the ECO now buffers each macro's pins on
-their own, and its second round, which reads the extraction of the first
-round's layout, found no pin left over a limit and stopped (run 21,
-section 2).
+Release 1.2 changes the following against release 1.1:
+
+- Synthesis keeps every register of the RTL as its own flop. Release
+  1.1's netlist had 130 registers merged, 80 of them address pin
+  registers of two buffer wrappers each, so one flop drove two macros
+  across a band. The rtl check of the final netlist now passes, its
+  `tool:` row is gone from `signoff/pending`, and `make rtl-synthesis` is
+  no longer a stand-in. The cost is 139 flops and 0.5% of cell area at
+  synthesis.
+- The ECO buffers every macro output above 90% of its capacitance or
+  slew limit at slow, and its fan-out repair no longer counts antenna
+  diodes as loads. The highest macro output load is 57.09 fF of 64 fF
+  (89.2%), and the scan-mode bit from `tck` meets the flow's 7.5 ns
+  budget.
+- Tree stages over the fanout limit of 8 are split after the tree is
+  built.
+- The hand-off SDC files stand alone, with every clock-arrival reference
+  resolved, and each corner has a late and an early Liberty model whose
+  port arcs are margined to the flat timing. `make views-check` holds
+  the SDC files to 5 ps and the models to 10 ps of optimism.
+- The specification fixes the back-end cycle, and the bench catches 28
+  of 30 mutants (26 before).
 
 ## Targets and results
 
 The table gives each target of the specification against the figure of
-run 21 at release 1.1.
+run 23 at release 1.2.
 
 | Target | Limit | Measured | Measured by |
 |---|---|---|---|
 | Latency, last sample to last target (U = 2) | 8,108 cycles | 7,415 cycles | bench `test=workload` |
-| Cells without buffers and ties | 33,000 planned, 66,000 ceiling | 38,852 on the ECO layout (48,968 mapped at synthesis) | `signoff` size |
+| Cells without buffers and ties | 33,000 planned, 66,000 ceiling | 39,112 on the ECO layout (49,313 mapped at synthesis) | `signoff` size |
 | Bench runs on RTL and the ECO netlist | all pass | 10 of 10; gate simulation 20 of 20 | `signoff` bench, gatesim |
 | Line and branch coverage | 90% each | 99.5%, 98.4% | `signoff` coverage |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | `signoff` mutants |
-| Equivalence with synthesis, crossings | proved, every crossing listed | pass (6,321 registers), 15 of 15 items | `signoff` equiv, crossings |
-| RTL against the final netlist | proved | fails on 130 merged registers after the resizer's pin swaps (open, `tool:`); passes on the synthesised netlist | `signoff` rtl, `make rtl-synthesis` |
-| Setup, slow corner, every mode | 0 ns | +0.145 ns (func, mbist, capture), +0.960 ns (shift) | `signoff` slack |
-| Hold, every corner and mode | 0 ns | +0.039 ns at fast | `signoff` slack |
-| Slew and capacitance | Liberty limits | none over at any corner, worst 0.5263 of 0.5952 ns and 63.4 of 64 fF at slow | `signoff` electrical |
-| Clock-pin slew at typ | 150 ps | 76 ps | `signoff` clocks |
-| clk skew (own check) | 0.75 ns | 0.529 ns at slow, 0.240 ns at fast | `check-layout` |
-| Macro clock lead at slow (own check) | 0.5 to 1.0 ns | 12 of 12, 0.673 to 0.932 ns | `check-layout` |
-| Clock nets across a macro (own check) | none | none of 1,449 | `check-layout` |
-| Hold buffers | under 8% of cell area | 0.17% | `check-layout` |
-| Outline and utilization | 3,590,000 um2 at most, 52% | 3,588,242 um2, 52.5% | `signoff` size, `check-layout` |
-| Global-route overflow | 0 | 0 | run 21 global route |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | `signoff` mutants |
+| Equivalence with synthesis, crossings | proved, every crossing listed | pass (6,448 registers), 15 of 15 items | `signoff` equiv, crossings |
+| RTL against the final netlist | proved | pass (6,597 registers, 101 outputs, 3,388 macro inputs) | `signoff` rtl |
+| Setup, slow corner, every mode | 0 ns | +0.032 ns (func, mbist, capture), +0.991 ns (shift) | `signoff` slack |
+| Hold, every corner and mode | 0 ns | +0.028 ns at slow | `signoff` slack |
+| Slew and capacitance | Liberty limits | none over at any corner, worst 0.514 of 0.5952 ns and 57.09 of 64 fF at slow | `signoff` electrical |
+| Macro output load (own target) | 90% of a limit | 89.2% (57.09 fF), slew far below 1.0 ns | `signoff` electrical, ECO report |
+| Clock-pin slew at typ | 150 ps | 86 ps | `signoff` clocks |
+| clk skew (own check) | 0.75 ns | 0.614 ns at slow, 0.256 ns at fast | `check-layout` |
+| Macro clock lead at slow (own check) | 0.5 to 1.0 ns | 12 of 12, 0.656 to 0.880 ns | `check-layout` |
+| Clock nets across a macro (own check) | none | none of 1,433 | `check-layout` |
+| Hold buffers | under 8% of cell area | 0.21% | `check-layout` |
+| Outline and utilization | 3,590,000 um2 at most, 52% | 3,588,242 um2, 52.7% | `signoff` size, `check-layout` |
+| Global-route overflow | 0 | 0 | run 23 global route |
 | DRC, LVS | clean | 0 markers of 862 rules, LVS pass | `signoff` drc, lvs |
 | Antenna | clean | 0 nets | `signoff` antenna |
-| Static IR drop at the FFT-phase power | 1.6% per rail | VDD 0.507%, VSS 0.422% | `signoff` ir |
-| Power on the workload, typ | estimate | 99.5 mW | `signoff` power |
-| Scan chains | 8 within 1% | 787 to 788 flops, shift passes on the ECO netlist | `check-scan` |
+| Static IR drop at the FFT-phase power | 1.6% per rail | VDD 0.596%, VSS 0.428% | `signoff` ir |
+| Power on the workload, typ | estimate | 99.8 mW | `signoff` power |
+| Scan chains | 8 within 1% | 803 to 804 flops, shift passes on the ECO netlist | `check-scan` |
 | MBIST through the TAP on the ECO netlist | pass, report a fault | pass, faults found with macro and address | `check-mbist` |
+| Hand-off SDC and Liberty against flat timing | 5 ps, 10 ps of optimism | 1.4 ps, 0.0 ps | `make views-check` |
 
 ## Building and testing
 
@@ -97,9 +112,11 @@ when the content of its inputs changes. `make signoff` runs the whole
 flow, the sign-off and every own check (`check-floorplan`,
 `check-reset`, `check-mbist`, `check-scan`, `check-layout` and
 `rtl-synthesis`); each own check has a `-selftest` target that shows it
-failing on a bad input. A whole run from an empty build folder took about
-two hours on 8 threads (run 21: 54 minutes to `make final`, 59 for the
-ECO, the sign-off and the own checks).
+failing on a bad input. A whole run from an empty build folder took
+2 h 13 min on 8 threads (run 23: 70 minutes to the final stage, 23 for
+the three ECO rounds, 33 for the sign-off run, of which DRC is about 19,
+and 7 for the own checks; `runs/23_release.rst` gives each stage).
+`make views pictures pin-nets` took a further 17 minutes on 6 threads.
 
 ## Hand-off views
 
@@ -111,14 +128,20 @@ takes it (`make views-check`, report `read_back.rpt`):
 |---|---|
 | GDS with the SRAM layouts, as signed off | `mimetite_rsp.gds` |
 | LEF abstract with antenna figures | `mimetite_rsp.lef` |
-| Liberty at slow, typ and fast | `mimetite_rsp_{slow,typ,fast}.lib` |
+| Liberty at slow, typ and fast, late for setup and early for hold, margined to the flat timing | `mimetite_rsp_{slow,typ,fast}.lib`, `mimetite_rsp_{slow,typ,fast}_early.lib` |
 | Netlist with and without supply pins | `mimetite_rsp_pg.v`, `mimetite_rsp.v` |
 | SPEF per corner | `mimetite_rsp_{slow,typ,fast}.spef` |
-| SDC per mode | `mimetite_rsp_{func,mbist,shift,capture}.sdc` |
+| SDC per mode, standing alone | `mimetite_rsp_{func,mbist,shift,capture}.sdc` |
+| Model against flat timing, per port | `model_vs_flat.txt` |
 | Pin table, checked against the hub order | `mimetite_rsp_pins.csv` |
 
-No view is committed. `doc/integration.rst` describes each one, and
-`runs/21_closure.rst` gives the read-back of run 21.
+The read-back holds each SDC's port slacks within 5 ps of the signed-off
+constraints and each model within 10 ps of optimism against the flat
+netlist with its parasitics, and `make views-check-selftest` shows both
+comparisons failing on altered views. `make pictures` draws the routed
+layout and the units, and `make pin-nets` reports each macro's pin
+register nets. No view is committed. `doc/integration.rst` describes each
+one, and `runs/23_release.rst` gives the read-back of run 23.
 
 ## Tools
 
