@@ -169,8 +169,12 @@ constraints at every port, in every mode and corner. The margined
 Liberty models were at most 0.0 ps more optimistic than the flat timing
 at any port, and up to 74.0 ps more pessimistic (``tdo`` setup at slow).
 Before the margins the slow model was 2.7 ns optimistic on ``rst_n``
-(run 21's development figures). ``views/model_vs_flat.txt`` in the build
-folder holds the table per port.
+(run 21's development figures). ``runs/23_views.txt`` gives the
+read-back report and ``runs/23_model_vs_flat.txt`` the table per port,
+setup and hold at each corner. ``make views-check-selftest`` failed both
+comparisons on altered views of run 23 (an SDC without the reference
+register of the ``tgt_ready`` budgets, and a slow model with that port's
+setup arc 50 ps optimistic), as it must.
 
 7. What failed or stays open
 ============================
