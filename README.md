@@ -18,7 +18,7 @@ each run that decided something.
 
 ## Release 1.2
 
-Release 1.2 is tag `release-1.2`, which lands run 23 (`runs/23_release.rst`)
+Release 1.2 is commit 23654a9 (tag `release-1.2`), which lands run 23 (`runs/23_release.rst`)
 and hands off its ECO layout. Run 23 is one `make signoff` from an empty
 build folder on a fresh clone at commit 4da67d9, with 8 threads, followed
 by `make views pictures pin-nets` on that build at the same commit. The
