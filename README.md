@@ -113,9 +113,21 @@ flow, the sign-off and every own check (`check-floorplan`,
 `check-reset`, `check-mbist`, `check-scan`, `check-layout` and
 `rtl-synthesis`); each own check has a `-selftest` target that shows it
 failing on a bad input. A whole run from an empty build folder took
-2 h 13 min on 8 threads (run 23: 70 minutes to the final stage, 23 for
-the three ECO rounds, 33 for the sign-off run, of which DRC is about 19,
-and 7 for the own checks; `runs/23_release.rst` gives each stage).
+2 h 13 min on 8 threads in run 23, as the table shows by stage.
+
+| Stage | Minutes |
+|---|---|
+| Synthesis | 1.8 |
+| Floorplan | 0.4 |
+| Placement | 13.3 |
+| Clock tree | 21.5 |
+| Global route | 8.8 |
+| Detailed route | 21.0 |
+| Final stage and extraction | 3.5 |
+| ECO, three rounds | 23.5 |
+| Sign-off run (its DRC, beside the other checks, ends last) | 33.2 |
+| Own checks | 6.6 |
+
 `make views pictures pin-nets` took a further 17 minutes on 6 threads.
 
 ## Hand-off views
