@@ -42,8 +42,8 @@ Own checks               6.6     18:10:00
 =======================  ========  ========
 
 The whole ``make signoff`` took 2 h 13 min. The sign-off run's DRC, which
-runs beside its other checks, ended 32.5 minutes into its 33, and ``make views pictures pin-nets`` took a
-further 16.5 minutes on 6 threads. The clock tree stage split two stages
+runs beside its other checks, ended 32.5 minutes into its 33, and ``make
+views pictures pin-nets`` took a further 16.5 minutes on 6 threads. The clock tree stage split two stages
 of CFAR B's south-east gate tree into copies for the fanout limit
 (``FLW-0958``), as run 22 had called for.
 
