@@ -127,6 +127,8 @@ module mimetite_rsp #(
   // ==========================================================================
 
   logic [1:0] phase;
+  logic [1:0] phase_next;
+  logic       abort_next;
   logic       abort;
   logic       busy;
   logic       fft_start;
@@ -158,6 +160,8 @@ module mimetite_rsp #(
     .mbist_request     (mbist_request),
     .bist_active       (bist_active),
     .phase             (phase),
+    .phase_next        (phase_next),
+    .abort_next        (abort_next),
     .fft_start         (fft_start),
     .cfar_start        (cfar_start),
     .pair_start        (pair_start),

@@ -18,6 +18,8 @@ module rsp_sequencer (
   input  logic       bist_active,
 
   output logic [1:0] phase,
+  output logic [1:0] phase_next,
+  output logic       abort_next,
   output logic       fft_start,
   output logic       cfar_start,
   output logic       pair_start,
@@ -39,7 +41,6 @@ module rsp_sequencer (
   // Abort
   // ==========================================================================
 
-  logic       abort_next;
   logic       abort_q;
   logic [1:0] abort_cycles_q;
   logic       abort_event_q;
@@ -86,6 +87,21 @@ module rsp_sequencer (
   logic       pair_start_q;
   logic       meas_done_q;
 
+  // Phase of the next cycle, which the unit clock gates register
+  always_comb begin
+    phase_next = phase_q;
+    if (abort_q) begin
+      phase_next = PHASE_INPUT;
+    end else begin
+      case (phase_q)
+        PHASE_INPUT:  if (input_done) phase_next = PHASE_FFT;
+        PHASE_FFT:    if (fft_done) phase_next = PHASE_DETECT;
+        PHASE_DETECT: if (cfar_a_seen_q && cfar_b_seen_q) phase_next = PHASE_PAIR;
+        default:      if (pair_seen_q && backend_idle) phase_next = PHASE_INPUT;
+      endcase
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase_q       <= PHASE_INPUT;
@@ -97,13 +113,13 @@ module rsp_sequencer (
       pair_start_q  <= 1'b0;
       meas_done_q   <= 1'b0;
     end else begin
+      phase_q      <= phase_next;
       fft_start_q  <= 1'b0;
       cfar_start_q <= 1'b0;
       pair_start_q <= 1'b0;
       meas_done_q  <= 1'b0;
 
       if (abort_q) begin
-        phase_q       <= PHASE_INPUT;
         cfar_a_seen_q <= 1'b0;
         cfar_b_seen_q <= 1'b0;
         pair_seen_q   <= 1'b0;
@@ -111,21 +127,18 @@ module rsp_sequencer (
         case (phase_q)
           PHASE_INPUT: begin
             if (input_done) begin
-              phase_q     <= PHASE_FFT;
               fft_start_q <= 1'b1;
             end
           end
 
           PHASE_FFT: begin
             if (fft_done) begin
-              phase_q      <= PHASE_DETECT;
               cfar_start_q <= 1'b1;
             end
           end
 
           PHASE_DETECT: begin
             if (cfar_a_seen_q && cfar_b_seen_q) begin
-              phase_q       <= PHASE_PAIR;
               pair_start_q  <= 1'b1;
               cfar_a_seen_q <= 1'b0;
               cfar_b_seen_q <= 1'b0;
@@ -137,7 +150,6 @@ module rsp_sequencer (
 
           default: begin
             if (pair_seen_q && backend_idle) begin
-              phase_q     <= PHASE_INPUT;
               meas_done_q <= 1'b1;
               pair_seen_q <= 1'b0;
             end else begin

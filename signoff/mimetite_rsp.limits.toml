@@ -126,3 +126,9 @@ min    = 949700
 [[goal]]
 figure = "die_area_um2"
 max    = 3590000
+
+# FFT-phase power of the workload at typ (the [power] window above): at most
+# 75 mW, a quarter below the 99.8 mW of release 1.2
+[[goal]]
+figure = "power_mw"
+max    = 75
