@@ -377,6 +377,18 @@ pictures: $(BUILD)/$(VIEW_STAGE).odb
 	  $(VIEW_PYTHON) flow/scripts/unit_picture.py >> $(BUILD)/pictures.log 2>&1
 	grep '^unit_picture' $(BUILD)/pictures.log
 
+# Clock tree cells by master and clock-net capacitance at typ, on any
+# stage's database (extracted where a typ SPEF is given)
+.PHONY: tree-report
+
+TREE_DB   ?= $(BUILD)/$(VIEW_STAGE).odb
+TREE_SPEF ?= $(wildcard $(BUILD)/$(VIEW_STAGE)_typ.spef)
+
+tree-report:
+	DB=$(TREE_DB) SPEF=$(TREE_SPEF) LIB_FILES="$(TYP_LIB_FILES)" \
+	  $(REPORT) flow/scripts/tree_report.tcl > $(BUILD)/tree_report.log 2>&1
+	grep -E '^(INFO|CELLS|CAP)' $(BUILD)/tree_report.log > $(BUILD)/tree_report.txt
+
 # ----------------------------------------------------------------------------
 # Pin order
 # ----------------------------------------------------------------------------
