@@ -298,7 +298,15 @@ foreach name {pclk tck} {
 # The builder splits the list at spaces and finds each net by its
 # database name, escapes included
 set clock_nets [concat $tap_nets $gated_nets $other_roots]
+
+# Left to itself the builder took sg13g2_buf_16 for every stage, which
+# drove 4.6 sinks on average and drew a third of the block's power (33.5
+# of 99.8 mW, run 23). A leaf cluster of 8 registers within 50 um is about
+# 35 fF, which buf_4 drives, and buf_8 heads each leaf tree.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+  -root_buf sg13g2_buf_8 \
+  -sink_clustering_buffer sg13g2_buf_4 \
   -clk_nets [join $clock_nets " "]]
