@@ -214,6 +214,7 @@ module mimetite_rsp #(
   logic        run_clear;
   logic        mbist_active;
   logic        meas_open;
+  logic        meas_open_next;
   logic [8:0]  scale;
   logic [7:0]  cfar_factor;
   logic [16:0] cfar_floor;
@@ -246,6 +247,8 @@ module mimetite_rsp #(
     .clk              (clk),
     .rst_n            (rst_core_n),
     .mem_enable       (mem_enable),
+    .scan_en_gated    (scan_en_gated),
+    .phase            (phase),
     .req              (reg_req),
     .write            (reg_write),
     .addr             (reg_addr),
@@ -262,6 +265,7 @@ module mimetite_rsp #(
     .window_wr_data   (window_wr_data),
     .window_rd_data   (window_rd_data),
     .meas_open        (meas_open),
+    .meas_open_next   (meas_open_next),
     .run_clear        (run_clear),
     .run              (run),
     .scale            (scale),
@@ -329,6 +333,7 @@ module mimetite_rsp #(
     .rst_n         (rst_core_n),
     .mbist_bit     (mbist_bit),
     .scan_mode     (scan_mode),
+    .scan_en_gated (scan_en_gated),
     .mbist_request (mbist_request),
     .bist_allowed  (bist_allowed),
     .bist_active   (bist_active),
@@ -360,29 +365,33 @@ module mimetite_rsp #(
   logic [31:0] in_wr_data1;
 
   rsp_input u_input (
-    .clk         (clk),
-    .rst_n       (rst_core_n),
-    .abort       (abort),
-    .run         (run),
-    .busy        (busy),
-    .accept      (phase == 2'd0),
-    .smp_valid   (smp_valid),
-    .smp_tag     (smp_tag),
-    .smp_data    (smp_data),
-    .win_rd_en   (win_rd_en),
-    .win_rd_addr (win_rd_addr),
-    .win_rd_data (window_rd_data),
-    .in_wr_en    (in_wr_en),
-    .in_wr_point (in_wr_point),
-    .in_wr_data0 (in_wr_data0),
-    .in_wr_data1 (in_wr_data1),
-    .open        (meas_is_open),
-    .meas_open   (meas_open),
-    .input_done  (input_done),
-    .drop        (drop),
-    .overrun     (overrun),
-    .early_start (early_start),
-    .excess      (excess)
+    .clk            (clk),
+    .rst_n          (rst_core_n),
+    .abort          (abort),
+    .abort_next     (abort_next),
+    .scan_en_gated  (scan_en_gated),
+    .run            (run),
+    .busy           (busy),
+    .accept         (phase == 2'd0),
+    .accept_next    (phase_next == 2'd0),
+    .smp_valid      (smp_valid),
+    .smp_tag        (smp_tag),
+    .smp_data       (smp_data),
+    .win_rd_en      (win_rd_en),
+    .win_rd_addr    (win_rd_addr),
+    .win_rd_data    (window_rd_data),
+    .in_wr_en       (in_wr_en),
+    .in_wr_point    (in_wr_point),
+    .in_wr_data0    (in_wr_data0),
+    .in_wr_data1    (in_wr_data1),
+    .open           (meas_is_open),
+    .meas_open      (meas_open),
+    .meas_open_next (meas_open_next),
+    .input_done     (input_done),
+    .drop           (drop),
+    .overrun        (overrun),
+    .early_start    (early_start),
+    .excess         (excess)
   );
 
   rsp_sram_1p_256x16 u_mem_window (

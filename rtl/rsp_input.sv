@@ -8,10 +8,13 @@ module rsp_input (
   /* verilator lint_off SYMRSVDWORD */
   input  logic        abort,
   /* verilator lint_on SYMRSVDWORD */
+  input  logic        abort_next,
+  input  logic        scan_en_gated,
 
   input  logic        run,
   input  logic        busy,
   input  logic        accept,
+  input  logic        accept_next,
 
   input  logic        smp_valid,
   input  logic [1:0]  smp_tag,
@@ -28,6 +31,7 @@ module rsp_input (
 
   output logic        open,
   output logic        meas_open,
+  output logic        meas_open_next,
   output logic        input_done,
   output logic        drop,
   output logic        overrun,
@@ -55,6 +59,34 @@ module rsp_input (
     smp_tag_q  <= smp_tag;
     smp_data_q <= smp_data;
   end
+
+  // --------------------------------------------------------------------------
+  // Clock gate
+  // --------------------------------------------------------------------------
+
+  // Outside acquisition only the port registers and the drop events stay
+  // live. The write data registers shift out the last word for three cycles
+  // after the FFT phase has begun, so the gate closes three cycles late.
+  logic [1:0] accept_history_q;
+  logic       clock_enable_q;
+  logic       gated_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accept_history_q <= 2'd0;
+      clock_enable_q   <= 1'b1;
+    end else begin
+      accept_history_q <= {accept_history_q[0], accept};
+      clock_enable_q   <= abort_next | accept_next | accept | (|accept_history_q);
+    end
+  end
+
+  rsp_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable_q),
+    .test_enable (scan_en_gated),
+    .gclk        (gated_clk)
+  );
 
   // --------------------------------------------------------------------------
   // Word classification
@@ -93,13 +125,15 @@ module rsp_input (
   assign drop_excess  = offered & ~held & accept & ~first & (~open | step[9]);
   assign take         = take_first | take_next;
 
+  assign meas_open_next = take_first;
+
   // Both ramps hold 512 words once this word is written
   assign complete = take_next
                   & (ramp ? (step_b == 10'd511) & step_a[9]
                           : (step_a == 10'd511) & step_b[9]);
 
   // Step counters
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       step_a <= 10'd0;
       step_b <= 10'd0;
@@ -119,7 +153,7 @@ module rsp_input (
   end
 
   // Measurement state
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       open     <= 1'b0;
       handover <= 1'b0;
@@ -182,7 +216,7 @@ module rsp_input (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       win_rd_en <= 1'b0;
     end else begin
@@ -191,7 +225,7 @@ module rsp_input (
   end
 
   // Second half of the window mirrors the first
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     win_rd_addr <= n[8] ? ~n[7:0] : n[7:0];
   end
 
@@ -201,7 +235,7 @@ module rsp_input (
   logic        ramp_q;
   logic        last_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (take) begin
       word_q  <= smp_data_q;
       point_q <= point;
@@ -221,7 +255,7 @@ module rsp_input (
 
   assign returned = read_pipe[2];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pipe <= 3'd0;
       mult_pipe <= 4'd0;
@@ -252,7 +286,7 @@ module rsp_input (
 
   // The operand register shifts in zeros after the fourth component, so the
   // multiplier stops toggling between words.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     operand_q <= returned ? word_q[47:0] : {operand_q[31:0], 16'd0};
     if (returned) begin
       coefficient_q <= win_rd_data;
@@ -266,7 +300,7 @@ module rsp_input (
   logic signed [24:0] product_lo;
   logic signed [24:0] product_hi;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     product_lo <= $signed(operand) * $signed({1'b0, coefficient[7:0]});
     product_hi <= $signed(operand) * $signed({1'b0, coefficient[15:8]});
   end
@@ -280,7 +314,7 @@ module rsp_input (
 
   // Results shift through the write data registers in the order I0, Q0, I1,
   // Q1 and are complete in the cycle in which in_wr_en is high.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     {in_wr_data0, in_wr_data1} <= {in_wr_data0[15:0], in_wr_data1, product[31:16]};
     in_wr_point                <= point_op;
   end
@@ -293,7 +327,7 @@ module rsp_input (
 
   assign written = mult_pipe[3] & ~abort;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       in_wr_en   <= 4'd0;
       input_done <= 1'b0;

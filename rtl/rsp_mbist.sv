@@ -8,6 +8,7 @@ module rsp_mbist (
 
   input  logic        mbist_bit,
   input  logic        scan_mode,
+  input  logic        scan_en_gated,
 
   output logic        mbist_request,
   input  logic        bist_allowed,
@@ -165,6 +166,35 @@ module rsp_mbist (
   assign done         = done_q;
 
   // ==========================================================================
+  // Clock gate
+  // ==========================================================================
+
+  // The march registers and the compare pipeline settle within two cycles
+  // of the return to IDLE, so the gate stays open for two cycles after it.
+  // The result fields clear at start, in the first cycle of the request,
+  // and remain on the free clock.
+  logic active_q;
+  logic clock_enable_q;
+  logic gated_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_q       <= 1'b0;
+      clock_enable_q <= 1'b1;
+    end else begin
+      active_q       <= mbist_active;
+      clock_enable_q <= mbist_request | mbist_active | active_q;
+    end
+  end
+
+  rsp_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable_q),
+    .test_enable (scan_en_gated),
+    .gclk        (gated_clk)
+  );
+
+  // ==========================================================================
   // March C- sequence
   // ==========================================================================
 
@@ -186,7 +216,7 @@ module rsp_mbist (
   assign address_end = descending ? (address_q == 8'd0) : (address_q == 8'd255);
   assign march_last  = (element_q == 3'd5) & address_end;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       element_q <= 3'd0;
       second_q  <= 1'b0;
@@ -224,7 +254,7 @@ module rsp_mbist (
   logic [1:0]  expect_q;
   logic [7:0]  address_pipe_q [3];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       compare_q <= 2'b00;
     end else begin
@@ -232,7 +262,7 @@ module rsp_mbist (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     expect_q          <= {expect_q[0], ~element_q[0]};
     address_pipe_q[0] <= address_q;
     address_pipe_q[1] <= address_pipe_q[0];
@@ -259,9 +289,11 @@ module rsp_mbist (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     fail_q <= bist_fail;
+  end
 
+  always_ff @(posedge clk) begin
     if (start) begin
       fail_vector_q   <= 12'd0;
       first_macro_q   <= 4'd0;

@@ -6,6 +6,8 @@ module rsp_registers (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        mem_enable,
+  input  logic        scan_en_gated,
+  input  logic [1:0]  phase,
 
   input  logic        req,
   input  logic        write,
@@ -28,6 +30,7 @@ module rsp_registers (
   input  logic [15:0] window_rd_data,
 
   input  logic        meas_open,
+  input  logic        meas_open_next,
   input  logic        run_clear,
   output logic        run,
   output logic [8:0]  scale,
@@ -56,7 +59,8 @@ module rsp_registers (
   output logic        irq_level
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4D52_5350;
+  localparam logic [31:0] ID_VALUE   = 32'h4D52_5350;
+  localparam logic [1:0]  PHASE_PAIR = 2'd3;
 
   // ==========================================================================
   // Decode
@@ -78,6 +82,30 @@ module rsp_registers (
   assign in_register_space = (addr[11:6] == 6'd0) & (addr[1:0] == 2'd0);
   assign in_window_space   = (addr[11:10] == 2'b01) & (addr[1:0] == 2'd0);
   assign register_write    = serve & write & in_register_space;
+
+  // ==========================================================================
+  // Clock gate
+  // ==========================================================================
+
+  // The working copy loads only when a measurement opens, and the result
+  // counters only on done, which follows a cycle of the pairing phase.
+  logic clock_enable_q;
+  logic gated_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clock_enable_q <= 1'b1;
+    end else begin
+      clock_enable_q <= meas_open_next | (phase == PHASE_PAIR);
+    end
+  end
+
+  rsp_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable_q),
+    .test_enable (scan_en_gated),
+    .gclk        (gated_clk)
+  );
 
   // ==========================================================================
   // Control and configuration
@@ -131,7 +159,7 @@ module rsp_registers (
   end
 
   // Working copy, taken when a measurement opens
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (meas_open) begin
       scale          <= scale_q;
       cfar_factor    <= cfar_factor_q;
@@ -177,8 +205,6 @@ module rsp_registers (
       sticky_q        <= 8'd0;
       drop_count_q    <= 16'd0;
       discard_count_q <= 16'd0;
-      target_count_q  <= 7'd0;
-      meas_count_q    <= 16'd0;
       irq_level_q     <= 1'b0;
     end else begin
       sticky_q <= (sticky_q & ~sticky_clear) | sticky_set;
@@ -195,12 +221,17 @@ module rsp_registers (
         discard_count_q <= discard_sum[16] ? 16'hFFFF : discard_sum[15:0];
       end
 
-      if (done) begin
-        target_count_q <= target_count;
-        meas_count_q   <= meas_count_q + 16'd1;
-      end
-
       irq_level_q <= |(sticky_q & irq_enable_q);
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      target_count_q <= 7'd0;
+      meas_count_q   <= 16'd0;
+    end else if (done) begin
+      target_count_q <= target_count;
+      meas_count_q   <= meas_count_q + 16'd1;
     end
   end
 
