@@ -6,6 +6,9 @@ module rsp_cordic (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        abort,
+  input  logic        scan_en_gated,
+  input  logic [1:0]  phase_next,
+  input  logic        abort_next,
 
   input  logic        pair_valid,
   output logic        pair_ready,
@@ -29,6 +32,38 @@ module rsp_cordic (
 
   output logic        idle
 );
+
+  localparam logic [1:0] PHASE_PAIR = 2'd3;
+
+  // --------------------------------------------------------------------------
+  // Clock gate
+  // --------------------------------------------------------------------------
+
+  // The operand and product registers load every cycle. They settle two
+  // cycles after the last PAIR or abort cycle, which the hold covers.
+  logic       wake;
+  logic [1:0] hold_q;
+  logic       clock_enable_q;
+  logic       gated_clk;
+
+  assign wake = (phase_next == PHASE_PAIR) | abort_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_q         <= 2'b11;
+      clock_enable_q <= 1'b1;
+    end else begin
+      hold_q         <= {hold_q[0], wake};
+      clock_enable_q <= wake | (|hold_q);
+    end
+  end
+
+  rsp_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable_q),
+    .test_enable (scan_en_gated),
+    .gclk        (gated_clk)
+  );
 
   // --------------------------------------------------------------------------
   // Product issue
@@ -54,7 +89,7 @@ module rsp_cordic (
 
   assign pair_ready = issue && (step == 5'd23);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       issuing    <= 1'b0;
       issue_step <= 5'd0;
@@ -75,7 +110,7 @@ module rsp_cordic (
   logic [31:0] copy_x0b;
   logic [31:0] copy_x1b;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (issue && step == 5'd0) begin
       norm_a     <= pair_a;
       norm_b     <= pair_b;
@@ -137,7 +172,7 @@ module rsp_cordic (
   logic signed [33:0] sum_re;
   logic signed [33:0] sum_im;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       mul_valid  <= 1'b0;
       part_valid <= 1'b0;
@@ -153,13 +188,13 @@ module rsp_cordic (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     mul_step  <= step;
     mul_left  <= left_op;
     mul_right <= right_byte;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     part_step <= mul_step;
     partial   <= mul_left * mul_right;
   end
@@ -180,7 +215,7 @@ module rsp_cordic (
   assign sum_term = part_step[0] ? (34'(partial) <<< 8) : 34'(partial);
   assign sum_next = part_negate ? sum_base - sum_term : sum_base + sum_term;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (part_valid) begin
       sum_ch <= part_step[4];
       if (part_im) begin
@@ -222,7 +257,7 @@ module rsp_cordic (
   logic               load_ab;
   logic               load_ch;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (sum_done && !sum_ch) begin
       norm_ab_x <= shifted_re;
       norm_ab_y <= shifted_im;
@@ -233,7 +268,7 @@ module rsp_cordic (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       norm_ab_valid <= 1'b0;
       norm_ch_valid <= 1'b0;
@@ -275,7 +310,7 @@ module rsp_cordic (
   assign load_ab = norm_ab_valid && (!rot_active || (angle_valid && angle_ready));
   assign load_ch = rot_done && !rot_ch && norm_ch_valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       rot_active <= 1'b0;
       rot_ch     <= 1'b0;
@@ -338,7 +373,7 @@ module rsp_cordic (
   assign x_shifted = rot_x >>> rot_step[3:0];
   assign y_shifted = rot_y >>> rot_step[3:0];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (load_ab || load_ch) begin
       rot_x <= start_flip ? -24'(start_x) : 24'(start_x);
       rot_y <= start_flip ? -24'(start_y) : 24'(start_y);
@@ -362,13 +397,13 @@ module rsp_cordic (
 
   logic [15:0] saved_ab;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (load_ch) begin
       saved_ab <= rot_z;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (load_ab) begin
       angle_a     <= norm_a;
       angle_b     <= norm_b;

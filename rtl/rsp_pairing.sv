@@ -6,6 +6,9 @@ module rsp_pairing (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        abort,
+  input  logic        scan_en_gated,
+  input  logic [1:0]  phase_next,
+  input  logic        abort_next,
 
   input  logic        start,
   output logic        done,
@@ -47,6 +50,8 @@ module rsp_pairing (
   localparam int LIST_A = 0;
   localparam int LIST_B = 1;
 
+  localparam logic [1:0] PHASE_PAIR = 2'd3;
+
   typedef enum logic [2:0] {
     IDLE,
     PASS1,
@@ -62,6 +67,36 @@ module rsp_pairing (
   logic       drained;
   logic       handover;
   logic       pop [2];
+
+  // --------------------------------------------------------------------------
+  // Clock gate
+  // --------------------------------------------------------------------------
+
+  // The gate stays open for two cycles after the last PAIR or abort cycle,
+  // because list reads still in flight land after the measurement phase ends.
+  logic       wake;
+  logic [1:0] hold_q;
+  logic       clock_enable_q;
+  logic       gated_clk;
+
+  assign wake = (phase_next == PHASE_PAIR) | abort_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_q         <= 2'b11;
+      clock_enable_q <= 1'b1;
+    end else begin
+      hold_q         <= {hold_q[0], wake};
+      clock_enable_q <= wake | (|hold_q);
+    end
+  end
+
+  rsp_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable_q),
+    .test_enable (scan_en_gated),
+    .gclk        (gated_clk)
+  );
 
   // --------------------------------------------------------------------------
   // List readers
@@ -122,7 +157,7 @@ module rsp_pairing (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int l = 0; l < 2; l++) begin
         list_length[l]  <= 7'd0;
@@ -187,7 +222,7 @@ module rsp_pairing (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     for (int l = 0; l < 2; l++) begin
       queue[l] <= queue_next[l];
       if (start) begin
@@ -334,7 +369,7 @@ module rsp_pairing (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       prior_valid    <= 1'b0;
       claim_valid    <= 1'b0;
@@ -359,7 +394,7 @@ module rsp_pairing (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (phase == PASS2 && pop[LIST_A]) begin
       prior_a <= head[LIST_A];
       if (found_load) begin
@@ -388,7 +423,7 @@ module rsp_pairing (
   assign pass1_complete = (found_total == list_length[LIST_A])
                        || (found_total == list_length[LIST_B]);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= IDLE;
       done  <= 1'b0;
@@ -442,7 +477,7 @@ module rsp_pairing (
   assign handoff    = found_valid && !out_loaded;
   assign found_free = !found_valid || handoff;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       found_valid <= 1'b0;
     end else if (abort || start) begin
@@ -454,7 +489,7 @@ module rsp_pairing (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (found_load) begin
       found_a <= head[LIST_A];
       found_b <= next_b;
@@ -465,7 +500,7 @@ module rsp_pairing (
   logic       point_read;
   logic [2:0] point_flight;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_loaded   <= 1'b0;
       out_full     <= 1'b0;
@@ -495,7 +530,7 @@ module rsp_pairing (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (handoff) begin
       pair_a     <= found_a;
       pair_b     <= found_b;

@@ -6,6 +6,10 @@ module rsp_solver (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        abort,
+  input  logic        scan_en_gated,
+  input  logic [1:0]  phase_next,
+  input  logic        abort_next,
+  input  logic        meas_open,
 
   input  logic        angle_valid,
   output logic        angle_ready,
@@ -28,6 +32,39 @@ module rsp_solver (
 
   output logic        idle
 );
+
+  localparam logic [1:0] PHASE_PAIR = 2'd3;
+
+  // --------------------------------------------------------------------------
+  // Clock gate
+  // --------------------------------------------------------------------------
+
+  // The idle operand registers follow RANGE_BIN, whose working copy loads
+  // when a measurement opens, so that cycle wakes the gate as well. The
+  // product registers settle two cycles after the last wake.
+  logic       wake;
+  logic [1:0] hold_q;
+  logic       clock_enable_q;
+  logic       gated_clk;
+
+  assign wake = (phase_next == PHASE_PAIR) | abort_next | meas_open;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_q         <= 2'b11;
+      clock_enable_q <= 1'b1;
+    end else begin
+      hold_q         <= {hold_q[0], wake};
+      clock_enable_q <= wake | (|hold_q);
+    end
+  end
+
+  rsp_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable_q),
+    .test_enable (scan_en_gated),
+    .gclk        (gated_clk)
+  );
 
   // --------------------------------------------------------------------------
   // Input register
@@ -52,7 +89,7 @@ module rsp_solver (
                   + ((bin_step == 9'd1)   ? 10'd1    : 10'd0)
                   + ((bin_step == 9'd511) ? 10'h3FF  : 10'd0);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (angle_valid && angle_ready) begin
       held_a        <= angle_a;
       held_half_bin <= half_bin;
@@ -81,7 +118,7 @@ module rsp_solver (
   assign term  = step[3:1];
   assign issue = issuing || (held && !pipe_busy && !word_valid);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       held       <= 1'b0;
       issuing    <= 1'b0;
@@ -143,7 +180,7 @@ module rsp_solver (
   logic [3:0]         part_step;
   logic signed [24:0] partial;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       mul_valid  <= 1'b0;
       part_valid <= 1'b0;
@@ -158,13 +195,13 @@ module rsp_solver (
 
   assign pipe_busy = mul_valid || part_valid;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     mul_step     <= step;
     mul_constant <= constant_op;
     mul_value    <= value_byte;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     part_step <= mul_step;
     partial   <= mul_constant * mul_value;
   end
@@ -182,7 +219,7 @@ module rsp_solver (
   assign sum_base  = sum_first ? 32'sd0 : sum;
   assign sum_next  = sum_base + (part_step[0] ? (32'(partial) <<< 8) : 32'(partial));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (part_valid) begin
       sum <= sum_next;
     end
@@ -217,7 +254,7 @@ module rsp_solver (
   // Target word
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (issue && step == 4'd0) begin
       word[15:0] <= {held_a, held_index, held_last};
     end
@@ -230,7 +267,7 @@ module rsp_solver (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
     end else if (abort) begin
