@@ -866,24 +866,31 @@ module mimetite_rsp #(
   );
 
   // The detector writes in DETECT and pairing reads in PAIR
+  logic peak_list_wake;
+
+  assign peak_list_wake = (phase_next >= PHASE_DETECT) | abort_next;
+
   rsp_sram_1p_64x64 u_mem_peaks_a (
-    .clk          (clk),
-    .rst_n        (rst_core_n),
-    .mem_enable   (mem_enable),
-    .scan_mode    (scan_mode),
-    .rd_en        (list_a_rd_en),
-    .wr_en        (cfar_a_list_wr_en),
-    .addr         ((phase == PHASE_DETECT) ? cfar_a_list_addr : list_a_addr),
-    .wr_data      (cfar_a_list_wr_data),
-    .rd_data      (list_a_rd_data),
-    .bist_en      (bist_en),
-    .bist_rd      (bist_rd),
-    .bist_wr      (bist_wr),
-    .bist_addr    (bist_addr),
-    .bist_data    (bist_data),
-    .bist_compare (bist_compare),
-    .bist_expect  (bist_expect),
-    .bist_fail    (bist_fail[9])
+    .clk           (clk),
+    .rst_n         (rst_core_n),
+    .mem_enable    (mem_enable),
+    .scan_mode     (scan_mode),
+    .scan_en_gated (scan_en_gated),
+    .enable_next   (peak_list_wake),
+    .mbist_active  (mbist_active),
+    .rd_en         (list_a_rd_en),
+    .wr_en         (cfar_a_list_wr_en),
+    .addr          ((phase == PHASE_DETECT) ? cfar_a_list_addr : list_a_addr),
+    .wr_data       (cfar_a_list_wr_data),
+    .rd_data       (list_a_rd_data),
+    .bist_en       (bist_en),
+    .bist_rd       (bist_rd),
+    .bist_wr       (bist_wr),
+    .bist_addr     (bist_addr),
+    .bist_data     (bist_data),
+    .bist_compare  (bist_compare),
+    .bist_expect   (bist_expect),
+    .bist_fail     (bist_fail[9])
   );
 
   logic        cfar_b_list_wr_en;
@@ -916,23 +923,26 @@ module mimetite_rsp #(
 
   // The detector writes in DETECT and pairing reads in PAIR
   rsp_sram_1p_64x64 u_mem_peaks_b (
-    .clk          (clk),
-    .rst_n        (rst_core_n),
-    .mem_enable   (mem_enable),
-    .scan_mode    (scan_mode),
-    .rd_en        (list_b_rd_en),
-    .wr_en        (cfar_b_list_wr_en),
-    .addr         ((phase == PHASE_DETECT) ? cfar_b_list_addr : list_b_addr),
-    .wr_data      (cfar_b_list_wr_data),
-    .rd_data      (list_b_rd_data),
-    .bist_en      (bist_en),
-    .bist_rd      (bist_rd),
-    .bist_wr      (bist_wr),
-    .bist_addr    (bist_addr),
-    .bist_data    (bist_data),
-    .bist_compare (bist_compare),
-    .bist_expect  (bist_expect),
-    .bist_fail    (bist_fail[10])
+    .clk           (clk),
+    .rst_n         (rst_core_n),
+    .mem_enable    (mem_enable),
+    .scan_mode     (scan_mode),
+    .scan_en_gated (scan_en_gated),
+    .enable_next   (peak_list_wake),
+    .mbist_active  (mbist_active),
+    .rd_en         (list_b_rd_en),
+    .wr_en         (cfar_b_list_wr_en),
+    .addr          ((phase == PHASE_DETECT) ? cfar_b_list_addr : list_b_addr),
+    .wr_data       (cfar_b_list_wr_data),
+    .rd_data       (list_b_rd_data),
+    .bist_en       (bist_en),
+    .bist_rd       (bist_rd),
+    .bist_wr       (bist_wr),
+    .bist_addr     (bist_addr),
+    .bist_data     (bist_data),
+    .bist_compare  (bist_compare),
+    .bist_expect   (bist_expect),
+    .bist_fail     (bist_fail[10])
   );
 
   // ==========================================================================
@@ -1064,6 +1074,7 @@ module mimetite_rsp #(
   // Target list and output
   // ==========================================================================
 
+  logic        target_list_enable;
   logic        target_list_rd_en;
   logic        target_list_wr_en;
   logic [5:0]  target_list_addr;
@@ -1074,9 +1085,13 @@ module mimetite_rsp #(
     .clk           (clk),
     .rst_n         (rst_core_n),
     .abort         (abort),
+    .scan_en_gated (scan_en_gated),
+    .phase_next    (phase_next),
+    .abort_next    (abort_next),
     .word_valid    (word_valid),
     .word          (word),
     .word_ready    (word_ready),
+    .list_enable   (target_list_enable),
     .list_rd_en    (target_list_rd_en),
     .list_wr_en    (target_list_wr_en),
     .list_addr     (target_list_addr),
@@ -1091,23 +1106,26 @@ module mimetite_rsp #(
   );
 
   rsp_sram_1p_64x64 u_mem_targets (
-    .clk          (clk),
-    .rst_n        (rst_core_n),
-    .mem_enable   (mem_enable),
-    .scan_mode    (scan_mode),
-    .rd_en        (target_list_rd_en),
-    .wr_en        (target_list_wr_en),
-    .addr         (target_list_addr),
-    .wr_data      (target_list_wr_data),
-    .rd_data      (target_list_rd_data),
-    .bist_en      (bist_en),
-    .bist_rd      (bist_rd),
-    .bist_wr      (bist_wr),
-    .bist_addr    (bist_addr),
-    .bist_data    (bist_data),
-    .bist_compare (bist_compare),
-    .bist_expect  (bist_expect),
-    .bist_fail    (bist_fail[11])
+    .clk           (clk),
+    .rst_n         (rst_core_n),
+    .mem_enable    (mem_enable),
+    .scan_mode     (scan_mode),
+    .scan_en_gated (scan_en_gated),
+    .enable_next   (target_list_enable),
+    .mbist_active  (mbist_active),
+    .rd_en         (target_list_rd_en),
+    .wr_en         (target_list_wr_en),
+    .addr          (target_list_addr),
+    .wr_data       (target_list_wr_data),
+    .rd_data       (target_list_rd_data),
+    .bist_en       (bist_en),
+    .bist_rd       (bist_rd),
+    .bist_wr       (bist_wr),
+    .bist_addr     (bist_addr),
+    .bist_data     (bist_data),
+    .bist_compare  (bist_compare),
+    .bist_expect   (bist_expect),
+    .bist_fail     (bist_fail[11])
   );
 
 endmodule

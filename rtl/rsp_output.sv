@@ -8,11 +8,15 @@ module rsp_output (
   /* verilator lint_off SYMRSVDWORD */
   input  logic        abort,
   /* verilator lint_on SYMRSVDWORD */
+  input  logic        scan_en_gated,
+  input  logic [1:0]  phase_next,
+  input  logic        abort_next,
 
   input  logic        word_valid,
   input  logic [63:0] word,
   output logic        word_ready,
 
+  output logic        list_enable,
   output logic        list_rd_en,
   output logic        list_wr_en,
   output logic [5:0]  list_addr,
@@ -28,10 +32,13 @@ module rsp_output (
   output logic [6:0]  discard_count
 );
 
+  localparam logic [1:0] PHASE_PAIR = 2'd3;
+
   // --------------------------------------------------------------------------
   // List pointers and port arbiter
   // --------------------------------------------------------------------------
 
+  logic       gated_clk;
   logic [6:0] wr_ptr;
   logic [6:0] rd_ptr;
   logic [2:0] read_pipe;
@@ -57,7 +64,7 @@ module rsp_output (
   // Solver write wins, the read is retried next cycle
   assign read = list_has_word & ~write & ~abort & (credit_used < 3'd2);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_ptr     <= 7'd0;
       rd_ptr     <= 7'd0;
@@ -83,12 +90,46 @@ module rsp_output (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     list_addr    <= write ? wr_ptr[5:0] : rd_ptr[5:0];
     list_wr_data <= word;
   end
 
   assign list_empty = ~list_has_word & ~list_rd_en & ~(|read_pipe);
+
+  // --------------------------------------------------------------------------
+  // Clock gate
+  // --------------------------------------------------------------------------
+
+  // Words can drain to the sink in any phase, so the gate also stays open
+  // while the list, the macro reads or the skid buffer hold a word. The
+  // list macro wrapper follows this enable one cycle later.
+  logic       wake;
+  logic [1:0] hold_q;
+  logic       clock_enable_q;
+  logic       draining;
+
+  assign wake     = (phase_next == PHASE_PAIR) | abort_next;
+  assign draining = list_has_word | list_rd_en | (|read_pipe) | tgt_valid | skid_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_q         <= 2'b11;
+      clock_enable_q <= 1'b1;
+    end else begin
+      hold_q         <= {hold_q[0], wake};
+      clock_enable_q <= wake | (|hold_q) | draining;
+    end
+  end
+
+  rsp_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable_q),
+    .test_enable (scan_en_gated),
+    .gclk        (gated_clk)
+  );
+
+  assign list_enable = clock_enable_q;
 
   // --------------------------------------------------------------------------
   // Discard on abort
@@ -100,7 +141,7 @@ module rsp_output (
   assign discard_total = (wr_ptr - rd_ptr) + 7'(list_rd_en) + 7'(read_pipe[0])
                        + 7'(read_pipe[1]) + 7'(read_pipe[2]);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       discard_event <= 1'b0;
     end else begin
@@ -108,7 +149,7 @@ module rsp_output (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     discard_count <= discard_total;
   end
 
@@ -122,7 +163,7 @@ module rsp_output (
 
   assign arrive = read_pipe[2] & ~abort;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       tgt_valid  <= 1'b0;
       skid_valid <= 1'b0;
@@ -132,7 +173,7 @@ module rsp_output (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if ((~tgt_valid | tgt_ready) & (skid_valid | arrive)) begin
       tgt_data <= skid_valid ? skid_data : list_rd_data;
     end

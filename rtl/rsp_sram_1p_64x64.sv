@@ -7,6 +7,9 @@ module rsp_sram_1p_64x64 (
   input  logic        rst_n,
   input  logic        mem_enable,
   input  logic        scan_mode,
+  input  logic        scan_en_gated,
+  input  logic        enable_next,
+  input  logic        mbist_active,
 
   input  logic        rd_en,
   input  logic        wr_en,
@@ -24,13 +27,39 @@ module rsp_sram_1p_64x64 (
   output logic        bist_fail
 );
 
-  // Pin registers
+  // Clock gate
+  // The list inputs can still settle two cycles after enable_next falls,
+  // because the detector's list word is a free-running register, and the
+  // pin registers take them one cycle later. The gate is held open for
+  // three cycles to cover both. A macro read opens it for the read register.
   logic        rd_en_q;
+  logic [2:0]  hold_q;
+  logic        clock_enable_q;
+  logic        gated_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_q         <= 3'b111;
+      clock_enable_q <= 1'b1;
+    end else begin
+      hold_q         <= {hold_q[1:0], enable_next};
+      clock_enable_q <= enable_next | (|hold_q) | rd_en_q | mbist_active;
+    end
+  end
+
+  rsp_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable_q),
+    .test_enable (scan_en_gated),
+    .gclk        (gated_clk)
+  );
+
+  // Pin registers
   logic        wr_en_q;
   logic [5:0]  addr_q;
   logic [63:0] wr_data_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_en_q <= 1'b0;
       wr_en_q <= 1'b0;
@@ -40,7 +69,7 @@ module rsp_sram_1p_64x64 (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     addr_q    <= addr;
     wr_data_q <= wr_data;
   end
@@ -51,7 +80,7 @@ module rsp_sram_1p_64x64 (
 
   assign bist_in_range = (bist_addr[7:6] == 2'b00);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_in_range_q <= 2'b00;
     end else begin
@@ -92,7 +121,7 @@ module rsp_sram_1p_64x64 (
                    ^ {58'd0, addr_q}
                    ^ {56'd0, wr_en_q, rd_en_q, {6{1'b0}}};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     rd_data <= scan_mode ? scan_word : dout;
   end
 
