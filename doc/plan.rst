@@ -800,3 +800,97 @@ extraction of the previous round's layout, buffers the pins still over a
 limit or a macro output still above 90%, repairs hold, and stops at once
 when nothing is left (run 23: round 2 mended 3 macro outputs and one hold
 miss, and round 3 found nothing).
+
+13. Power and clock gating
+==========================
+
+The supply and IR-drop budgets of the chip are sized from the FFT-phase
+power of the workload at typ, which the specification holds to at most
+75 mW. Release 1.2 drew 99.8 mW there (run 23). Two thirds of it went to
+clocking: 33.5 mW in a clock tree built of sg13g2_buf_16 and 36.0 mW in
+the flops, most of which are idle in the FFT phase but took the clock in
+every cycle. The block therefore stops the clock of every register bank
+while it cannot change, and sizes the tree to its loads.
+
+13.1 Activity by phase
+----------------------
+
+A measurement passes through the sequencer's phases in order. The table
+gives the units that can change state in each phase. The pause of the
+specification is spent in INPUT with no sample words, after the back end
+has finished.
+
+============  =================================  ==================================================
+Phase         Sequencer state                    Units that change state
+============  =================================  ==================================================
+Acquisition   INPUT, words arriving              input unit, window wrapper (reads), buffer ports
+                                                 and wrappers (point writes), register file
+FFT           FFT                                FFT control, butterflies, twiddle ROM, buffer
+                                                 ports and wrappers
+Back end      DETECT, then PAIR                  CFAR A and B, peak list wrappers, then pairing,
+                                                 CORDIC, solver, target list and output unit
+Pause         INPUT, no words                    register file (APB accesses) only
+============  =================================  ==================================================
+
+Words that arrive outside INPUT are dropped and counted by the input
+unit's port stage, and APB accesses reach the register file in every
+phase. MBIST runs only under the TAP, with the sequencer held in abort.
+
+13.2 Clock gates
+----------------
+
+Every gate is an ``rsp_clock_gate`` with the scan-enable as its test
+enable, so that shift passes the clock. Its enable pin is driven directly
+by an enable register in the same unit. That register is loaded with the
+condition that any register of its bank can take a new value at the next
+edge, built from the sequencer's next phase (``phase_next``), its next
+abort (``abort_next``) and the unit's own next state. A short hold chain
+keeps the gate open for the cycles in which a unit's pipeline settles
+after its phase ends. Each enable register resets to 1, so every gate is
+open during reset and until the first cycle after it.
+
+The gates are listed in the table below, with the number of flops behind
+each in the synthesized netlist and the condition that opens it. Of the
+6,357 flops on ``clk``, 4,472 stand behind a gate and 1,885 take the free
+clock (run 26).
+
+===========================  =====  ============================================================
+Gate                         Flops  Open while
+===========================  =====  ============================================================
+``u_fft`` butterflies (2)    1,020  FFT busy (existing)
+``u_fft`` twiddle ROM        72     FFT busy (existing)
+``u_cfar_a``, ``u_cfar_b``   1,302  a cell arrives or the detector starts (existing)
+``u_input``                  317    INPUT, and 2 cycles after it while the last word is written
+``u_registers``              137    a measurement opens (working copy), or PAIR (result counts)
+``u_mbist``                  52     MBIST requested or active, and one cycle after
+``u_pairing``                357    PAIR or abort, and 2 cycles after
+``u_cordic``                 429    PAIR or abort, and 2 cycles after
+``u_solver``                 221    PAIR, abort or a measurement opening, and 2 cycles after
+``u_output``                 227    PAIR, abort, or targets still queued for the sink
+``u_mem_peaks_a``, ``_b``    200    DETECT, PAIR, abort, a read, or MBIST, and 3 cycles after
+``u_mem_targets``            138    the output unit's gate, a read, or MBIST, and 3 cycles after
+===========================  =====  ============================================================
+
+The input unit's port registers and drop events, the register file's
+configuration bank (written in the first cycle of a synchronized APB
+request), the window wrapper and the buffer wrappers' pin registers stay
+on the free clock. The buffer wrappers and ports load in every cycle of
+the FFT phase, and the configuration bank would save about 0.4 mW.
+
+Each gate is placed as section 9 describes: copied per zone where a zone
+holds at least a cluster of its registers, and fed from the branch stage
+that brings its registers' mean arrival nearest that of the ungated
+registers, within the fanout limit of 8.
+
+13.3 Clock tree sizes
+---------------------
+
+The tree builder's leaf clusters hold at most 8 registers within 50 um,
+about 35 fF with their wire, which sg13g2_buf_4 drives within the clock
+slew limit. Leaf buffers are sg13g2_buf_4, the stages above them
+sg13g2_buf_4 or sg13g2_buf_8, and each leaf tree is headed by an
+sg13g2_buf_8. The trunk keeps its sg13g2_buf_8 stages, which carry the
+clock over 250 um each from the hub to the taps. A trial on release 1.2's
+placement with buf_2 leaves (run 25) saved a further 1.7 mW but spread the
+register arrivals to 0.715 ns at slow against the 0.75 ns skew limit, and
+was not taken.

@@ -133,3 +133,46 @@ Gate-level runs             On a netlist the step shifts the scan chains,
                             checks only that the step leaves the block
                             working. Gate simulation passed 20 of 20 in run 23.
 ==========================  ====================================================
+
+5. Mutant survivors with clock gating
+=====================================
+
+Clock gating (plan, section 13) changed the RTL and so the mutant draw.
+The testbench and its cases stay as released in 1.2. On the gated RTL the
+bench catches 25 of the 30 mutants of the default draw (83.3%, bar 85%),
+in a mutant run on commit 6c98e49 that also passed coverage (99.5% of
+lines, 98.5% of branches). The mutants check is therefore listed in
+``signoff/pending``. Every survivor is equivalent at the ports in function
+mode, as the table shows, so no functional test can catch it. A better
+test for mutants 7 and 20 needs the bench to observe the clock gates
+themselves, and is the first item of the next bench change.
+
+========  ===========================================  =====================================
+Mutant    Change                                       Finding
+========  ===========================================  =====================================
+4         ``u_output.list_addr[5]`` inverted at the    Equivalent. The register gives the
+          register output                              target list's macro address for both
+                                                       the solver's writes and the output's
+                                                       reads, so every entry moves to the
+                                                       mirrored half and is read back from
+                                                       there. MBIST drives the macro through
+                                                       its own address port.
+7         Test enable of the pairing gate inverted     Equivalent in function mode. The
+                                                       gate then passes every edge, which
+                                                       changes power only. In scan shift it
+                                                       would stop the pairing registers'
+                                                       chain, which the RTL does not have.
+                                                       The scan shift simulation of the
+                                                       final netlist (make check-scan)
+                                                       covers the gates in shift.
+14        ``u_mem_ch1a_even.rd_en_q`` without reset    Equivalent, as mutant 12 of the
+                                                       release 1.2 draw (section 4).
+20        Abort no longer forces ``phase_next`` to     Equivalent. The CORDIC's enable is
+          INPUT in the CORDIC's copy of the logic      ``phase_next`` at PAIR or
+                                                       ``abort_next``. Without the abort
+                                                       term ``phase_next`` can only be PAIR
+                                                       more often, so the gate opens on
+                                                       more edges and never on fewer.
+26        Booth digit compare ``bits == 3'b011`` of    Equivalent, as mutant 24 of the
+          the butterfly                                release 1.2 draw (section 4).
+========  ===========================================  =====================================
