@@ -320,6 +320,20 @@ set ungated_mean [::mean [::ungated_arrivals]]
 ::feed_gates $gates $ungated_mean 1
 detailed_placement
 
+# A gate fed later moves its long wire onto or off a branch stage that an
+# earlier gate hangs on, which speeds or slows that gate's registers. In
+# run 26 the south-east copies ended 0.3 to 0.4 ns early, and CFAR B's
+# noise sum lost that much setup. Every gate is measured once more and
+# padded where it is still early.
+estimate_parasitics -placement
+set ungated_mean [::mean [::ungated_arrivals]]
+set late_pads 0
+foreach gate $gates {
+  incr late_pads [::pad_clock_pin $gate CLK [[$gate findITerm GCLK] getNet] $ungated_mean]
+}
+detailed_placement
+utl::info FLW 959 "post_cts: $late_pads delay stages in front of gates still early, ungated mean [format %.3f $ungated_mean] ns"
+
 estimate_parasitics -placement
 set report [open $::env(REPORTS_DIR)/clock_gates.rpt w]
 puts $report "Clock gates against the ungated registers, slow corner, after the tree (ns)\n"
