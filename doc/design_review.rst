@@ -160,3 +160,45 @@ DR-43  The ``tap`` run's scan enable step shifts   moderate  scan_out judged wit
        RTL does not have, and fails in gate
        simulation (run 22)
 =====  ==========================================  ========  ==============================================  =========================================
+
+The power plan (plan, section 13) changed the architecture, so it was
+reviewed in the same way: each gate's enable against every register of
+its bank, cycle by cycle through each phase, abort, MBIST and scan, and
+the tree's buffer sizes against its loads, skew and clock slew. The
+findings are listed below. Runs 24 and 25 were trials of the tree on
+release 1.2's placement, and run 26 is the cover.
+
+=====  ==========================================  ========  ==============================================  =========================================
+ID     Failing case                                Severity  Fix                                             Cover
+=====  ==========================================  ========  ==============================================  =========================================
+DR-44  The tree builder took sg13g2_buf_16 for     serious   Leaf buffers sg13g2_buf_4, stages buf_4 and     tree report and power estimate, run 24;
+       every stage, 4.6 sinks a buffer on                     buf_8, each leaf tree headed by buf_8           sign-off power, run 26
+       average: 33.5 mW of 99.8 in the tree
+DR-45  buf_2 leaves spread the register arrivals   moderate  buf_4 kept at the leaves                        tree-stage clock report, run 25
+       to 0.715 ns at slow, at the 0.75 ns skew
+       limit
+DR-46  An enable register loaded from the          serious   The sequencer gives its next phase and next     bench and mutant runs on RTL, run 26
+       current phase opens a unit's gate one                  abort, and each enable register loads from
+       cycle after the unit's first change, so                those
+       the start edge of each phase is lost
+DR-47  The input unit's write-data registers       serious   The input gate stays open 2 cycles after        bench run ``test=workload`` (target
+       shift out the last word for 3 cycles                   INPUT ends                                      cycles), run 26
+       after the FFT phase begins; a gate closed
+       with the phase loses the last point
+DR-48  A sink that stalls the target stream past   serious   The output unit's gate stays open while a       bench run ``test=backpressure``, run 26
+       the end of PAIR leaves targets in the                  word is in the list, the macro reads, the
+       list; a gate closed on PAIR alone would                output register or the skid buffer
+       hold them
+DR-49  After an abort in DETECT the CFAR's write   moderate  The list wrappers' gates stay open 3 cycles     bench runs ``test=mbist`` and
+       data settles two edges later and the                   after their wake term                           ``test=errors``, run 26
+       wrapper's pin register one edge after;
+       BIST_EN then finds a stale pin value
+DR-50  The configuration bank is written in the    minor     Left on the free clock (0.4 mW); a gate would   none needed
+       first cycle of the synchronized APB                    need the request's first synchronizer stage
+       request, so no register gives its enable               from the bridge
+       a cycle ahead
+DR-51  A stuck-open gate or an enable term that    moderate  Survivors argued in the RTL freeze record and   mutant run, run 26; the next bench change
+       opens too often changes power only, so                 listed as pending; the next bench change
+       no functional test catches it (mutants 7               observes the gates
+       and 20)
+=====  ==========================================  ========  ==============================================  =========================================
