@@ -524,5 +524,6 @@ FORCE:
 # ============================================================================
 
 include mk/checks.mk
+include mk/power.mk
 include mk/signoff.mk
 include mk/ci.mk
