@@ -99,7 +99,7 @@ def cell_models(work, tally):
 # Build
 # ============================================================================
 
-def verilate(top, sources, work, tally):
+def verilate(top, sources, work, tally, options=()):
     """Build a Verilator binary, reusing the last one when nothing changed."""
     if shutil.which("verilator") is None:
         tally.result(False, "tools: verilator not found")
@@ -113,7 +113,7 @@ def verilate(top, sources, work, tally):
     binary = objects / f"V{top}"
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "-DFUNCTIONAL", "--timescale", "1ns/1ps", "--top-module", top, "-j", "2", "--build-jobs", "2",
-               "-Mdir", str(objects)] + [str(path) for path in sources]
+               "-Mdir", str(objects)] + list(options) + [str(path) for path in sources]
 
     digest = hashlib.sha256(" ".join(command).encode())
     for path in sources:
