@@ -155,6 +155,40 @@ layout and the units, and `make pin-nets` reports each macro's pin
 register nets. No view is committed. `doc/integration.rst` describes each
 one, and `runs/23_release.rst` gives the read-back of run 23.
 
+## Power
+
+`make power-tables` reads a sign-off run (`SIGNOFF_RUN`, by default
+`build/signoff/mimetite_rsp`) and tabulates its FFT-phase power by group,
+by unit, by cell type and over the clock tree cells. `make power-phases`
+gives the power at typ in each phase of the workload for any layout
+database (`ODB`, by default the ECO layout with its typ SPEF, or `SPEF`
+given). The testbench runs the workload on the database's netlist, the
+recorded inputs are replayed on the netlist alone to count each net's
+toggles and high time, and OpenROAD reports the power of each window from
+one SAIF file per window. A database without a SPEF is read with
+parasitics estimated from its global route, or from its placement. Both
+reports go to `build/mimetite_rsp/power/`, and
+`make power-phases-selftest` shows the script failing on a window that
+ends after the run.
+
+The phases of run 23 (`runs/23_power_phases.txt`) are given in the table.
+
+| Phase | Length | Power | Supply current |
+|---|---|---|---|
+| Acquisition, first word to FFT start | 30.75 us | 57.1 mW | 47.5 mA |
+| FFT | 34.56 us | 99.5 mW | 82.9 mA |
+| Back end, FFT end to last target | 20.99 us | 54.7 mW | 45.6 mA |
+| Pause, last target to end of run | 0.83 us | 49.5 mW | 41.3 mA |
+
+The FFT figure is 0.28% under the sign-off's 99.8 mW. In the pause, with
+no data moving, 26.5 mW still goes to the clock network and 22.9 mW to the
+flops, which is the share that gating idle units can save. At
+the specification's timing, 1,024 words at 1 us and a 100 us pause, one
+measurement takes 57.7 uJ, 51.3 mW on average. The clock tree database
+of the same release, read with placement parasitics, gives 99.9 mW for the
+FFT (`runs/23_power_phases_cts.txt`), so a layout can be judged at that
+stage.
+
 ## Tools
 
 The project needs these installed tools: the `signoff` command, which is
