@@ -633,8 +633,8 @@ A tree buffer that the builder leaves with a macro between itself and
 every one of its sinks is moved to the middle of those sinks.
 
 A clock gate whose registers lie in more than one zone is copied, with
-the same enable and test enable, for each further zone that holds at
-least a cluster (8) of them, so that no gated tree crosses a macro row.
+the same enable and test enable, for each further zone that holds any of
+them, so that no gated tree crosses a macro row.
 Each gate stands at the middle of its registers. Hung on its tap's tree, a
 gate clocks its registers about 0.5 ns after the ungated ones, since its
 own tree is as deep as a tap's and the gate adds its delay. Each gate is

@@ -115,8 +115,11 @@ proc ::clock_zone {x y} {
 # Clock gates, one copy per zone
 # A gate whose registers lie in two zones would get one tree across a macro
 # row (butterfly A's gate had leaves in band B, run 14 trial). Each zone
-# with at least a cluster of its registers gets a copy of the gate, with
-# the same enable and test enable, beside those registers.
+# that holds any of its registers gets a copy of the gate, with the same
+# enable and test enable, beside those registers. With copies only for a
+# cluster of 8, MBIST's gate kept one fail flag above buffer row 4, and
+# its tree crossed the row, which the router detoured by 1.5 mm (1.8 ns,
+# run 26).
 set gated_nets {}
 set gates {}
 foreach inst [$block getInsts] {
@@ -142,7 +145,6 @@ foreach gate $gates {
   set copies [list [list $gate $output [dict get $by_zone [lindex $zones 0]]]]
   foreach zone [lrange $zones 1 end] {
     set sinks [dict get $by_zone $zone]
-    if {[llength $sinks] < $::env(CTS_CLUSTER_SIZE)} continue
     set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_$zone]
     foreach pin {CLK GATE SCE} {
       set net [[$gate findITerm $pin] getNet]
