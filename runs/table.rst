@@ -34,6 +34,10 @@ Run  Stage      WNS, ns   TNS, ns   Hold WNS  Overflow  DRC    Cell area,
 21   signoff    +0.145    0.00      +0.039    0         0      887,285
 22   signoff    +0.083    0.00      +0.030    0         0      896,707
 23   signoff    +0.032    0.00      +0.028    0         0      896,081
+24   grt        -0.858    -11.80    +0.050    0         --     854,631
+25   cts        +0.030    0.00      +0.051    --        --     838,226
+26   signoff    +0.031    0.00      +0.034    0         0      872,438
+27   cts (7)    --        --        --        --        --     --
 ===  =========  ========  ========  ========  ========  =====  ===========
 
 Runs 01 and 03 were read with ideal clocks and the function constraints. The worst slack of run 01 is ``tck`` (a recovery check into the ``tdo`` flop, removed in the RTL afterwards), and its clk setup slack was +0.128 ns. Its overflow comes from 10 rip-up rounds at an adjustment of 0.3 on every layer. Run 02 is a simulation and has no row. The
@@ -73,3 +77,11 @@ register kept apart (``runs/22_trial.rst``), and run 23 the release run of
 release 1.2, one ``make signoff`` from an empty build folder at commit
 4da67d9 (``runs/23_release.rst``). Both are read as run 16, except that
 run 23's hold figure is the worst of all corners, at slow in shift.
+
+Runs 24 and 25 are trials of the clock tree's buffer sizes on run 23's
+placement (record of runs 24 to 28). Run 24 is read at global route
+with global-route parasitics, run 25 at the tree stage. Run 26 is the
+first whole run with clock gating and the sized tree, one ``make
+signoff`` from an empty build folder at commit 6c98e49, read as run 16
+(hold at fast). Run 27 (7) was stopped in its tree stage, and its build
+went on as run 28 at a later commit.

@@ -1,0 +1,214 @@
+===================================================================
+Runs 24 to 28: clock gating and a sized clock tree
+===================================================================
+
+Runs 24 to 28 bring the FFT-phase power down from release 1.2's 99.8 mW
+toward the specification's goal of 75 mW (plan, section 13). Runs 24 and
+25 are trials of the tree's buffer sizes on release 1.2's placement, to
+the global route (run 24) and the tree (run 25), with 6 threads each. Run
+26 is one ``make signoff`` from an empty build folder on a fresh clone at
+commit 6c98e49, which adds the clock gates and the sized tree, with 8
+threads on cores 6 to 13. It measures 66.6 mW, but fails the clock
+checks, so it is a trial and not a release. Run 27 was the same flow with
+the gate padding of section 5 and was stopped in its tree stage once the
+cause of run 26's clock failures was found. Run 28 continues run 27's
+build at commit 2c3d8ae, from its placement (which is the same database
+as run 26's), with both fixes. The pictures show run 26's routed layout
+and the cells of each unit after the ECO.
+
+.. image:: 26_routed.png
+
+.. image:: 26_units.png
+
+1. Time by stage
+================
+
+The table gives run 26's stages, read from the times of the stage files
+in the build folder, with the start of ``make signoff`` at 22:09:46.
+
+=======================  ========  ========
+Stage                    Minutes   Ends at
+=======================  ========  ========
+Synthesis                1.3       22:11:04
+Floorplan                0.3       22:11:23
+Placement                10.9      22:22:16
+Clock tree               73.1      23:35:19
+Global route             9.5       23:44:46
+Detailed route           23.3      00:08:02
+Final and extraction     3.4       00:11:27
+ECO, three rounds        32.3      00:43:42
+Sign-off run             33.3      01:17:00
+Own checks               7.0       01:23:58
+=======================  ========  ========
+
+The tree stage took 73 minutes against 21.5 in run 23. It measures every
+candidate feed of every clock gate with a new parasitic estimate of the
+whole block, and the block now has 32 gate instances against 8.
+
+2. Power before and after
+=========================
+
+The sign-off's power check measures the FFT phase of the workload at typ.
+The table gives its figures for release 1.2 (run 23) and run 26, from
+``runs/23_power_tables.txt`` and ``runs/26_power_tables.txt``
+(``make power-tables``).
+
+=========================  ==========  ==========
+Figure (mW)                Run 23      Run 26
+=========================  ==========  ==========
+``power_mw``               99.8        66.6
+Sequential                 36.0        24.2
+Clock network              33.5        12.5
+Macros                     17.6        17.6
+Combinational              12.7        12.4
+Leakage                    0.01        0.01
+=========================  ==========  ==========
+
+The units that the new gates stop in the FFT phase fell from about 5.8 uW
+a flop to 0.1 to 0.3 uW, as the next table shows. CFAR A and B were gated
+already. The FFT, the buffer wrappers and the clock tree stay the largest
+consumers.
+
+================  ======  ==========  ==========  ==============
+Unit              Flops   Run 23 mW   Run 26 mW   Run 26 uW/flop
+================  ======  ==========  ==========  ==============
+CORDIC            432     2.49        0.04        0.10
+Input unit        384     2.24        0.47        1.22
+Pairing           360     2.09        0.06        0.16
+Register file     307     1.77        0.98        3.20
+Output unit       230     1.31        0.02        0.10
+Solver            224     1.28        0.02        0.10
+Target list       142     0.80        0.03        0.19
+Peak lists A, B   208     1.16        0.06        0.28
+MBIST             89      0.50        0.21        2.39
+================  ======  ==========  ==========  ==============
+
+The savings by item are estimated from these tables and from run 24.
+The gated units' flops draw 11.8 mW less (13.6 to 1.9 mW). The clock
+network draws 21.0 mW less, of which about 16.3 mW is the smaller tree
+buffers alone (run 24 against release 1.2's own tree database, both at
+the tree stage, read in OpenSTA with placement parasitics and release
+1.2's sign-off activity: 34.2 to 17.9 mW) and the rest the gated
+leaf trees, which stay idle in the FFT phase.
+
+3. Clock tree
+=============
+
+The table compares the trees of the two ECO layouts, from
+``runs/23_tree_report.txt`` and ``runs/26_tree_report.txt`` (``make
+tree-report``, typ extraction) and the layout check at slow and fast.
+
+=================================  ====================  ====================
+Figure                             Run 23                Run 26
+=================================  ====================  ====================
+Tree cells                         1,731                 2,151
+sg13g2_buf_16                      1,396                 0
+sg13g2_buf_8, buf_4, buf_2         76, 12, 21            972, 747, 74
+Inverters (dummy loads), gates     211, 8                326, 32
+Clock-net capacitance, pin + wire  45.9 + 28.8 pF        33.0 + 37.1 pF
+clk insertion at slow              2.545 to 3.159 ns     2.531 to 4.933 ns
+clk skew at slow, fast             0.614, 0.256 ns       2.402, 0.776 ns
+``clock_power_mw``                 33.5                  12.5
+Clock-pin slew at typ              86 ps                 666 ps (10 pins)
+=================================  ====================  ====================
+
+4. Sign-off of run 26
+=====================
+
+``signoff`` inside run 26's ``make signoff`` ran every check. It passed
+25 and failed four, as the table gives. The record check compares with
+release 1.2's figures and fails because the power and cell area moved.
+
+=================  ===========================================================
+Check              Run 26
+=================  ===========================================================
+slack              setup +0.031 ns at slow, hold +0.034 ns at fast, every mode
+electrical         fail: ``u_mbist.u_clock_gate.u_cell/GCLK`` 319 fF of 300 at
+                   slow, in every mode; no other pin over
+clocks             fail: clock-pin slew 666 ps at typ on 10 pins of the
+                   twiddle ROM's gated tree (limit 150 ps)
+power              66.6 mW, goal at most 75 mW met
+ir                 0.30%
+drc, lvs, antenna  0 markers, pass, 0 nets
+bench, gatesim     15 of 15, 20 of 20
+equiv, rtl         pass
+mutants            fail: 25 of 30 (bar 85%), listed in ``signoff/pending``
+=================  ===========================================================
+
+The own checks passed except the layout check. Utilization is 52.0%,
+hold buffers 0.68% of the cell area, scan 8 chains of 807 flops. The clk
+skew is 2.402 ns at slow and 0.776 ns at fast (limit 0.75 ns), and six
+clock nets cross a macro.
+
+5. Causes and fixes
+===================
+
+MBIST's gate kept ``fail_q[4]``, the one MBIST register above buffer row
+4, on its own tree, because a zone got a gate copy only for a cluster of
+8 registers. The tree builder put the tree's root buffer above the row
+and the gate below it, so the gate's output net and four tree nets
+crossed the row. The router detoured the gate's net to 0.31 pF (SPEF),
+and all 52 MBIST registers arrived 1.8 ns late (4.93 ns against a mean
+of 2.91 ns). The twiddle ROM's gate crossed a row in the same way for 3
+registers, which gave the 666 ps clock slew. The layout check already
+reported the six crossings on the tree database (check-layout on
+``cts.odb``). The fix copies a gate into every zone that holds any of its
+registers (commit 2c3d8ae). In run 28 this gave four more copies: ROM 3,
+MBIST 1, peak list A 2 and pairing 5 registers.
+
+At the tree stage the south-east gate copies fed their registers 0.3 to
+0.4 ns before the ungated ones (clock gate report: CORDIC 2.632 ns,
+register file 2.621 ns, against 3.000 ns), and CFAR B's noise sum missed
+setup by 0.147 ns there and by 0.442 ns after global-route repair (the
+ECO recovered it to +0.031 ns). Each gate fed later moves its long wire
+onto or off a branch stage that earlier gates hang on. One more measured
+pass now pads every gate still more than 0.1 ns early (commit adfd026).
+On run 26's tree database it put 20 stages, and every gate's registers
+came within 0.1 ns of the ungated mean of 2.961 ns.
+
+The ECO's first round again left a hold miss that its second round
+mended (-0.008 ns at ``u_mem_peaks_a.u_macro/A_DIN[2]``, and one at
+``u_mem_peaks_b.u_macro/A_DIN[0]``). The first round repairs hold before
+its design-rule repair, and that repair put ``wire23593`` (buf_8) in
+front of ``A_DIN[2]`` on the pin register's long net, which the hold
+repair had not seen. The order is kept, because the resizer stops on a
+change made after its placement estimate (EST-0104), and the second
+round exists to mend such misses.
+
+6. Power in each phase
+======================
+
+``make power-phases`` on each ECO layout with its typ extraction gives
+the table (``runs/23_power_phases.txt``, ``runs/26_power_phases.txt``).
+Its FFT figure is within 0.4% of the sign-off's on both layouts. The
+pause is the last 0.83 us of the run, with status reads, and stands for
+the idle block.
+
+===========  ========  ==========  ==========  ==========  ==========
+Phase        Length    Run 23 mW   Run 23 mA   Run 26 mW   Run 26 mA
+===========  ========  ==========  ==========  ==========  ==========
+Acquisition  30.75 us  57.1        47.5        30.4        25.3
+FFT          34.56 us  99.5        82.9        66.4        55.3
+Back end     20.99 us  54.7        45.6        39.8        33.2
+Pause        0.83 us   49.5        41.3        23.0        19.2
+===========  ========  ==========  ==========  ==========  ==========
+
+At the specification's timing (1,024 words at 1 us and a 100 us pause)
+one measurement takes 57.7 uJ on run 23's layout and 27.9 uJ on run 26's,
+51.3 and 24.9 mW on average.
+
+7. What failed or stays open
+============================
+
+- Run 26 is not a release: the layout check's skew and macro crossings,
+  sign-off's clock-pin slew and one gate output's capacitance fail, all
+  from the two trees that crossed a row.
+- Run 28 carries both fixes. It was in its tree stage when this record
+  was written, so no sign-off of the fixed flow exists yet. A release
+  run from an empty build folder at the fixed commit is still to be made.
+- The tree stage now takes over an hour. The gate feeding estimates the
+  whole block's parasitics for each candidate.
+- The mutants check fails (25 of 30) with the locked testbench. The
+  survivors are argued in the RTL freeze record, section 5.
+- The register file's configuration bank (0.4 mW) and the buffer
+  wrappers' pin registers stay on the free clock.
