@@ -172,6 +172,31 @@ power, which is the whole 2% at 1.25 times it. The shares above are
 therefore those of the run 23 layout, and a later layout must be measured
 again.
 
+3.4 Supply current by phase
+---------------------------
+
+The block's supply current follows the phases of a measurement. The table
+gives the power and the current at 1.2 V of each phase of the workload
+for the run 23 layout *(typical only)*, from ``make power-phases`` with
+the typ extraction. The workload sends a sample word every 4 cycles
+(30 ns). At the specification's timing of one word a microsecond the
+block draws close to the pause current for most of the acquisition, and
+one measurement of 1,124 us takes 57.7 uJ, 51.3 mW on average.
+
+=============================  ========  ========  ========
+Phase                          Length    Power     Current
+=============================  ========  ========  ========
+Acquisition                    30.75 us  57.1 mW   47.5 mA
+FFT                            34.56 us  99.5 mW   82.9 mA
+Back end, to the last target   20.99 us  54.7 mW   45.6 mA
+Pause, block idle              0.83 us   49.5 mW   41.3 mA
+=============================  ========  ========  ========
+
+The FFT phase sets the IR-drop budget of section 3.3. A later layout with
+clock gating draws less in every phase (66.4 mW in the FFT and 23.0 mW in
+the pause on trial run 26), and its figures replace these once it is
+released.
+
 4. Clocks and resets
 ====================
 

@@ -59,6 +59,35 @@ Release 1.2 changes the following against release 1.1:
 - The specification fixes the back-end cycle, and the bench catches 28
   of 30 mutants (26 before).
 
+## Power recovery toward release 1.3
+
+Release 1.2 drew 99.8 mW in the FFT phase, and the specification now
+holds that figure to at most 75 mW. The RTL stops the clock of every
+register bank while it cannot change (plan, section 13), and the clock
+tree is built of buf_4 and buf_8 stages in place of buf_16. Trial run 26,
+one `make signoff` from an empty build folder at commit 6c98e49, measures
+66.6 mW with setup, hold, DRC, LVS and IR drop met. It is not a release.
+Two gate trees crossed a buffer row, which broke the layout check's clk
+skew (2.40 ns at slow against 0.75 ns), sign-off's clock-pin slew and
+one gate output's capacitance. The flow now copies a gate into every zone
+that holds one of its registers and pads gates that stay early, and the
+release run of that flow is still to be made. The mutants check fails
+with the testbench as released in 1.2 (25 of 30 against a bar of 26) and
+is listed in `signoff/pending`. `runs/26_power_trials.rst` gives the
+runs and the tables before and after.
+
+| Figure, FFT phase at typ | Goal | Release 1.2, run 23 (23654a9) | Trial run 26 (6c98e49) |
+|---|---|---|---|
+| Power (`signoff` power) | 75 mW at most | 99.8 mW | 66.6 mW |
+| Sequential | | 36.0 mW | 24.2 mW |
+| Clock network | | 33.5 mW | 12.5 mW |
+| Macros | | 17.6 mW | 17.6 mW |
+| Combinational | | 12.7 mW | 12.4 mW |
+
+Against release 1.2 the smaller tree buffers save about 16 mW and the
+gates about 17 mW, 12 of it in the gated units' flops and the rest in
+their idle leaf trees.
+
 ## Targets and results
 
 The table gives each target of the specification against the figure of
@@ -87,7 +116,7 @@ run 23 at release 1.2.
 | DRC, LVS | clean | 0 markers of 862 rules, LVS pass | `signoff` drc, lvs |
 | Antenna | clean | 0 nets | `signoff` antenna |
 | Static IR drop at the FFT-phase power | 1.6% per rail | VDD 0.596%, VSS 0.428% | `signoff` ir |
-| Power on the workload, typ | estimate | 99.8 mW | `signoff` power |
+| Power in the FFT phase of the workload, typ | 75 mW (goal since release 1.2) | 99.8 mW | `signoff` power |
 | Scan chains | 8 within 1% | 803 to 804 flops, shift passes on the ECO netlist | `check-scan` |
 | MBIST through the TAP on the ECO netlist | pass, report a fault | pass, faults found with macro and address | `check-mbist` |
 | Hand-off SDC and Liberty against flat timing | 5 ps, 10 ps of optimism | 1.4 ps, 0.0 ps | `make views-check` |
@@ -171,23 +200,25 @@ reports go to `build/mimetite_rsp/power/`, and
 `make power-phases-selftest` shows the script failing on a window that
 ends after the run.
 
-The phases of run 23 (`runs/23_power_phases.txt`) are given in the table.
+The table gives the phases of release 1.2 (run 23) and of trial run 26
+(`runs/23_power_phases.txt`, `runs/26_power_phases.txt`), with the supply
+current at 1.2 V.
 
-| Phase | Length | Power | Supply current |
+| Phase | Length | Run 23 | Run 26 |
 |---|---|---|---|
-| Acquisition, first word to FFT start | 30.75 us | 57.1 mW | 47.5 mA |
-| FFT | 34.56 us | 99.5 mW | 82.9 mA |
-| Back end, FFT end to last target | 20.99 us | 54.7 mW | 45.6 mA |
-| Pause, last target to end of run | 0.83 us | 49.5 mW | 41.3 mA |
+| Acquisition, first word to FFT start | 30.75 us | 57.1 mW, 47.5 mA | 30.4 mW, 25.3 mA |
+| FFT | 34.56 us | 99.5 mW, 82.9 mA | 66.4 mW, 55.3 mA |
+| Back end, FFT end to last target | 20.99 us | 54.7 mW, 45.6 mA | 39.8 mW, 33.2 mA |
+| Pause, last target to end of run | 0.83 us | 49.5 mW, 41.3 mA | 23.0 mW, 19.2 mA |
 
-The FFT figure is 0.28% under the sign-off's 99.8 mW. In the pause, with
-no data moving, 26.5 mW still goes to the clock network and 22.9 mW to the
-flops, which is the share that gating idle units can save. At
-the specification's timing, 1,024 words at 1 us and a 100 us pause, one
-measurement takes 57.7 uJ, 51.3 mW on average. The clock tree database
-of the same release, read with placement parasitics, gives 99.9 mW for the
-FFT (`runs/23_power_phases_cts.txt`), so a layout can be judged at that
-stage.
+The FFT figures are within 0.4% of the sign-off's. At the
+specification's timing, 1,024 words at 1 us and a 100 us pause, one
+measurement takes 57.7 uJ on run 23's layout and 27.9 uJ on run 26's
+(51.3 and 24.9 mW on average). The clock tree database of release 1.2,
+read with placement parasitics, gives 99.9 mW for the FFT
+(`runs/23_power_phases_cts.txt`), so a layout can be judged at that
+stage. `make tree-report` lists the clock tree's cells by master and the
+capacitance of its nets on any stage's database.
 
 ## Tools
 
