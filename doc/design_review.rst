@@ -166,7 +166,8 @@ reviewed in the same way: each gate's enable against every register of
 its bank, cycle by cycle through each phase, abort, MBIST and scan, and
 the tree's buffer sizes against its loads, skew and clock slew. The
 findings are listed below. Runs 24 and 25 were trials of the tree on
-release 1.2's placement, and run 26 is the cover.
+release 1.2's placement, run 26 the first whole run, and run 28 the trial
+of the fixes that run 26 called for (DR-52 and DR-53).
 
 =====  ==========================================  ========  ==============================================  =========================================
 ID     Failing case                                Severity  Fix                                             Cover
@@ -201,4 +202,14 @@ DR-51  A stuck-open gate or an enable term that    moderate  Survivors argued in
        opens too often changes power only, so                 listed as pending; the next bench change
        no functional test catches it (mutants 7               observes the gates
        and 20)
+DR-52  A gate copied only for zones with 8 of      serious   A copy of the gate in every zone that holds     layout check on the tree database, run 28
+       its registers kept MBIST's one flag above              any of its registers
+       buffer row 4 on its tree, which crossed
+       the row; the routed net reached 0.31 pF
+       and clk skew 2.40 ns (run 26)
+DR-53  Gates fed later move load on the branch     moderate  Every gate measured once more after all are     clock gate report, run 28
+       stages that earlier gates hang on; the                 fed, and padded where still early
+       south-east copies ended 0.3 to 0.4 ns
+       early and CFAR B's noise sum missed
+       setup by 0.44 ns at global route (run 26)
 =====  ==========================================  ========  ==============================================  =========================================
