@@ -644,7 +644,10 @@ of its registers nearest that of the ungated registers. The choice is
 measured, not predicted. A tap whose leaf tree is shallow (the column
 beside rows 2 and 3 has 168 sinks) then gets buf_2 stages in front of it,
 one at a time and measured, until its registers come within 0.1 ns of the
-latest group, and the gates are fed again.
+latest group, and the gates are fed again. A gate fed later moves load on
+the branch stages that earlier gates hang on, so every gate is measured
+once more at the end and padded where it is still more than 0.1 ns early
+(run 26's south-east copies ended 0.3 to 0.4 ns early without this).
 
 Each macro's clock buffer stands outside the edge that holds its clock
 pins (the west edge for the upright peak list B) and is fed only from a
@@ -877,10 +880,10 @@ request), the window wrapper and the buffer wrappers' pin registers stay
 on the free clock. The buffer wrappers and ports load in every cycle of
 the FFT phase, and the configuration bank would save about 0.4 mW.
 
-Each gate is placed as section 9 describes: copied per zone where a zone
-holds at least a cluster of its registers, and fed from the branch stage
-that brings its registers' mean arrival nearest that of the ungated
-registers, within the fanout limit of 8.
+Each gate is placed as section 9 describes: copied into every zone that
+holds any of its registers, and fed from the branch stage that brings its
+registers' mean arrival nearest that of the ungated registers, within the
+fanout limit of 8.
 
 13.3 Clock tree sizes
 ---------------------

@@ -197,15 +197,44 @@ At the specification's timing (1,024 words at 1 us and a 100 us pause)
 one measurement takes 57.7 uJ on run 23's layout and 27.9 uJ on run 26's,
 51.3 and 24.9 mW on average.
 
-7. What failed or stays open
+7. Run 28 at the tree stage
+===========================
+
+Run 28 built the tree with both fixes on the same placement. The 15 gates
+of the RTL got 21 copies (run 26: 17), 36 gate instances in all, and the
+last padding pass put one stage. The layout check on the
+tree database, with placement parasitics, finds no clock net across a
+macro (run 26: six). The table compares the two tree databases.
+
+=================================  ==================  ==================
+Figure, tree stage                 Run 26              Run 28
+=================================  ==================  ==================
+Setup at slow, flow constraints    -0.147 ns           +0.040 ns
+Hold at fast                       +0.050 ns           +0.049 ns
+clk skew at slow, fast (check)     0.604, --           0.746, 0.304 ns
+clk insertion at slow (check)      --                  2.591 to 3.336 ns
+Clock nets across a macro          6                   0
+Earliest gated register mean       2.621 ns            2.728 ns
+=================================  ==================  ==================
+
+The latest registers are the pin registers of the band A west buffer
+wrappers (3.34 ns), on the free clock, so the skew at slow lies 4 ps
+under its limit at this stage. Run 23's routed skew was 0.614 ns. Run 28
+was still in its later stages when this record was written.
+
+8. What failed or stays open
 ============================
 
 - Run 26 is not a release: the layout check's skew and macro crossings,
   sign-off's clock-pin slew and one gate output's capacitance fail, all
   from the two trees that crossed a row.
-- Run 28 carries both fixes. It was in its tree stage when this record
-  was written, so no sign-off of the fixed flow exists yet. A release
-  run from an empty build folder at the fixed commit is still to be made.
+- Run 28 carries both fixes. It had passed its tree stage when this
+  record was written, so no sign-off of the fixed flow exists yet. A
+  release run from an empty build folder at the fixed commit is still to
+  be made.
+- The clk skew at slow on run 28's tree database is 0.746 ns against the
+  0.75 ns limit, with estimated parasitics. The band A west wrappers'
+  pin registers set it.
 - The tree stage now takes over an hour. The gate feeding estimates the
   whole block's parasitics for each candidate.
 - The mutants check fails (25 of 30) with the locked testbench. The

@@ -38,6 +38,7 @@ Run  Stage      WNS, ns   TNS, ns   Hold WNS  Overflow  DRC    Cell area,
 25   cts        +0.030    0.00      +0.051    --        --     838,226
 26   signoff    +0.031    0.00      +0.034    0         0      872,438
 27   cts (7)    --        --        --        --        --     --
+28   cts        +0.040    0.00      +0.049    --        --     855,867
 ===  =========  ========  ========  ========  ========  =====  ===========
 
 Runs 01 and 03 were read with ideal clocks and the function constraints. The worst slack of run 01 is ``tck`` (a recovery check into the ``tdo`` flop, removed in the RTL afterwards), and its clk setup slack was +0.128 ns. Its overflow comes from 10 rip-up rounds at an adjustment of 0.3 on every layer. Run 02 is a simulation and has no row. The
@@ -84,4 +85,5 @@ with global-route parasitics, run 25 at the tree stage. Run 26 is the
 first whole run with clock gating and the sized tree, one ``make
 signoff`` from an empty build folder at commit 6c98e49, read as run 16
 (hold at fast). Run 27 (7) was stopped in its tree stage, and its build
-went on as run 28 at a later commit.
+went on as run 28 at a later commit, read at the tree stage with
+placement parasitics.
