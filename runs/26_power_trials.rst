@@ -215,12 +215,21 @@ clk skew at slow, fast (check)     0.604, --           0.746, 0.304 ns
 clk insertion at slow (check)      --                  2.591 to 3.336 ns
 Clock nets across a macro          6                   0
 Earliest gated register mean       2.621 ns            2.728 ns
+FFT-phase power, placement RC      --                  66.4 mW
 =================================  ==================  ==================
+
+The power comes from ``make power-phases`` on the tree database with
+placement parasitics (``runs/28_power_phases_cts.txt``): 66.4 mW in the
+FFT phase, 29.9 in the acquisition, 40.4 in the back end and 23.5 in the
+pause, as run 26's ECO layout measured.
 
 The latest registers are the pin registers of the band A west buffer
 wrappers (3.34 ns), on the free clock, so the skew at slow lies 4 ps
-under its limit at this stage. Run 23's routed skew was 0.614 ns. Run 28
-was still in its later stages when this record was written.
+under its limit at this stage. Run 23's routed skew was 0.614 ns. Run
+28's global route ended with no overflow, and its repair left setup at
+-0.271 ns with global-route parasitics (run 26: -0.442 ns, run 23:
+-0.244 ns), which the ECO's repair on the extraction recovered in runs 23
+and 26. Run 28 was in detailed routing when this record was written.
 
 8. What failed or stays open
 ============================
