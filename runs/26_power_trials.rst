@@ -229,7 +229,13 @@ under its limit at this stage. Run 23's routed skew was 0.614 ns. Run
 28's global route ended with no overflow, and its repair left setup at
 -0.271 ns with global-route parasitics (run 26: -0.442 ns, run 23:
 -0.244 ns), which the ECO's repair on the extraction recovered in runs 23
-and 26. Run 28 was in detailed routing when this record was written.
+and 26. On run 28's final database, before the ECO, the layout check
+with the extraction finds no clock net across a macro, but a clk skew of
+0.867 ns at slow (limit 0.75 ns; 0.312 ns at fast). The pin registers of
+the band A buffer wrappers arrive at 3.36 to 3.41 ns against a mean of
+2.92 ns, and one band A macro leads by 1.173 ns, which the ECO's delay
+cells are made for. Run 28 was in its ECO stage when this record was
+written.
 
 8. What failed or stays open
 ============================
@@ -241,9 +247,11 @@ and 26. Run 28 was in detailed routing when this record was written.
   record was written, so no sign-off of the fixed flow exists yet. A
   release run from an empty build folder at the fixed commit is still to
   be made.
-- The clk skew at slow on run 28's tree database is 0.746 ns against the
-  0.75 ns limit, with estimated parasitics. The band A west wrappers'
-  pin registers set it.
+- The clk skew at slow is 0.746 ns on run 28's tree database and 0.867
+  ns on its routed layout, against the 0.75 ns limit. The band A
+  wrappers' pin registers on the free clock set it. The band A leaf trees
+  of buf_4 stages, 0.8 to 1.1 mm from the hub, are the first place to
+  look before the release run.
 - The tree stage now takes over an hour. The gate feeding estimates the
   whole block's parasitics for each candidate.
 - The mutants check fails (25 of 30) with the locked testbench. The

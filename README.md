@@ -72,8 +72,9 @@ skew (2.40 ns at slow against 0.75 ns), sign-off's clock-pin slew and
 one gate output's capacitance. The flow now copies a gate into every zone
 that holds one of its registers and pads gates that stay early. On the
 tree database of trial run 28, with both fixes, no clock net crosses a
-macro and the clk skew at slow is 0.746 ns. The release run of that flow
-is still to be made. The mutants check fails
+macro, but on its routed layout the clk skew at slow is 0.867 ns, set by
+the band A wrappers' pin registers. The skew and the release run of that
+flow are still to be done. The mutants check fails
 with the testbench as released in 1.2 (25 of 30 against a bar of 26) and
 is listed in `signoff/pending`. `runs/26_power_trials.rst` gives the
 runs and the tables before and after.
