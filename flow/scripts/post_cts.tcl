@@ -192,6 +192,25 @@ proc ::ungated_arrivals {} {
 }
 set ungated_mean [::mean [::ungated_arrivals]]
 
+# Parasitics of the nets that a move touched, estimated again from
+# placement, and every delay recomputed. A new estimate of the whole block
+# took 1.4 s for each candidate on run 28's tree database, where the tree
+# stage took 73 minutes in run 26; this took 0.05 s and gave the same
+# arrivals to the picosecond in three moves of a gate there. Without the
+# delay invalidation the timer kept a stale delay in one of the three.
+proc ::refresh_parasitics {nets} {
+  foreach net $nets {
+    if {$net eq "NULL"} continue
+    set sta_net [sta::find_net [$net getName]]
+    if {$sta_net eq "NULL" || $sta_net eq ""} {
+      estimate_parasitics -placement
+      return
+    }
+    est::estimate_parasitic_net $sta_net
+  }
+  sta::delays_invalid
+}
+
 # Every candidate is tried and measured: the net the tree builder gave the
 # gate, and each stage of its zone's branch
 proc ::feed_gates {gates target pad} {
@@ -231,9 +250,10 @@ proc ::feed_gates {gates target pad} {
     set earliest ""
     set earliest_mean 1e9
     foreach net $candidates {
+      set previous [$clock_pin getNet]
       $clock_pin disconnect
       $clock_pin connect $net
-      estimate_parasitics -placement
+      ::refresh_parasitics [list $previous $net]
       set mean [::mean [::register_arrivals [[$gate findITerm GCLK] getNet]]]
       if {$mean <= $target + 0.05 && $mean > $below_mean} {
         set below $net
@@ -245,8 +265,10 @@ proc ::feed_gates {gates target pad} {
       }
     }
     set best [expr {$below ne "" ? $below : $earliest}]
+    set previous [$clock_pin getNet]
     $clock_pin disconnect
     $clock_pin connect $best
+    ::refresh_parasitics [list $previous $best]
     if {$pad} {
       ::pad_clock_pin $gate CLK [[$gate findITerm GCLK] getNet] $target
     }
@@ -254,14 +276,14 @@ proc ::feed_gates {gates target pad} {
 }
 
 # Buffer stages in front of a clock pin, one at a time and measured, until
-# the registers under the given net come within 0.1 ns of the target
+# the registers under the given net come within 0.1 ns of the target. The
+# parasitics must be current when it is called.
 proc ::pad_clock_pin {inst pin_name measured target} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
   set master [[ord::get_db] findMaster sg13g2_buf_2]
   set count 0
   for {set stage 0} {$stage < 8} {incr stage} {
-    estimate_parasitics -placement
     if {[::mean [::register_arrivals $measured]] >= $target - 0.1} break
     set pin [$inst findITerm $pin_name]
     set feed [$pin getNet]
@@ -277,6 +299,7 @@ proc ::pad_clock_pin {inst pin_name measured target} {
     lassign [$inst getLocation] x y
     $pad setLocation [expr {$x - (2 * $stage + 2) * 2 * $dbu}] $y
     $pad setPlacementStatus PLACED
+    ::refresh_parasitics [list $feed $pad_net]
     incr count
   }
   return $count
@@ -350,14 +373,16 @@ close $report
 # Early macro clocks
 # ----------------------------------------------------------------------------
 
-# Each macro gets a buffer of its own beside its clock pins, fed from the
-# tree net whose sinks arrive about 0.7 ns before the macro's pin
-# registers. The choice is measured and corrected up to four times,
-# because the estimate of the new wire and buffer is rough.
+# Each macro gets a buffer of its own beside its clock pins, fed through a
+# feed buffer beside the driver of the tree net that brings the macro
+# clock about 0.7 ns before the macro's pin registers. The choice is
+# measured and corrected up to four times, because the estimate of the
+# new wire and buffers is rough.
 set macro_lead      0.7
 set buffer_delay    0.12
 set wire_delay      0.0002
 set driver_master   [[ord::get_db] findMaster sg13g2_buf_4]
+set feed_master     [[ord::get_db] findMaster sg13g2_buf_8]
 set halo            [expr {12 * $dbu}]
 
 set macro_pins [dict create]
@@ -420,6 +445,19 @@ foreach name [dict keys $macro_pins] {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   dict set macro_buffer $name $buffer
+
+  # A feed buffer beside the driver of the chosen tree net carries the long
+  # wire to the macro. Hung on the tree directly, the wires of four macros
+  # loaded band A's tap net, and every register of that zone came 0.4 ns
+  # later than the rest (clk skew 0.86 ns routed, run 28).
+  set feed [odb::dbInst_create $block $feed_master macro_clock_${macro_index}_feed]
+  set feed_net [odb::dbNet_create $block macro_clock_${macro_index}_feed_net]
+  $feed_net setSigType CLOCK
+  [$feed findITerm X] connect $feed_net
+  [$buffer findITerm A] connect $feed_net
+  $feed setLocation $x $y
+  $feed setPlacementStatus PLACED
+  dict set macro_feed $name $feed
   dict set correction $name 0.0
   incr macro_index
 }
@@ -429,7 +467,7 @@ for {set round 0} {$round < 5} {incr round} {
   foreach name [dict keys $macro_pins] {
     set buffer [dict get $macro_buffer $name]
     lassign [$buffer getLocation] x y
-    set input [$buffer findITerm A]
+    set input [[dict get $macro_feed $name] findITerm A]
     set current [$input getNet]
     if {$current ne "NULL"} {
       $input disconnect
@@ -447,30 +485,21 @@ for {set round 0} {$round < 5} {incr round} {
       if {$driver eq ""} continue
       lassign [$driver getLocation] driver_x driver_y
       if {[::clock_zone $driver_x $driver_y] ne [::clock_zone $x $y]} continue
-      set distance 1e9
-      set arrival 0.0
-      foreach sink [$net getITerms] {
-        if {![$sink isInputSignal]} continue
-        lassign [$sink getAvgXY] found sink_x sink_y
-        if {!$found} continue
-        set length [expr {double(abs($sink_x - $x) + abs($sink_y - $y)) / $dbu}]
-        if {$length < $distance} {
-          set distance $length
-          set arrival [::late_arrival [$sink getInst] [[$sink getMTerm] getName]]
-        }
-      }
-      if {$distance >= 1e9} continue
-      set predicted [expr {$arrival + $buffer_delay + $wire_delay * $distance + [dict get $correction $name]}]
+      set distance [expr {double(abs($driver_x - $x) + abs($driver_y - $y)) / $dbu}]
+      set arrival [::late_arrival $driver X]
+      set predicted [expr {$arrival + 2 * $buffer_delay + $wire_delay * $distance + [dict get $correction $name]}]
       set cost [expr {abs($predicted - [dict get $target $name]) + $wire_delay * $distance}]
       if {$cost < $best_cost} {
         set best_cost $cost
         set best $net
+        set best_place [list $driver_x $driver_y]
       }
     }
     if {$best eq ""} {
       utl::error FLW 943 "post_cts: no tree net can feed the clock of $name"
     }
     $input connect $best
+    [dict get $macro_feed $name] setLocation {*}$best_place
   }
 
   estimate_parasitics -placement
@@ -481,7 +510,9 @@ for {set round 0} {$round < 5} {incr round} {
     set error [expr {$arrival - [dict get $target $name]}]
     if {![dict exists $best_error $name] || abs($error) < [dict get $best_error $name]} {
       dict set best_error $name [expr {abs($error)}]
-      dict set best_net $name [[[dict get $macro_buffer $name] findITerm A] getNet]
+      set feed [dict get $macro_feed $name]
+      dict set best_net $name [[$feed findITerm A] getNet]
+      dict set best_feed_place $name [$feed getLocation]
     }
     if {abs($error) > 0.1} {
       dict set correction $name [expr {[dict get $correction $name] + $error}]
@@ -493,11 +524,13 @@ for {set round 0} {$round < 5} {incr round} {
 
 # Best feed of every round
 foreach name [dict keys $macro_pins] {
-  set input [[dict get $macro_buffer $name] findITerm A]
+  set feed [dict get $macro_feed $name]
+  set input [$feed findITerm A]
   if {[$input getNet] ne [dict get $best_net $name]} {
     $input disconnect
     $input connect [dict get $best_net $name]
   }
+  $feed setLocation {*}[dict get $best_feed_place $name]
 }
 estimate_parasitics -placement
 foreach name [dict keys $macro_pins] {
@@ -514,7 +547,7 @@ foreach name [dict keys $macro_pins] {
   puts $report [format "%-26s %9d %9.3f %9.3f %9.3f %6.3f  %s" $name \
     [llength [::pin_registers [$block findInst $name] [string map {.u_macro ""} $name]]] \
     [dict get $register_mean $name] [dict get $target $name] [dict get $achieved $name] $lead \
-    [[[$buffer findITerm A] getNet] getName]]
+    [[[[dict get $macro_feed $name] findITerm A] getNet] getName]]
 }
 close $report
 
