@@ -212,4 +212,14 @@ DR-53  Gates fed later move load on the branch     moderate  Every gate measured
        south-east copies ended 0.3 to 0.4 ns
        early and CFAR B's noise sum missed
        setup by 0.44 ns at global route (run 26)
+DR-54  The long wires of four band A macro         serious   A feed buffer beside the driver of the tree     layout check (clk skew) on the tree
+       clock buffers hung on band A's tap net                 net carries each macro clock's wire             database, run 29; routed: release run
+       and its first stages; every register of
+       the zone came 0.4 ns after the rest and
+       clk skew was 0.86 ns on run 28's routed
+       layout
+DR-55  Every move of a gate during feeding and     minor     Only the nets that a move touches are           tree stage time and clock gate report,
+       padding estimated the whole block again                estimated again, then the timer's delays        run 29
+       (1.4 s a move); the tree stage took 73                 are recomputed
+       minutes in run 26
 =====  ==========================================  ========  ==============================================  =========================================

@@ -651,7 +651,13 @@ once more at the end and padded where it is still more than 0.1 ns early
 
 Each macro's clock buffer stands outside the edge that holds its clock
 pins (the west edge for the upright peak list B) and is fed only from a
-tree net driven in the macro's own zone. The placement estimate of the
+tree net driven in the macro's own zone, through a feed buffer
+(sg13g2_buf_8) placed beside that net's driver, which drives the long
+wire to the macro. The band A macros need an early feed, which only the
+upper stages near the middle of the band give; hung there directly, the
+wires of four macros loaded band A's tap net, and every register of the
+zone came about 0.4 ns after the rest (clk skew 0.86 ns on run 28's routed
+layout, 0.41 ns at the tree stage with the feed buffers, run 29). The placement estimate of the
 tree differs from the routed one by up to 0.35 ns (run 16), so the ECO
 stage measures each lead again with the extracted parasitics and puts a
 delay cell in front of a macro clock that leads by more than 0.95 ns, the

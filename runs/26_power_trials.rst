@@ -1,8 +1,8 @@
 ===================================================================
-Runs 24 to 28: clock gating and a sized clock tree
+Runs 24 to 29: clock gating and a sized clock tree
 ===================================================================
 
-Runs 24 to 28 bring the FFT-phase power down from release 1.2's 99.8 mW
+Runs 24 to 29 bring the FFT-phase power down from release 1.2's 99.8 mW
 toward the specification's goal of 75 mW (plan, section 13). Runs 24 and
 25 are trials of the tree's buffer sizes on release 1.2's placement, to
 the global route (run 24) and the tree (run 25), with 6 threads each. Run
@@ -13,7 +13,8 @@ checks, so it is a trial and not a release. Run 27 was the same flow with
 the gate padding of section 5 and was stopped in its tree stage once the
 cause of run 26's clock failures was found. Run 28 continues run 27's
 build at commit 2c3d8ae, from its placement (which is the same database
-as run 26's), with both fixes. The pictures show run 26's routed layout
+as run 26's), with both fixes, and run 29 continues it again at commit
+1598869 with the fix of section 8. The pictures show run 26's routed layout
 and the cells of each unit after the ECO.
 
 .. image:: 26_routed.png
@@ -234,26 +235,70 @@ with the extraction finds no clock net across a macro, but a clk skew of
 0.867 ns at slow (limit 0.75 ns; 0.312 ns at fast). The pin registers of
 the band A buffer wrappers arrive at 3.36 to 3.41 ns against a mean of
 2.92 ns, and one band A macro leads by 1.173 ns, which the ECO's delay
-cells are made for. Run 28 was in its ECO stage when this record was
-written.
+cells are made for. Section 8 gives its end.
 
-8. What failed or stays open
+8. Run 28's routed skew and run 29
+==================================
+
+Run 28 ended its ECO stage before the session stopped, in the sign-off
+run. The layout check read on its ECO database with the ECO extraction
+gives a clk skew of 0.862 ns at slow (2.543 to 3.405 ns) and 0.312 ns at
+fast, all 12 macro leads in band (0.585 to 0.856 ns) and no clock net
+across a macro among 1,750. Arrivals traced per register showed every
+register of band A west 0.3 to 0.4 ns after the rest, gated or not: the
+tap group 3.36 ns on average, the band A copies of the pairing and ROM
+gates 3.30 ns, FFT butterfly 1's tree 3.29 ns, against about 2.9 ns
+elsewhere. The clock gate report, written just before the macro clocks
+are hung on the tree, had all of band A's groups within 0.1 ns of the
+ungated mean of 2.824 ns. The macro clock report then showed three band A
+macros fed from band A's tap net and one from the net in front of it.
+The band A macros need the earliest feed in the band, which only the
+upper stages near the middle of the band give, and each macro buffer
+stood at its macro's pins up to 0.6 mm away. The four long wires on one
+buf_8 net slowed the whole zone. Band B west's tap net and the stage
+below it carried two more, and the south-west tap net the window
+macro's.
+
+Each macro clock now goes through a feed buffer (sg13g2_buf_8) placed
+beside the driver of the chosen tree net, which drives the long wire to
+the macro's own buffer (commit 1598869, DR-54). The same commit makes the
+gate feeding estimate again only the nets that a move touches, and then
+recompute the timer's delays, where it had estimated the whole block for
+each candidate (1.4 s a move on run 28's tree database, 0.05 s for the
+estimate of the moved nets, and the same arrivals to the picosecond in a
+trial of three moves, DR-55).
+
+Run 29 is run 27's build continued at commit 1598869 from the same
+placement, with 8 threads for the tree stage and 6 threads after it. Its
+tree stage took 28 minutes (run 26: 73), put the same 21 tap stages and
+1 late gate stage as run 28, and every macro came within its band:
+
+=================================  ==================  ==================
+Figure, tree stage                 Run 28              Run 29
+=================================  ==================  ==================
+clk skew at slow (check)           0.746 ns            0.407 ns
+clk insertion at slow (check)      2.591 to 3.336 ns   2.591 to 2.998 ns
+clk skew at fast (check)           0.304 ns            0.168 ns
+Macro leads at slow (tree report)  0.368 to 0.906 ns   0.612 to 0.729 ns
+Clock nets across a macro          0                   0
+Setup at slow, flow constraints    +0.040 ns           +0.040 ns
+Hold at fast                       +0.049 ns           +0.049 ns
+=================================  ==================  ==================
+
+The lead figures are the tree stage's macro clock report, whose
+register means are measured before the macro clocks are hung on the
+tree; the skew, insertion and crossing figures are the layout check's on
+the tree database with placement parasitics. The release run of this
+commit is run 30.
+
+9. What failed or stays open
 ============================
 
 - Run 26 is not a release: the layout check's skew and macro crossings,
   sign-off's clock-pin slew and one gate output's capacitance fail, all
   from the two trees that crossed a row.
-- Run 28 carries both fixes. It had passed its tree stage when this
-  record was written, so no sign-off of the fixed flow exists yet. A
-  release run from an empty build folder at the fixed commit is still to
-  be made.
-- The clk skew at slow is 0.746 ns on run 28's tree database and 0.867
-  ns on its routed layout, against the 0.75 ns limit. The band A
-  wrappers' pin registers on the free clock set it. The band A leaf trees
-  of buf_4 stages, 0.8 to 1.1 mm from the hub, are the first place to
-  look before the release run.
-- The tree stage now takes over an hour. The gate feeding estimates the
-  whole block's parasitics for each candidate.
+- Runs 28 and 29 are trials from run 26's placement, not releases. The
+  release run of the fixed flow is run 30 (record of run 30).
 - The mutants check fails (25 of 30) with the locked testbench. The
   survivors are argued in the RTL freeze record, section 5.
 - The register file's configuration bank (0.4 mW) and the buffer
