@@ -288,8 +288,20 @@ Hold at fast                       +0.049 ns           +0.049 ns
 The lead figures are the tree stage's macro clock report, whose
 register means are measured before the macro clocks are hung on the
 tree; the skew, insertion and crossing figures are the layout check's on
-the tree database with placement parasitics. The release run of this
-commit is run 30.
+the tree database with placement parasitics.
+
+Run 29 went on through the ECO stage (``make eco``, then ``make
+check-layout``). Its global route had no overflow, and the repair left
+setup at -0.350 ns with global-route parasitics (run 28: -0.271 ns). On
+the final database before the ECO the layout check with the extraction
+reads a clk skew of 0.611 ns at slow (2.519 to 3.130 ns), every macro
+lead within 0.616 to 0.798 ns, and no clock net across a macro among
+1,760. On the ECO layout, ``make check-layout`` passes: clk skew 0.600 ns
+at slow and 0.248 ns at fast, utilization 52.0%, hold buffers 241 cells,
+0.45% of cell area. The flow's own report of the ECO layout reads setup
++0.035 ns at slow and hold +0.023 ns at fast with the flow constraints.
+No sign-off run was made on run 29; the release run of the same commit
+is run 30.
 
 9. What failed or stays open
 ============================
