@@ -81,13 +81,70 @@ foreach macro [$block getInsts] {
 }
 close $margin_report
 
+# Cell outputs above 97% of their Liberty capacitance limit at slow. The
+# sign-off extraction reads a net a little above the flow's at times: in
+# run 30 the ECO's reroute lengthened u_input.in_wr_point[6] around buffer
+# row 4 after round 1's repair, round 2 read it at 299.9 fF, under its
+# limit of 300 fF, and sign-off at 300.2 fF. Such a net gets a buffer
+# beside its driver like a pin over its limit. The limits come from the
+# slow Liberty files (pF).
+set cap_share 0.97
+set output_limits [dict create]
+foreach lib $::env(SLOW_LIB_FILES) {
+  set handle [open $lib]
+  set cell ""
+  set pin ""
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> cell]} {
+      set pin ""
+    } elseif {[regexp {^\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> pin]} {
+    } elseif {$pin ne "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+      dict set output_limits $cell/$pin [expr {$value * 1e-12}]
+    }
+  }
+  close $handle
+}
+if {![dict size $output_limits]} {
+  utl::error FLW 960 "eco: no max_capacitance found in the slow Liberty files"
+}
+set near_report [open $::env(OUT_DIR)/eco_near_limits.rpt w]
+puts $near_report [format "%-48s %9s %9s" "cell output above [expr {round($cap_share * 100)}]% of its limit" "cap (fF)" "limit"]
+set near_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [dict exists $margin_nets [$net getName]]} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} continue
+  set master [[$driver getInst] getMaster]
+  if {[$master isBlock]} continue
+  set key [$master getName]/[[$driver getMTerm] getName]
+  if {![dict exists $output_limits $key]} continue
+  set sta_net [sta::find_net [$net getName]]
+  if {$sta_net eq "NULL" || $sta_net eq ""} {
+    utl::error FLW 962 "eco: the timer does not find net [$net getName]"
+  }
+  set cap [$sta_net capacitance slow max]
+  set limit [dict get $output_limits $key]
+  if {$cap > $cap_share * $limit} {
+    dict set margin_nets [$net getName] $net
+    incr near_count
+    puts $near_report [format "%-48s %9.2f %9.2f" "[[$driver getInst] getName]/[[$driver getMTerm] getName]" [expr {$cap * 1e15}] [expr {$limit * 1e15}]]
+  }
+}
+close $near_report
+utl::info FLW 961 "eco round $round: $near_count cell outputs above [expr {round($cap_share * 100)}]% of their capacitance limit"
+
 # A later round stops here when the previous one left no pin over its slew
 # or capacitance limit, no macro output above its ceiling and no hold miss. Setup does not decide it: the flow
 # constraints' 7.5 ns budget on the scan-mode fan-out, which no sign-off
 # mode times, reads -0.72 ns after the first round (run 20).
 set pins_over  [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 set hold_worst [sta::worst_slack_cmd min]
-utl::info FLW 956 [format "eco round %d: %d pins over slew or capacitance, %d macro outputs above 90%%, worst hold %.3f ns" \
+utl::info FLW 956 [format "eco round %d: %d pins over slew or capacitance, %d macro outputs above 90%% or cell outputs above 97%%, worst hold %.3f ns" \
                      $round $pins_over [dict size $margin_nets] [expr {$hold_worst * 1e9}]]
 if {$round > 1 && $pins_over == 0 && [dict size $margin_nets] == 0 && $hold_worst >= 0} {
   set marker [open $::env(OUT_DIR)/eco_clean w]
