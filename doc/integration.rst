@@ -11,14 +11,17 @@ clocked by the hub at 133 MHz (``clk``) and 50 MHz (``pclk``) and by the
 test pads at 20 MHz (``tck``). The ports and registers are given in the
 interface specification, and the processing in the plan.
 
-Every figure in this document comes from run 23, whose ECO database is the
-layout of release 1.2 and the one the views are written from. Run 23 was
-built whole from an empty build folder on the floorplan of run 21, the
-layout of release 1.1. Its outline, signal pins and full-height supply
-straps are those of run 21, and only the short supply pieces at x = 719.66
-and 726.50 um have exchanged their rails (section 3.1). The block is signed off.
-``signoff run --release`` on run 23's build passed every check, after the
-record of sign-off figures had been renewed from that build (section 7.2). Figures that rest on the SRAM macros as black boxes
+Every figure in this document comes from run 31, whose ECO database is the
+layout of release 1.3 and the one the views are written from. Run 31's
+stages up to the final extraction are those of run 30, one build from an
+empty build folder; run 31 reran the ECO stage and the sign-off on a copy
+of that build with one change to the ECO script (section 7.2). The
+floorplan, outline, signal pins and supply straps are those of release
+1.2 (run 23). Release 1.3 adds clock gating and a smaller clock tree,
+which bring the FFT-phase power from 99.8 to 66.9 mW. The block is not
+signed off: ``signoff run --release`` on run 31's build leaves one check
+open, the testbench's mutant score, which the released testbench cannot
+raise (section 7.2); every other check passes. Figures that rest on the SRAM macros as black boxes
 are marked *(black box)*, and those that rest on typical-only data are
 marked *(typical only)*. The typical-only data are the power, taken at the
 typical corner alone, and the parasitics, because the kit's extraction
@@ -31,7 +34,7 @@ rules are nominal and the slow and fast corners scale their capacitance by
 2.1 Outline
 -----------
 
-The table gives the outline as the run 23 database holds it, with the
+The table gives the outline as the run 31 database holds it, with the
 origin at the lower-left corner of the die.
 
 =====================  ==========================================
@@ -46,14 +49,14 @@ TopMetal2, TopVia2     none drawn
 Cell utilization       52.7% of the core
 =====================  ==========================================
 
-TopMetal2 over the block belongs to the chip. The merged GDS of run 23
+TopMetal2 over the block belongs to the chip. The merged GDS of run 31
 holds no shape on TopMetal2 or TopVia2.
 
 2.2 Signal pins
 ---------------
 
 Signal pins lie on two edges only. The north and east edges carry no pin.
-The table gives their layers and positions in the run 23 database, where n
+The table gives their layers and positions in the run 31 database, where n
 counts the pins of an edge from 1 and each position is a pin's centre.
 
 =====  =====  ======  ===============  ==============================
@@ -104,7 +107,7 @@ the scan pins.
 ---------------
 
 The block's supply pins ``VDD`` and ``VSS`` are its vertical TopMetal1
-straps. The table gives them as the run 23 database holds them.
+straps. The table gives them as the run 31 database holds them.
 
 =====================  ==================================================
 Item                   Value
@@ -148,8 +151,8 @@ themselves. Lines must be 5.0 um apart wherever one of them is wider than
 -----------------
 
 Static drop from the supply at the cells must stay within 2% per rail at
-1.25 times the FFT-phase power. The FFT-phase power of run 23 is 99.8 mW,
-about 83 mA per rail at 1.2 V *(typical only)*. It is taken at the typical
+1.25 times the FFT-phase power. The FFT-phase power of run 31 is 66.9 mW,
+about 56 mA per rail at 1.2 V *(typical only)*. It is taken at the typical
 corner from the workload run between the figures ``fft_start_ns`` and
 ``fft_end_ns`` (63,064 to 97,624 ns), with activity from a simulation
 without cell delays, so glitch power is left out. The block's drop was
@@ -160,17 +163,20 @@ supply to the taps. The table gives the shares.
 
 ====  =================  =================  =================  =================
 Rail  Block, FFT phase   Block, 1.25 x      Left to the chip,  Worst point in
-      (run 23)           (scaled)           1.25 x             the block (um)
+      (run 31)           (scaled)           1.25 x             the block (um)
 ====  =================  =================  =================  =================
-VDD   0.596%, 7.15 mV    0.745%, 8.94 mV    1.255%, 15.06 mV   1,471.4, 446.5
-VSS   0.428%, 5.13 mV    0.534%, 6.41 mV    1.466%, 17.59 mV   1,455.8, 426.8
+VDD   0.315%, 3.78 mV    0.393%, 4.72 mV    1.607%, 19.28 mV   858.8, 1,277.4
+VSS   0.305%, 3.66 mV    0.381%, 4.58 mV    1.619%, 19.42 mV   829.4, 1,281.1
 ====  =================  =================  =================  =================
 
-At 1.25 times the FFT-phase power the block draws about 104 mA per rail.
+At 1.25 times the FFT-phase power the block draws about 70 mA per rail.
 The specification's limit for the block alone is 1.6% at the FFT-phase
 power, which is the whole 2% at 1.25 times it. The shares above are
-therefore those of the run 23 layout, and a later layout must be measured
-again.
+therefore those of the run 31 layout, and a later layout must be measured
+again. Release 1.2's layout (run 23) drew 99.8 mW and dropped 0.596% on
+VDD and 0.428% on VSS, with its worst points in the south-east; run 31's
+worst points lie in band A, among the clock tree's cells beside the FFT
+butterflies.
 
 3.4 Supply current by phase
 ---------------------------
@@ -226,8 +232,8 @@ on each clock, which must cover the jitter of the chip's clocks, and with
 The port budgets of section 5 count from the mean clock arrival at the
 block's registers, midway between early and late, so the chip balances the
 hub's clocks against these means. The table gives the means from the
-sign-off of run 23 and, at slow and fast, the spread of the late arrivals
-(with the 5% derate) from the project's layout check of run 23, both on
+sign-off of run 31 and, at slow and fast, the spread of the late arrivals
+(with the 5% derate) from the project's layout check of run 31, both on
 the extracted parasitics *(typical only)*. The last column gives the
 number of registers on port paths and how far they lie from the mean at
 most. The typical corner has no layout-check figures.
@@ -236,14 +242,16 @@ most. The typical corner has no layout-check figures.
 Clock   Mean, slow, typ, fast  Late, slow      Late, fast      Skew, slow and  Port registers
         (ns)                   (ns)            (ns)            fast (ns)       at slow (ns)
 ======  =====================  ==============  ==============  ==============  ==============
-clk     2.678, 1.671, 1.114    2.545 to 3.159  1.036 to 1.292  0.614, 0.256    204, 0.212
-pclk    0.544, 0.345, 0.236    0.557 to 0.585  0.238 to 0.249  0.028, 0.011    60, 0.014
-tck     0.727, 0.457, 0.306    0.751 to 0.807  0.304 to 0.327  0.056, 0.024    34, 0.033
+clk     2.693, 1.666, 1.097    2.513 to 3.113  0.985 to 1.233  0.599, 0.248    204, 0.235
+pclk    0.552, 0.343, 0.229    0.567 to 0.601  0.233 to 0.243  0.034, 0.010    60, 0.020
+tck     0.851, 0.527, 0.346    0.873 to 0.964  0.344 to 0.379  0.091, 0.035    34, 0.061
 ======  =====================  ==============  ==============  ==============  ==============
 
 The ``clk`` skew is within the project's limit of 0.75 ns at both
-corners, and every macro clock leads its pin registers by 0.656 to 0.880
-ns at slow (band 0.5 to 1.0 ns).
+corners, and every macro clock leads its pin registers by 0.616 to 0.796
+ns at slow (band 0.5 to 1.0 ns). Against release 1.2 the ``clk`` mean
+arrival at slow is 0.015 ns later (2.678 ns in run 23): the chip's clock
+balance must take the new means.
 
 4.3 Resets
 ----------
@@ -349,9 +357,10 @@ BYPASS       0b1111  1      bypass, also selected by all other codes
 6.2 Scan chains
 ---------------
 
-The block has eight scan chains of 803 or 804 flops, 6,426 in all.
-Synthesis keeps every register of the RTL as its own flop, 6,460 in
-run 23, so the chains hold 127 flops more than in release 1.1. The TAP
+The block has eight scan chains of 807 flops, 6,456 in all.
+Synthesis keeps every register of the RTL as its own flop, 6,490 in
+run 30, so the chains hold 30 flops more than in release 1.2, the
+enable registers of the clock gates among them. The TAP
 state machine, its instruction register and the scan-mode and MBIST bits
 are kept out of the chains. Chain 0 begins at the TAP's falling-edge
 ``tdo`` flop and crosses from ``tck`` to ``pclk`` to ``clk``. A lockup
@@ -359,20 +368,20 @@ latch (``sg13g2_dllrq_1``) stands at each change of clock:
 ``scan_lockup_0_1``, open while ``tck`` is low, after the TAP's data
 register, and ``scan_lockup_0_2``, open while ``pclk`` is low, after the
 APB bridge. The other chains hold ``clk`` flops only. The table gives the
-chains of run 23 with the west-edge positions of ``scan_in[i]`` and
+chains of run 31 with the west-edge positions of ``scan_in[i]`` and
 ``scan_out[i]`` for chain i.
 
 =====  ==================  ===================  =====  ===========================  =======
 Chain  ``scan_in`` y (um)  ``scan_out`` y (um)  Flops  Clocks, in chain order       Lockups
 =====  ==================  ===================  =====  ===========================  =======
-0      80.64               90.72                803    tck falling, tck, pclk, clk  2
-1      100.80              110.88               804    clk                          0
-2      120.96              131.04               803    clk                          0
-3      141.12              151.20               803    clk                          0
-4      161.28              171.36               803    clk                          0
-5      181.44              191.52               804    clk                          0
-6      201.60              211.68               803    clk                          0
-7      221.76              231.84               803    clk                          0
+0      80.64               90.72                807    tck falling, tck, pclk, clk  2
+1      100.80              110.88               807    clk                          0
+2      120.96              131.04               807    clk                          0
+3      141.12              151.20               807    clk                          0
+4      161.28              171.36               807    clk                          0
+5      181.44              191.52               807    clk                          0
+6      201.60              211.68               807    clk                          0
+7      221.76              231.84               807    clk                          0
 =====  ==================  ===================  =====  ===========================  =======
 
 ``scan_en`` is gated inside the block by the scan-mode bit, and each
@@ -414,9 +423,9 @@ Clocks       one 40 ns        capture pulse    The capture constraints time ``cl
              phase                             50 ns.
 ===========  ===============  ===============  =============================================
 
-Run 23's scan check loaded and unloaded all eight chains on the ECO netlist
+Run 31's scan check loaded and unloaded all eight chains on the ECO netlist
 with one capture pulse on ``clk`` alone, ``pclk`` and ``tck`` stopped, and
-the hub's inputs idle. A full load takes 804 shift cycles, 32.2 us.
+the hub's inputs idle. A full load takes 807 shift cycles, 32.3 us.
 
 6.4 MBIST
 ---------
@@ -441,7 +450,7 @@ fail vector (bits 13:2), and the index of the first failing macro
 of the plan (section 11.2): 0 to 7 are the buffer banks from
 ``u_mem_ch0a_even`` to ``u_mem_ch1b_odd``, 8 the window, 9 and 10 peak
 lists A and B, and 11 the target list. The table gives the status read by
-run 23's MBIST check on the ECO netlist, with the kit's behavioural macro
+run 31's MBIST check on the ECO netlist, with the kit's behavioural macro
 models and faults forced into them.
 
 ==========================  ============  =====================================
@@ -495,8 +504,8 @@ together, and one file serves all three. Should a later layout give a
 mode a value that differs per corner, that mode gets one file per corner,
 ``mimetite_rsp_{mode}_{corner}.sdc``, and the header of each file says so.
 The read-back holds the worst slack at each port, setup and hold, in every
-mode and corner to within 5 ps of the signed-off constraints. In run 23
-the largest difference is 1.4 ps, at the slow corner.
+mode and corner to within 5 ps of the signed-off constraints. In run 31
+the largest difference is 2.8 ps, at the fast corner.
 
 Each corner has two Liberty models, a late one for setup and an early one
 for hold, since one Liberty arc holds a single delay for both. The models
@@ -510,35 +519,37 @@ Its table, ``model_vs_flat.txt``, gives each port's slack in both.
 7.2 Sign-off figures
 --------------------
 
-The table gives run 23's sign-off figures for the layout that the views
+The table gives run 31's sign-off figures for the layout that the views
 come from, with the basis of each. Setup, hold, slew, capacitance and
-fanout are met in all modes and corners. The rtl check, open in
-release 1.1, proves run 23's ECO netlist equal to the RTL at all 101
-outputs, 6,597 registers and 3,388 macro inputs. The sign-off run of
-``make signoff`` failed only the record check, which compares a run's
-figures with the project's record of sign-off figures. That record still
-held run 21's figures, with 3,463 excepted endpoints where run 23 has
-3,586. Once ``signoff run --record`` had renewed it from run 23's build,
-``signoff run --release`` on the same build ended ``SIGNOFF PASS``.
+fanout are met in all modes and corners. The rtl check proves run 31's
+ECO netlist equal to the RTL at all 101 outputs, 6,627 registers and
+3,388 macro inputs. The sign-off run of run 31's ``make signoff`` failed
+the record check, whose file still held release 1.2's figures, and left
+the mutants check open. Run 30, the build from an empty folder that run
+31 continues, had also failed one capacitance item by 0.2 fF, which run
+31's ECO removed. ``signoff run --record`` then renewed the record from
+run 31's build, and ``signoff run --release`` on the same build ended
+RELEASE_INT.
 
 ==============================  ====================================  ===============
-Figure                          Run 23                                Basis
+Figure                          Run 31                                Basis
 ==============================  ====================================  ===============
 DRC                             0 markers of 862 rules, density       *black box*
                                 not checked
 LVS                             pass                                  *black box*
 Antenna                         0 nets
-Setup, slow, all modes          +0.032 ns (func, mbist, capture),     *typical only*
-                                +0.991 ns (shift)
-Hold, all corners and modes     +0.028 ns at slow                     *typical only*
-Slew and capacitance            none over; worst at slow 0.514 ns     *typical only*
-                                of 0.5952 and 57.1 fF of 64 fF
-Clock-pin slew at typ           86 ps against 150 ps                  *typical only*
-``clk`` skew (project)          0.614 ns at slow, 0.256 ns at fast    *typical only*
+Setup, slow, all modes          +0.045 ns (func, mbist, capture),     *typical only*
+                                +0.629 ns (shift)
+Hold, all corners and modes     +0.027 ns at fast                     *typical only*
+Slew and capacitance            none over; worst at slow 0.4725 ns    *typical only*
+                                of 0.5952 and 55.6 fF of 64 fF
+Clock-pin slew at typ           121 ps against 150 ps                 *typical only*
+``clk`` skew (project)          0.599 ns at slow, 0.248 ns at fast    *typical only*
 Macro clock lead, slow          12 of 12 within 0.5 to 1.0 ns         *typical only*
 (project)
-Power in the FFT phase          99.8 mW                               *typical only*
-Static IR drop                  VDD 0.596%, VSS 0.428%                *typical only*
+Power in the FFT phase          66.9 mW (goal 75 mW)                  *typical only*
+Static IR drop                  VDD 0.315%, VSS 0.305%                *typical only*
+Mutants caught (testbench)      25 of 30 against 26, open
 ==============================  ====================================  ===============
 
 DRC and LVS treat the three SRAM masters as the kit's black boxes and do

@@ -903,3 +903,18 @@ clock over 250 um each from the hub to the taps. A trial on release 1.2's
 placement with buf_2 leaves (run 25) saved a further 1.7 mW but spread the
 register arrivals to 0.715 ns at slow against the 0.75 ns skew limit, and
 was not taken.
+
+13.4 Result
+-----------
+
+Release 1.3 (run 31) draws 66.9 mW in the FFT phase at typ against
+release 1.2's 99.8 mW: the flops 24.2 mW (36.0), the clock network 12.7
+mW (33.5), the macros 17.6 mW (17.6) and the combinational logic 12.5 mW
+(12.7). CORDIC, pairing, solver, output unit and the list wrappers fell
+from about 5.8 uW a flop to 0.1 to 0.3 uW. The input unit (1.2 uW a
+flop), MBIST (2.4) and the register file (3.2) keep some flops on the
+free clock or their gate's tree, and the register file's configuration
+bank stays on the free clock. Its clock tree has 2,160 cells with no buf_16
+(release 1.2: 1,731, of which 1,396 buf_16) and 68.6 pF of clock-net
+capacitance at typ (74.8 pF). The records of runs 24 to 29 and of runs 30
+and 31 give the tables by unit and cell and the power of each phase.

@@ -2,16 +2,16 @@ name,figure,value
 mimetite_rsp,bench_fft_end_ns,97624
 mimetite_rsp,bench_fft_start_ns,63064
 mimetite_rsp,bench_latency_cycles,7415
-mimetite_rsp,cell_area_um2,896081
+mimetite_rsp,cell_area_um2,870732
 mimetite_rsp,core_area_um2,3.5023e+06
 mimetite_rsp,die_area_um2,3.58824e+06
-mimetite_rsp,excepted_endpoints,3586
+mimetite_rsp,excepted_endpoints,3654
 mimetite_rsp,exceptions,47
-mimetite_rsp,hold_slack_ns,0.028034
+mimetite_rsp,hold_slack_ns,0.027441
 mimetite_rsp,max_delays_ns,67.5
 mimetite_rsp,period_ns,7.5
-mimetite_rsp,power_mw,99.7948
-mimetite_rsp,setup_slack_ns,0.032046
-mimetite_rsp,synth_cells,49313
-mimetite_rsp,timed_endpoints,58700
-mimetite_rsp,wire_length_um,3.15846e+06
+mimetite_rsp,power_mw,66.9243
+mimetite_rsp,setup_slack_ns,0.045103
+mimetite_rsp,synth_cells,49251
+mimetite_rsp,timed_endpoints,59146
+mimetite_rsp,wire_length_um,3.19589e+06

@@ -39,6 +39,9 @@ Run  Stage      WNS, ns   TNS, ns   Hold WNS  Overflow  DRC    Cell area,
 26   signoff    +0.031    0.00      +0.034    0         0      872,438
 27   cts (7)    --        --        --        --        --     --
 28   cts        +0.040    0.00      +0.049    --        --     855,867
+29   eco (8)    +0.035    0.00      +0.023    0         --     870,640
+30   signoff    +0.035    0.00      +0.027    0         0      870,640
+31   signoff    +0.045    0.00      +0.027    0         0      870,732
 ===  =========  ========  ========  ========  ========  =====  ===========
 
 Runs 01 and 03 were read with ideal clocks and the function constraints. The worst slack of run 01 is ``tck`` (a recovery check into the ``tdo`` flop, removed in the RTL afterwards), and its clk setup slack was +0.128 ns. Its overflow comes from 10 rip-up rounds at an adjustment of 0.3 on every layer. Run 02 is a simulation and has no row. The
@@ -87,3 +90,12 @@ signoff`` from an empty build folder at commit 6c98e49, read as run 16
 (hold at fast). Run 27 (7) was stopped in its tree stage, and its build
 went on as run 28 at a later commit, read at the tree stage with
 placement parasitics.
+
+Run 29 (8) continues run 27's build again at commit 1598869, from the
+same placement, through the ECO stage, and is read from the flow's own
+report of its ECO layout with the flow constraints and extraction. Run
+30 is one ``make signoff`` from an empty build folder at commit 1598869,
+and run 31 ``make signoff`` at commit 3e3b484 on a copy of run 30's build,
+which reran the ECO, the sign-off run and the own checks (record of runs
+30 and 31). Both are read as run 16 (hold at fast); run 31 is release
+1.3.

@@ -8,7 +8,7 @@ solves range, radial velocity and azimuth for up to 64 targets per
 measurement. It is implemented flat in IHP SG13G2 at 133 MHz with twelve
 SRAM macros, eight scan chains and March C- MBIST under an IEEE 1149.1 TAP.
 
-![Routed block after the ECO stage, run 23](runs/23_routed.png)
+![Routed block after the ECO stage, run 31](runs/31_routed.png)
 
 The specification is in `doc/`: the plan (`doc/plan.rst`), the ports and
 registers (`doc/interface.rst`), the design review table
@@ -16,113 +16,102 @@ registers (`doc/interface.rst`), the design review table
 (`doc/integration.rst`). `runs/` holds the table of runs and a record of
 each run that decided something.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit 23654a9 (tag `release-1.2`), which lands run 23 (`runs/23_release.rst`)
-and hands off its ECO layout. Run 23 is one `make signoff` from an empty
-build folder on a fresh clone at commit 4da67d9, with 8 threads, followed
-by `make views pictures pin-nets` on that build at the same commit. The
-release commit changes no flow input after 4da67d9. Release 1.1 (tag
-`release-1.1`, commit 4cae367) was run 21's and release 1.0 (tag
-`release-1.0`) run 20's.
+Release 1.3 is tag `release-1.3`, which lands run 31 (`runs/31_release.rst`)
+and hands off its ECO layout. It brings the FFT-phase power from release
+1.2's 99.8 mW to 66.9 mW, under the specification's goal of 75 mW, by
+clock gating (plan, section 13) and a clock tree of buf_4 and buf_8
+stages in place of buf_16.
 
-The design is **signed off**. On run 23's build, `signoff run --release`
-ends with `SIGNOFF PASS`. Every check passes or has nothing to judge,
-`signoff/pending` is empty, and the project's own checks of floorplan, reset, MBIST, scan and
-layout pass in the same `make signoff`. The sign-off run inside that
-`make signoff` failed only its record check, because `runs/signoff.csv`
-still held release 1.1's figures (3,463 excepted endpoints where the
-unmerged netlist has 3,586). `signoff run --record`, limited to the
-checks that give the recorded figures, renewed the file on the same
-build before the release run.
+How it was built: run 30 is one `make signoff` from an empty build folder
+on a fresh clone at commit 1598869, with 8 threads. Its sign-off run
+failed one capacitance item by 0.2 fF, which the ECO script had not
+treated (commit 3e3b484 fixes that). Run 31 is `make signoff` at commit
+3e3b484 on a copy of run 30's build folder: the content stamps of every
+stage up to the final extraction were unchanged, so it reran the ECO,
+the sign-off run and the own checks only. Release 1.3 is therefore not
+one `make signoff` from an empty folder at a single commit; its stages
+up to the final extraction come from run 30, which was, and trial run 29
+gave the same ECO reports as run 30, so the flow repeats exactly at a
+fixed commit. `make views pictures pin-nets` ran on run 31's build at
+3e3b484, and the commits after it change no flow input.
 
-Release 1.2 changes the following against release 1.1:
+The design is **not signed off**. On run 31's build, `signoff run
+--release` ends RELEASE_LINE. Every other check passes or has
+nothing to judge, and the project's own checks of floorplan, reset,
+MBIST, scan and layout pass. The mutants check fails with the testbench
+as released in 1.2, which this release does not change: it catches 25 of
+the 30 mutants drawn from the gated RTL against a bar of 26. The five
+survivors are argued in `runs/rtl_freeze.rst` (section 5), the check
+stands on `signoff/pending`, and a test that observes the clock gates is
+the first item of the testbench's next change.
 
-- Synthesis keeps every register of the RTL as its own flop. Release
-  1.1's netlist had 130 registers merged, 80 of them address pin
-  registers of two buffer wrappers each, so one flop drove two macros
-  across a band. The rtl check of the final netlist now passes, its
-  `tool:` row is gone from `signoff/pending`, and `make rtl-synthesis` is
-  no longer a stand-in. The cost is 139 flops and 0.5% of cell area at
-  synthesis.
-- The ECO buffers every macro output above 90% of its capacitance or
-  slew limit at slow, and its fan-out repair no longer counts antenna
-  diodes as loads. The highest macro output load is 57.09 fF of 64 fF
-  (89.2%), and the scan-mode bit from `tck` meets the flow's 7.5 ns
-  budget.
-- Tree stages over the fanout limit of 8 are split after the tree is
-  built.
-- The hand-off SDC files stand alone, with every clock-arrival reference
-  resolved, and each corner has a late and an early Liberty model whose
-  port arcs are margined to the flat timing. `make views-check` holds
-  the SDC files to 5 ps and the models to 10 ps of optimism.
-- The specification fixes the back-end cycle, and the bench catches 28
-  of 30 mutants (26 before).
-
-## Power recovery toward release 1.3
-
-Release 1.2 drew 99.8 mW in the FFT phase, and the specification now
-holds that figure to at most 75 mW. The RTL stops the clock of every
-register bank while it cannot change (plan, section 13), and the clock
-tree is built of buf_4 and buf_8 stages in place of buf_16. Trial run 26,
-one `make signoff` from an empty build folder at commit 6c98e49, measures
-66.6 mW with setup, hold, DRC, LVS and IR drop met. It is not a release.
-Two gate trees crossed a buffer row, which broke the layout check's clk
-skew (2.40 ns at slow against 0.75 ns), sign-off's clock-pin slew and
-one gate output's capacitance. The flow now copies a gate into every zone
-that holds one of its registers and pads gates that stay early. On the
-tree database of trial run 28, with both fixes, no clock net crosses a
-macro, but on its routed layout the clk skew at slow is 0.867 ns, set by
-the band A wrappers' pin registers. The skew and the release run of that
-flow are still to be done. The mutants check fails
-with the testbench as released in 1.2 (25 of 30 against a bar of 26) and
-is listed in `signoff/pending`. `runs/26_power_trials.rst` gives the
-runs and the tables before and after.
-
-| Figure, FFT phase at typ | Goal | Release 1.2, run 23 (23654a9) | Trial run 26 (6c98e49) |
+| Figure, FFT phase at typ | Goal | Release 1.2, run 23 (23654a9) | Release 1.3, run 31 (3e3b484) |
 |---|---|---|---|
-| Power (`signoff` power) | 75 mW at most | 99.8 mW | 66.6 mW |
+| Power (`signoff` power) | 75 mW at most | 99.8 mW | 66.9 mW |
 | Sequential | | 36.0 mW | 24.2 mW |
-| Clock network | | 33.5 mW | 12.5 mW |
+| Clock network | | 33.5 mW | 12.7 mW |
 | Macros | | 17.6 mW | 17.6 mW |
-| Combinational | | 12.7 mW | 12.4 mW |
+| Combinational | | 12.7 mW | 12.5 mW |
 
-Against release 1.2 the smaller tree buffers save about 16 mW and the
-gates about 17 mW, 12 of it in the gated units' flops and the rest in
-their idle leaf trees.
+The saving by item, estimated from the tables of runs 23, 24 and 26
+(`runs/26_power_trials.rst`, section 2): the smaller tree buffers about
+16 mW, the gates about 17 mW, 12 of it in the gated units' flops and the
+rest in their idle leaf trees.
+
+Release 1.3 changes the following against release 1.2:
+
+- Every register bank that cannot change in a phase is behind a clock
+  gate fed from an enable register loaded a cycle ahead (plan, section
+  13); 4,472 of 6,357 clk flops are gated.
+- The tree is built of buf_4 leaves and buf_4 or buf_8 stages; each gate
+  is copied into every zone that holds any of its registers, fed from the
+  trunk stage that brings its registers nearest the ungated ones, and
+  padded where it stays early; each macro clock goes through a feed
+  buffer at its tree net's driver (DR-52 to DR-55). The tree stage takes
+  33 minutes (73 in trial run 26).
+- The ECO treats every cell output above 97% of its capacitance limit.
+- `make power-tables`, `make power-phases` and `make tree-report` give
+  the power by group, unit and cell, the power in each phase of the
+  workload, and the clock tree's cells and capacitance.
+
+Release 1.2 (tag `release-1.2`, commit 23654a9, run 23) was signed off
+with `SIGNOFF PASS`; release 1.1 (tag `release-1.1`) was run 21's and
+release 1.0 (tag `release-1.0`) run 20's.
 
 ## Targets and results
 
 The table gives each target of the specification against the figure of
-run 23 at release 1.2.
+run 31 at release 1.3.
 
 | Target | Limit | Measured | Measured by |
 |---|---|---|---|
 | Latency, last sample to last target (U = 2) | 8,108 cycles | 7,415 cycles | bench `test=workload` |
-| Cells without buffers and ties | 33,000 planned, 66,000 ceiling | 39,112 on the ECO layout (49,313 mapped at synthesis) | `signoff` size |
+| Cells without buffers and ties | 33,000 planned, 66,000 ceiling | 39,144 on the ECO layout (49,251 mapped at synthesis) | `signoff` size |
 | Bench runs on RTL and the ECO netlist | all pass | 10 of 10; gate simulation 20 of 20 | `signoff` bench, gatesim |
-| Line and branch coverage | 90% each | 99.5%, 98.4% | `signoff` coverage |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | `signoff` mutants |
-| Equivalence with synthesis, crossings | proved, every crossing listed | pass (6,448 registers), 15 of 15 items | `signoff` equiv, crossings |
-| RTL against the final netlist | proved | pass (6,597 registers, 101 outputs, 3,388 macro inputs) | `signoff` rtl |
-| Setup, slow corner, every mode | 0 ns | +0.032 ns (func, mbist, capture), +0.991 ns (shift) | `signoff` slack |
-| Hold, every corner and mode | 0 ns | +0.028 ns at slow | `signoff` slack |
-| Slew and capacitance | Liberty limits | none over at any corner, worst 0.514 of 0.5952 ns and 57.09 of 64 fF at slow | `signoff` electrical |
-| Macro output load (own target) | 90% of a limit | 89.2% (57.09 fF), slew far below 1.0 ns | `signoff` electrical, ECO report |
-| Clock-pin slew at typ | 150 ps | 86 ps | `signoff` clocks |
-| clk skew (own check) | 0.75 ns | 0.614 ns at slow, 0.256 ns at fast | `check-layout` |
-| Macro clock lead at slow (own check) | 0.5 to 1.0 ns | 12 of 12, 0.656 to 0.880 ns | `check-layout` |
-| Clock nets across a macro (own check) | none | none of 1,433 | `check-layout` |
-| Hold buffers | under 8% of cell area | 0.21% | `check-layout` |
-| Outline and utilization | 3,590,000 um2 at most, 52% | 3,588,242 um2, 52.7% | `signoff` size, `check-layout` |
-| Global-route overflow | 0 | 0 | run 23 global route |
+| Line and branch coverage | 90% each | 99.5%, 98.5% | `signoff` coverage |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | **25 of 30** (open, on `signoff/pending`), 20 of 20 | `signoff` mutants |
+| Equivalence with synthesis, crossings | proved, every crossing listed | pass (6,478 registers), 15 of 15 items | `signoff` equiv, crossings |
+| RTL against the final netlist | proved | pass (6,627 registers, 101 outputs, 3,388 macro inputs) | `signoff` rtl |
+| Setup, slow corner, every mode | 0 ns | +0.045 ns (func, mbist, capture), +0.629 ns (shift) | `signoff` slack |
+| Hold, every corner and mode | 0 ns | +0.027 ns at fast | `signoff` slack |
+| Slew and capacitance | Liberty limits | none over at any corner, worst 0.4725 of 0.5952 ns and 55.6 of 64 fF at slow | `signoff` electrical |
+| Macro output load (own target) | 90% of a limit | 86.9% (55.6 fF), slew far below 1.0 ns | `signoff` electrical, ECO report |
+| Clock-pin slew at typ | 150 ps | 121 ps | `signoff` clocks |
+| clk skew (own check) | 0.75 ns | 0.599 ns at slow, 0.248 ns at fast | `check-layout` |
+| Macro clock lead at slow (own check) | 0.5 to 1.0 ns | 12 of 12, 0.616 to 0.796 ns | `check-layout` |
+| Clock nets across a macro (own check) | none | none of 1,760 | `check-layout` |
+| Hold buffers | under 8% of cell area | 0.45% | `check-layout` |
+| Outline and utilization | 3,590,000 um2 at most, 52% | 3,588,242 um2, 52.0% | `signoff` size, `check-layout` |
+| Global-route overflow | 0 | 0 | run 30 global route |
 | DRC, LVS | clean | 0 markers of 862 rules, LVS pass | `signoff` drc, lvs |
 | Antenna | clean | 0 nets | `signoff` antenna |
-| Static IR drop at the FFT-phase power | 1.6% per rail | VDD 0.596%, VSS 0.428% | `signoff` ir |
-| Power in the FFT phase of the workload, typ | 75 mW (goal since release 1.2) | 99.8 mW | `signoff` power |
-| Scan chains | 8 within 1% | 803 to 804 flops, shift passes on the ECO netlist | `check-scan` |
-| MBIST through the TAP on the ECO netlist | pass, report a fault | pass, faults found with macro and address | `check-mbist` |
-| Hand-off SDC and Liberty against flat timing | 5 ps, 10 ps of optimism | 1.4 ps, 0.0 ps | `make views-check` |
+| Static IR drop at the FFT-phase power | 1.6% per rail | VDD 0.315%, VSS 0.305% | `signoff` ir |
+| Power in the FFT phase of the workload, typ | 75 mW (goal since release 1.2) | 66.9 mW | `signoff` power, goals |
+| Scan chains | 8 within 1% | 807 flops each, SCAN_ROW | `check-scan` |
+| MBIST through the TAP on the ECO netlist | pass, report a fault | MBIST_ROW | `check-mbist` |
+| Hand-off SDC and Liberty against flat timing | 5 ps, 10 ps of optimism | 2.8 ps, 0.1 ps | `make views-check` |
 
 ## Building and testing
 
@@ -145,22 +134,22 @@ flow, the sign-off and every own check (`check-floorplan`,
 `check-reset`, `check-mbist`, `check-scan`, `check-layout` and
 `rtl-synthesis`); each own check has a `-selftest` target that shows it
 failing on a bad input. A whole run from an empty build folder took
-2 h 13 min on 8 threads in run 23, as the table shows by stage.
+2 h 18 min on 8 threads in run 30, as the table shows by stage.
 
 | Stage | Minutes |
 |---|---|
-| Synthesis | 1.8 |
-| Floorplan | 0.4 |
-| Placement | 13.3 |
-| Clock tree | 21.5 |
-| Global route | 8.8 |
-| Detailed route | 21.0 |
-| Final stage and extraction | 3.5 |
-| ECO, three rounds | 23.5 |
-| Sign-off run (its DRC, beside the other checks, ends last) | 33.2 |
-| Own checks | 6.6 |
+| Synthesis | 1.2 |
+| Floorplan | 0.3 |
+| Placement | 8.1 |
+| Clock tree | 33.0 |
+| Global route | 8.7 |
+| Detailed route | 22.0 |
+| Final stage and extraction | 3.1 |
+| ECO, three rounds | 22.8 |
+| Sign-off run (its DRC, beside the other checks, ends last) | 32.7 |
+| Own checks | 6.5 |
 
-`make views pictures pin-nets` took a further 17 minutes on 6 threads.
+`make views pictures pin-nets` took a further 16 minutes on 6 threads in run 31.
 
 ## Hand-off views
 
@@ -185,7 +174,7 @@ netlist with its parasitics, and `make views-check-selftest` shows both
 comparisons failing on altered views. `make pictures` draws the routed
 layout and the units, and `make pin-nets` reports each macro's pin
 register nets. No view is committed. `doc/integration.rst` describes each
-one, and `runs/23_release.rst` gives the read-back of run 23.
+one, and `runs/31_release.rst` gives the read-back of run 31.
 
 ## Power
 
