@@ -183,25 +183,23 @@ butterflies.
 
 The block's supply current follows the phases of a measurement. The table
 gives the power and the current at 1.2 V of each phase of the workload
-for the run 23 layout *(typical only)*, from ``make power-phases`` with
+for the run 31 layout *(typical only)*, from ``make power-phases`` with
 the typ extraction. The workload sends a sample word every 4 cycles
 (30 ns). At the specification's timing of one word a microsecond the
 block draws close to the pause current for most of the acquisition, and
-one measurement of 1,124 us takes 57.7 uJ, 51.3 mW on average.
+one measurement of 1,124 us takes 28.3 uJ, 25.1 mW on average.
 
 =============================  ========  ========  ========
 Phase                          Length    Power     Current
 =============================  ========  ========  ========
-Acquisition                    30.75 us  57.1 mW   47.5 mA
-FFT                            34.56 us  99.5 mW   82.9 mA
-Back end, to the last target   20.99 us  54.7 mW   45.6 mA
-Pause, block idle              0.83 us   49.5 mW   41.3 mA
+Acquisition                    30.75 us  30.7 mW   25.6 mA
+FFT                            34.56 us  66.7 mW   55.6 mA
+Back end, to the last target   20.99 us  39.9 mW   33.2 mA
+Pause, block idle              0.83 us   23.3 mW   19.4 mA
 =============================  ========  ========  ========
 
-The FFT phase sets the IR-drop budget of section 3.3. A later layout with
-clock gating draws less in every phase (66.4 mW in the FFT and 23.0 mW in
-the pause on trial run 26), and its figures replace these once it is
-released.
+The FFT phase sets the IR-drop budget of section 3.3. Release 1.2's
+layout (run 23) drew 57.1, 99.5, 54.7 and 49.5 mW in these phases.
 
 4. Clocks and resets
 ====================
@@ -529,7 +527,7 @@ the mutants check open. Run 30, the build from an empty folder that run
 31 continues, had also failed one capacitance item by 0.2 fF, which run
 31's ECO removed. ``signoff run --record`` then renewed the record from
 run 31's build, and ``signoff run --release`` on the same build ended
-RELEASE_INT.
+``SIGNOFF FAIL`` on the mutants check alone, with 29 checks passed.
 
 ==============================  ====================================  ===============
 Figure                          Run 31                                Basis

@@ -19,7 +19,7 @@ exactly at a fixed commit. ``make views pictures pin-nets``, ``make
 power-tables``, ``make power-phases`` and ``make tree-report`` ran on
 run 31's build at commit 3e3b484, and ``signoff run --record`` and
 ``signoff run --release`` read the same build from the project's
-checkout at a later commit that changes no flow input. The pictures
+checkout at 3e3b484 (section 6). The pictures
 show the routed layout and the cells of each unit after the ECO.
 
 .. image:: 31_routed.png
@@ -47,19 +47,20 @@ ECO, three rounds        22.8      06:02:08  30
 Sign-off run             32.7      06:34:48  30
 Own checks               6.5       06:41:16  30
 ECO, three rounds        26.9      06:59:28  31
-Sign-off run             ~32       ~07:31    31
+Sign-off run             32.2      07:31:39  31
+Own checks               6.5       07:38:06  31
 =======================  ========  ========  ======
 
 Run 30's whole ``make signoff`` took 2 h 18 min (run 23: 2 h 13 min,
 run 26: 3 h 14 min). The tree stage took 33 minutes against run 26's 73
-(DR-55). Its placement ran beside the end of trial run 29's tree stage,
-and its later stages beside run 29's routing and ECO on cores 8 to 13.
+(DR-55). Its stages up to the ECO ran beside trial run 29's global
+route, routing and ECO on cores 8 to 13.
 
 2. Clock tree and skew
 ======================
 
-The tree stage of run 30 gave the same reports as trial run 29's, on
-the same placement: 36 gate instances for the RTL's 15 gates, 21 delay
+The tree stage of run 30 wrote the same macro clock and clock gate
+reports as trial run 29's, byte for byte, on the same placement: 36 gate instances for the RTL's 15 gates, 21 delay
 stages in front of the taps and one in front of a gate, every macro clock
 through a feed buffer (DR-54), and no delay cell added by the ECO for a
 macro lead. The table compares release 1.2's tree with release 1.3's,
@@ -87,15 +88,17 @@ Clock-pin slew at typ (sign-off)   86 ps                 121 ps
 
 Run 30's ECO round 1 put 23 buffers at pins over their limits and 13 hold
 buffers, and its design-rule repair then left a hold miss of -0.007 ns at
-a macro input, which round 2 mended, as in runs 23 and 26 (record of runs
-24 to 29, section 5). Its sign-off run passed every check but two:
-mutants, open on ``signoff/pending`` (section 6), and electrical, with
-one pin over in each mode at slow: ``u_input.in_wr_point[6]$_DFF_P_/Q``
-at 300.2 fF against its limit of 300 fF. That net runs from the input
-unit under buffer row 4 to a gate in band B, around the row. Round 1's
-repair had left it under the limit; the ECO's rerouting of neighbouring
-nets lengthened it, and round 2 read it at 299.9 fF, so no round treated
-it. Commit 3e3b484 makes every round treat a cell output above 97% of its
+``u_mem_ch1b_odd.u_macro/B_DIN[4]``, which round 2 mended with one hold
+buffer, as in runs 23 and 26 (record of runs 24 to 29, section 5). Its
+sign-off run passed 26 checks, left mutants open on ``signoff/pending``
+(section 6), and failed the record check, whose file held release 1.2's
+figures, and electrical, with one pin over in each mode at slow:
+``u_input.in_wr_point[6]$_DFF_P_/Q`` at 300.2 fF against its limit of
+300 fF. That net runs from the input unit under buffer row 4 to a gate
+in band B, around the row, over about 1 mm of wire for 200 um between
+its pins. The ECO's rounds read it under the limit with the flow's
+extraction, so none treated it; on the last extraction its whole net
+capacitance is 300.2 fF. Commit 3e3b484 makes every round treat a cell output above 97% of its
 slow Liberty limit like a pin over it (report ``eco_near_limits.rpt``).
 
 4. ECO and sign-off of run 31
@@ -141,8 +144,8 @@ Mutants, all and control            25 of 30, 20 of 20
 ==================================  =========================================
 
 The worst setup path runs inside the CORDIC
-(``u_cordic.rot_step[0]`` to ``u_cordic.rot_y[22]``), +0.013 ns better
-than release 1.2's. The worst hold, +0.0274 ns at fast, is 0.6 ps under
+(``u_cordic.rot_step[0]`` to ``u_cordic.rot_y[22]``), at +0.045 ns
+against release 1.2's +0.032 ns (inside the CORDIC's multiplier). The worst hold, +0.0274 ns at fast, is 0.6 ps under
 release 1.2's +0.028 ns, on ``u_mem_ch1a_even.wr_data_q[22]`` to its
 macro input ``B_DIN[22]``: a macro input whose pin register the ECO's hold
 repair brings to its margin of 0.02 ns with the flow's extraction, which
@@ -175,26 +178,52 @@ Leakage                    0.01        0.01
 ==========================  ========  ==========  ==========
 Phase                       Length    Run 23      Run 31
 ==========================  ========  ==========  ==========
-Acquisition                 30.75 us  57.1 mW     PH_ACQ
-FFT                         34.56 us  99.5 mW     PH_FFT
-Back end, to the last       20.99 us  54.7 mW     PH_BACK
+Acquisition                 30.75 us  57.1 mW     30.7 mW
+FFT                         34.56 us  99.5 mW     66.7 mW
+Back end, to the last       20.99 us  54.7 mW     39.9 mW
 target
-Pause                       0.83 us   49.5 mW     PH_PAUSE
+Pause                       0.83 us   49.5 mW     23.3 mW
 ==========================  ========  ==========  ==========
 
 At the specification's timing one measurement takes 57.7 uJ on run 23's
-layout and PH_ENERGY on run 31's.
+layout and 28.3 uJ on run 31's (25.1 mW on average). The script's FFT
+window reads 66.7 mW, 0.36% under the sign-off's figure.
 
 6. Own checks, views and what stays open
 ========================================
 
-OWN_CHECKS
+Every own check of run 31's ``make signoff`` passed: floorplan (40
+items on the placed database), reset (12 items), MBIST through the TAP on
+the ECO netlist (14), scan (27, with 6,456 flops in eight chains of 807),
+layout and ``rtl-synthesis``. The layout check read a ``clk`` skew of
+0.599 ns at slow and 0.248 ns at fast against 0.75 ns (run 23: 0.614 and
+0.256), macro clock leads of 0.616 to 0.796 ns at slow on all 12 macros,
+no clock net across a macro among 1,760, hold buffers at 0.45% of cell
+area (241 cells) and a utilization of 52.0%.
+``runs/31_test_results.txt`` gives the MBIST and scan lines. Run 30's own
+checks had passed as well, with the same skew to 1 ps.
+
+``make views`` wrote the views from run 31's ECO database and the
+read-back passed (``runs/31_views.txt``). The hand-off SDC files came
+within 2.8 ps of the signed-off constraints at every port, in every mode
+and corner, and the margined Liberty models were at most 0.1 ps more
+optimistic than the flat timing at any port (``smp_data[12]`` hold at
+fast) and up to 95.0 ps more pessimistic (``tdo`` setup at slow,
+``runs/31_model_vs_flat.txt``).
 
 ``signoff run --record``, limited to the checks that give the recorded
 figures, renewed ``runs/signoff.csv`` from run 31's build: power, cell
 area and excepted endpoints had moved (66.9 mW against 99.8, 870,732
-against 896,081 um2, and 3,654 against 3,586 endpoints, the new
-enable registers' paths). RELEASE_VERDICT
+against 896,081 um2, and 3,654 against 3,586 excepted endpoints). ``signoff run --release`` then read the
+whole build again against the renewed file and ended ``SIGNOFF FAIL``:
+29 checks passed, lock and record among them, and mutants failed, since
+a release run counts its pending row as a failure; frozen, rebuilt,
+levels and faults were not applicable (``runs/31_signoff_release.txt``).
+signoff refuses ``--record`` and ``--release`` in one run. Both ran from
+the project's checkout at commit 3e3b484, with the build folder pointing
+at run 31's; the release run read the ``runs/signoff.csv`` that the
+record run had written, and the checkout's other uncommitted edits were
+to the documentation, so no flow input differed from 3e3b484.
 
 The items below stay open.
 
@@ -203,8 +232,8 @@ The items below stay open.
   freeze record, section 5, and the check stands on
   ``signoff/pending``. A test that observes the clock gates is the first
   item of the testbench's next change.
-- Run 31 reran the ECO onward on a copy of run 30's build (section
-  intro); no single ``make signoff`` from an empty folder at commit
+- Run 31 reran the ECO onward on a copy of run 30's build (see the
+  introduction); no single ``make signoff`` from an empty folder at commit
   3e3b484 was made.
 - Hold at fast is +0.0274 ns, 0.6 ps under release 1.2's figure.
 - The register file's configuration bank (0.4 mW) and the buffer

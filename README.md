@@ -38,7 +38,9 @@ fixed commit. `make views pictures pin-nets` ran on run 31's build at
 3e3b484, and the commits after it change no flow input.
 
 The design is **not signed off**. On run 31's build, `signoff run
---release` ends RELEASE_LINE. Every other check passes or has
+--release` ends `SIGNOFF FAIL` with 29 checks passed and one failed,
+mutants, whose pending row counts as a failure in a release run
+(`runs/31_signoff_release.txt`). Every other check passes or has
 nothing to judge, and the project's own checks of floorplan, reset,
 MBIST, scan and layout pass. The mutants check fails with the testbench
 as released in 1.2, which this release does not change: it catches 25 of
@@ -64,7 +66,8 @@ Release 1.3 changes the following against release 1.2:
 
 - Every register bank that cannot change in a phase is behind a clock
   gate fed from an enable register loaded a cycle ahead (plan, section
-  13); 4,472 of 6,357 clk flops are gated.
+  13); 4,472 of 6,357 clk flops are gated in run 26's synthesis, whose
+  RTL release 1.3 keeps.
 - The tree is built of buf_4 leaves and buf_4 or buf_8 stages; each gate
   is copied into every zone that holds any of its registers, fed from the
   trunk stage that brings its registers nearest the ungated ones, and
@@ -109,8 +112,8 @@ run 31 at release 1.3.
 | Antenna | clean | 0 nets | `signoff` antenna |
 | Static IR drop at the FFT-phase power | 1.6% per rail | VDD 0.315%, VSS 0.305% | `signoff` ir |
 | Power in the FFT phase of the workload, typ | 75 mW (goal since release 1.2) | 66.9 mW | `signoff` power, goals |
-| Scan chains | 8 within 1% | 807 flops each, SCAN_ROW | `check-scan` |
-| MBIST through the TAP on the ECO netlist | pass, report a fault | MBIST_ROW | `check-mbist` |
+| Scan chains | 8 within 1% | 807 flops each, shift passes on the ECO netlist | `check-scan` |
+| MBIST through the TAP on the ECO netlist | pass, report a fault | pass, faults found with macro and address | `check-mbist` |
 | Hand-off SDC and Liberty against flat timing | 5 ps, 10 ps of optimism | 2.8 ps, 0.1 ps | `make views-check` |
 
 ## Building and testing
@@ -192,25 +195,26 @@ reports go to `build/mimetite_rsp/power/`, and
 `make power-phases-selftest` shows the script failing on a window that
 ends after the run.
 
-The table gives the phases of release 1.2 (run 23) and of trial run 26
-(`runs/23_power_phases.txt`, `runs/26_power_phases.txt`), with the supply
-current at 1.2 V.
+The table gives the phases of release 1.2 (run 23) and of release 1.3
+(run 31) (`runs/23_power_phases.txt`, `runs/31_power_phases.txt`), with
+the supply current at 1.2 V.
 
-| Phase | Length | Run 23 | Run 26 |
+| Phase | Length | Run 23 | Run 31 |
 |---|---|---|---|
-| Acquisition, first word to FFT start | 30.75 us | 57.1 mW, 47.5 mA | 30.4 mW, 25.3 mA |
-| FFT | 34.56 us | 99.5 mW, 82.9 mA | 66.4 mW, 55.3 mA |
-| Back end, FFT end to last target | 20.99 us | 54.7 mW, 45.6 mA | 39.8 mW, 33.2 mA |
-| Pause, last target to end of run | 0.83 us | 49.5 mW, 41.3 mA | 23.0 mW, 19.2 mA |
+| Acquisition, first word to FFT start | 30.75 us | 57.1 mW, 47.5 mA | 30.7 mW, 25.6 mA |
+| FFT | 34.56 us | 99.5 mW, 82.9 mA | 66.7 mW, 55.6 mA |
+| Back end, FFT end to last target | 20.99 us | 54.7 mW, 45.6 mA | 39.9 mW, 33.2 mA |
+| Pause, last target to end of run | 0.83 us | 49.5 mW, 41.3 mA | 23.3 mW, 19.4 mA |
 
 The FFT figures are within 0.4% of the sign-off's. At the
 specification's timing, 1,024 words at 1 us and a 100 us pause, one
-measurement takes 57.7 uJ on run 23's layout and 27.9 uJ on run 26's
-(51.3 and 24.9 mW on average). The clock tree database of release 1.2,
+measurement takes 57.7 uJ on run 23's layout and 28.3 uJ on run 31's
+(51.3 and 25.1 mW on average). The clock tree database of release 1.2,
 read with placement parasitics, gives 99.9 mW for the FFT
 (`runs/23_power_phases_cts.txt`), so a layout can be judged at that
 stage. `make tree-report` lists the clock tree's cells by master and the
-capacitance of its nets on any stage's database.
+capacitance of its nets on any stage's database
+(`runs/23_tree_report.txt`, `runs/31_tree_report.txt`).
 
 ## Tools
 
