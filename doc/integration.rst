@@ -357,8 +357,7 @@ BYPASS       0b1111  1      bypass, also selected by all other codes
 
 The block has eight scan chains of 807 flops, 6,456 in all.
 Synthesis keeps every register of the RTL as its own flop, 6,490 in
-run 30, so the chains hold 30 flops more than in release 1.2, the
-enable registers of the clock gates among them. The TAP
+run 30, so the chains hold 30 flops more than in release 1.2. The TAP
 state machine, its instruction register and the scan-mode and MBIST bits
 are kept out of the chains. Chain 0 begins at the TAP's falling-edge
 ``tdo`` flop and crosses from ``tck`` to ``pclk`` to ``clk``. A lockup
@@ -477,7 +476,7 @@ committed. The table lists the files.
 =============  ========================================  ==========================================
 View           File                                      Contents
 =============  ========================================  ==========================================
-GDS            ``mimetite_rsp.gds``                      merged layout as signed off, standard
+GDS            ``mimetite_rsp.gds``                      merged layout as checked, standard
                                                          cells and SRAM macros, Metal1 to TopMetal1
 LEF            ``mimetite_rsp.lef``                      outline, signal pins as placed, TopMetal1
                                                          supply pins, obstructions per layer and
