@@ -213,7 +213,8 @@ DR-53  Gates fed later move load on the branch     moderate  Every gate measured
        early and CFAR B's noise sum missed
        setup by 0.44 ns at global route (run 26)
 DR-54  The long wires of four band A macro         serious   A feed buffer beside the driver of the tree     layout check (clk skew) on the tree
-       clock buffers hung on band A's tap net                 net carries each macro clock's wire             database, run 29; routed: release run
+       clock buffers hung on band A's tap net                 net carries each macro clock's wire             database, run 29, and routed, runs 29
+                                                                                                               to 31 (0.599 ns at slow, run 31)
        and its first stages; every register of
        the zone came 0.4 ns after the rest and
        clk skew was 0.86 ns on run 28's routed

@@ -12,8 +12,8 @@ floorplan, placement, tree, global route, detailed route and final stage
 were unchanged between the two commits, so run 31 reran the ECO stage,
 the sign-off run and the own checks, and took every earlier stage from
 run 30. Run 31 is therefore not itself a build from an empty folder. Its
-stages up to the final extraction are run 30's, which were, and trial
-run 29 (6 threads after the tree stage) gave ECO timing and clock
+stages up to the final extraction are run 30's, which were built from an
+empty folder, and trial run 29 (6 threads after the tree stage) gave ECO timing and clock
 reports equal to run 30's to the last digit, so the flow repeats
 exactly at a fixed commit. ``make views pictures pin-nets``, ``make
 power-tables``, ``make power-phases`` and ``make tree-report`` ran on

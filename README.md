@@ -31,10 +31,10 @@ treated (commit 3e3b484 fixes that). Run 31 is `make signoff` at commit
 3e3b484 on a copy of run 30's build folder: the content stamps of every
 stage up to the final extraction were unchanged, so it reran the ECO,
 the sign-off run and the own checks only. Release 1.3 is therefore not
-one `make signoff` from an empty folder at a single commit; its stages
-up to the final extraction come from run 30, which was, and trial run 29
-gave the same ECO reports as run 30, so the flow repeats exactly at a
-fixed commit. `make views pictures pin-nets` ran on run 31's build at
+one `make signoff` from an empty folder at a single commit. Its stages
+up to the final extraction come from run 30, which was built from an
+empty folder, and trial run 29 gave the same ECO reports as run 30, so
+the flow repeats exactly at a fixed commit. `make views pictures pin-nets` ran on run 31's build at
 3e3b484, and the commits after it change no flow input.
 
 The design is **not signed off**. On run 31's build, `signoff run
