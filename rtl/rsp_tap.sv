@@ -90,16 +90,26 @@ module rsp_tap (
 
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
-      ir_q       <= IR_IDCODE;
       ir_shift_q <= 4'd0;
     end else begin
       case (state_q)
-        TEST_LOGIC_RESET: ir_q       <= IR_IDCODE;
-        CAPTURE_IR:       ir_shift_q <= 4'b0001;
-        SHIFT_IR:         ir_shift_q <= {tdi, ir_shift_q[3:1]};
-        UPDATE_IR:        ir_q       <= ir_shift_q;
-        default:          ;
+        CAPTURE_IR: ir_shift_q <= 4'b0001;
+        SHIFT_IR:   ir_shift_q <= {tdi, ir_shift_q[3:1]};
+        default:    ;
       endcase
+    end
+  end
+
+  // The instruction changes on the falling tck edge in Update-IR, and
+  // IDCODE is loaded on the falling edge in Test-Logic-Reset, so that five
+  // tck cycles with tms high select it with no further rising edge.
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      ir_q <= IR_IDCODE;
+    end else if (state_q == TEST_LOGIC_RESET) begin
+      ir_q <= IR_IDCODE;
+    end else if (state_q == UPDATE_IR) begin
+      ir_q <= ir_shift_q;
     end
   end
 
@@ -164,29 +174,37 @@ module rsp_tap (
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  // Both bits change on the falling tck edge in Update-DR and are cleared
+  // on the falling edge in Test-Logic-Reset, as the instruction register.
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
-      scan_mode_q  <= 1'b0;
-      mbist_bit_q  <= 1'b0;
-      done_stale_q <= 1'b0;
+      scan_mode_q <= 1'b0;
+      mbist_bit_q <= 1'b0;
     end else if (state_q == TEST_LOGIC_RESET) begin
-      scan_mode_q  <= 1'b0;
-      mbist_bit_q  <= 1'b0;
-      done_stale_q <= 1'b0;
-    end else begin
-      if (state_q == UPDATE_DR && ir_q == IR_SCAN_MODE) begin
+      scan_mode_q <= 1'b0;
+      mbist_bit_q <= 1'b0;
+    end else if (state_q == UPDATE_DR) begin
+      if (ir_q == IR_SCAN_MODE) begin
         scan_mode_q <= dr_shift_q[0];
       end
-
-      if (state_q == UPDATE_DR && ir_q == IR_MBIST_CTRL) begin
+      if (ir_q == IR_MBIST_CTRL) begin
         mbist_bit_q <= dr_shift_q[0];
       end
+    end
+  end
 
-      if (state_q == UPDATE_DR && ir_q == IR_MBIST_CTRL && dr_shift_q[0] && !mbist_bit_q) begin
-        done_stale_q <= 1'b1;
-      end else if (!done_sync) begin
-        done_stale_q <= 1'b0;
-      end
+  // Marked on the rising edge that enters the Update-DR which sets the
+  // MBIST bit, half a cycle ahead of the bit, while the bit still shows its
+  // old value; cleared on the edge that enters Test-Logic-Reset.
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      done_stale_q <= 1'b0;
+    end else if (state_next == TEST_LOGIC_RESET) begin
+      done_stale_q <= 1'b0;
+    end else if (state_next == UPDATE_DR && ir_q == IR_MBIST_CTRL && dr_shift_q[0] && !mbist_bit_q) begin
+      done_stale_q <= 1'b1;
+    end else if (!done_sync) begin
+      done_stale_q <= 1'b0;
     end
   end
 
@@ -198,10 +216,10 @@ module rsp_tap (
   // ==========================================================================
 
   logic tdo_q;
+  logic tdo_enable;
 
   // No trst_n on this flop: trst_n arrives with the 25 ns TAP budget, so its
-  // release could never meet recovery at the falling edge. The controller is
-  // held in Test-Logic-Reset meanwhile, which loads 0 at the next fall.
+  // release could never meet recovery at the falling edge.
   always_ff @(negedge tck) begin
     if (state_q == SHIFT_IR) begin
       tdo_q <= ir_shift_q[0];
@@ -212,6 +230,16 @@ module rsp_tap (
     end
   end
 
-  assign tdo = tdo_q;
+  // state_q[2] is 0 in the shift, exit and pause states of both columns
+  // (0x0-0x3, 0x8-0xB) and 1 in all others, Test-Logic-Reset and
+  // Run-Test/Idle among them. tdo_q can be 1 only in Shift-IR, Shift-DR and
+  // the Exit1 state after them, and is 0 after any falling edge in another
+  // state, so the gate changes tdo only while trst_n holds the controller
+  // in Test-Logic-Reset, and in the Run-Test/Idle that follows, before
+  // tdo_q has seen a falling edge: tdo is then 0 with tck idle. state_q[2]
+  // changes only between states of different columns, at rising edges
+  // where tdo_q is already 0, so one bit gates tdo with no glitch.
+  assign tdo_enable = ~state_q[2];
+  assign tdo        = tdo_q & tdo_enable;
 
 endmodule

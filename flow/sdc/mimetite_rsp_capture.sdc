@@ -111,6 +111,13 @@ set_input_delay  {*}$tck_ref -min  0.0 [get_ports {tms tdi trst_n}]
 set_output_delay {*}$tck_ref -clock_fall -max 25.0 [get_ports tdo]
 set_output_delay {*}$tck_ref -clock_fall -min  0.0 [get_ports tdo]
 
+# The TAP state bit that gates tdo (rsp_tap, tdo_enable) changes only at
+# rising tck edges at which the tdo flop already holds 0, so it never
+# launches a change of tdo, and its setup check against the falling-edge
+# budget stands for nothing; the testbench asserts the premise at every
+# rising edge. Its hold check stays.
+set_false_path -setup -from [get_cells {u_tap.state_q?2?*}] -to [get_ports tdo] ;# tdo gate, changes only while the tdo flop is 0
+
 # ----------------------------------------------------------------------------
 # Scan ports
 # ----------------------------------------------------------------------------

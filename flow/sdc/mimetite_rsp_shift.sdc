@@ -18,12 +18,14 @@ set_clock_uncertainty -setup 0.23 [all_clocks]
 set_clock_uncertainty -hold  0.05 [all_clocks]
 
 # The held APB words and the MBIST request reach clk registers only at D,
-# which no scan flop selects while shifting. The clk tree is about 3 ns
-# later than the pclk tree, so these hold checks would stand for nothing.
-# The chains cross into clk through lockup latches, which stay timed.
+# which a scan flop selects only with scan_en low, in the capture cycles
+# that the capture constraints time as crossings. The clk tree is about
+# 3 ns later than the pclk tree, so these hold checks would stand for
+# nothing. The chains cross into clk through lockup latches, which stay
+# timed.
 set_false_path -hold -from [get_cells {u_apb_bridge.reg_addr* u_apb_bridge.reg_wdata* u_apb_bridge.reg_write* u_apb_bridge.request_q*}] \
-  -to [get_clocks clk] ;# functional APB crossing, D unselected in shift
-set_false_path -hold -from [get_cells {u_tap.mbist_bit*}] -to [get_clocks clk] ;# MBIST request, D unselected in shift
+  -to [get_clocks clk] ;# functional APB crossing, D selected only in capture
+set_false_path -hold -from [get_cells {u_tap.mbist_bit*}] -to [get_clocks clk] ;# MBIST request, D selected only in capture
 
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay  0.95
@@ -34,8 +36,10 @@ set_timing_derate -late  -net_delay  1.05
 # Mode
 # ----------------------------------------------------------------------------
 
-# Scan enable held on: every scan flop takes SCD
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is not held: it is timed to the SCE pin of every scan flop and
+# to the test enable of every clock gate with its 18 ns budget at the shift
+# period, for its change between shift and capture. The functional input
+# of each scan flop is timed at the shift period too.
 
 # TAP scan-mode bit set: resets bypass their synchronizers, clock gates
 # are open and the gated scan enable follows scan_en
@@ -104,6 +108,13 @@ set_input_delay  {*}$tck_ref -min  0.0 [get_ports {tms tdi trst_n}]
 # tdo is launched on the falling edge of tck and its budget counts from it
 set_output_delay {*}$tck_ref -clock_fall -max 25.0 [get_ports tdo]
 set_output_delay {*}$tck_ref -clock_fall -min  0.0 [get_ports tdo]
+
+# The TAP state bit that gates tdo (rsp_tap, tdo_enable) changes only at
+# rising tck edges at which the tdo flop already holds 0, so it never
+# launches a change of tdo, and its setup check against the falling-edge
+# budget stands for nothing; the testbench asserts the premise at every
+# rising edge. Its hold check stays.
+set_false_path -setup -from [get_cells {u_tap.state_q?2?*}] -to [get_ports tdo] ;# tdo gate, changes only while the tdo flop is 0
 
 # ----------------------------------------------------------------------------
 # Scan ports
