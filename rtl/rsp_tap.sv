@@ -100,11 +100,25 @@ module rsp_tap (
     end
   end
 
+  // The falling-edge registers take trst_n through a rising-edge stage.
+  // Their reset asserts with trst_n at once and releases at a rising edge,
+  // because trst_n may rise as late as the falling edge itself and would
+  // miss recovery there.
+  logic tap_reset_n;
+
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      tap_reset_n <= 1'b0;
+    end else begin
+      tap_reset_n <= 1'b1;
+    end
+  end
+
   // The instruction changes on the falling tck edge in Update-IR, and
   // IDCODE is loaded on the falling edge in Test-Logic-Reset, so that five
   // tck cycles with tms high select it with no further rising edge.
-  always_ff @(negedge tck or negedge trst_n) begin
-    if (!trst_n) begin
+  always_ff @(negedge tck or negedge tap_reset_n) begin
+    if (!tap_reset_n) begin
       ir_q <= IR_IDCODE;
     end else if (state_q == TEST_LOGIC_RESET) begin
       ir_q <= IR_IDCODE;
@@ -176,8 +190,8 @@ module rsp_tap (
 
   // Both bits change on the falling tck edge in Update-DR and are cleared
   // on the falling edge in Test-Logic-Reset, as the instruction register.
-  always_ff @(negedge tck or negedge trst_n) begin
-    if (!trst_n) begin
+  always_ff @(negedge tck or negedge tap_reset_n) begin
+    if (!tap_reset_n) begin
       scan_mode_q <= 1'b0;
       mbist_bit_q <= 1'b0;
     end else if (state_q == TEST_LOGIC_RESET) begin
@@ -218,8 +232,7 @@ module rsp_tap (
   logic tdo_q;
   logic tdo_enable;
 
-  // No trst_n on this flop: trst_n arrives with the 25 ns TAP budget, so its
-  // release could never meet recovery at the falling edge.
+  // No reset on this flop: tdo_enable holds tdo at 0 until it is loaded
   always_ff @(negedge tck) begin
     if (state_q == SHIFT_IR) begin
       tdo_q <= ir_shift_q[0];

@@ -15,11 +15,13 @@ set scan_twin {
   sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
 }
 
-# TAP controller, instruction register and test-mode bits stay out of scan.
+# TAP controller, its reset stage, instruction register and test-mode bits
+# stay out of scan.
 # Yosys may name a register after the output it drives (u_tap.scan_mode
 # for u_tap.scan_mode_q), so the patterns stop at the stem.
 set excluded {
   u_tap.state_q*
+  u_tap.tap_reset_n*
   u_tap.ir_q*
   u_tap.scan_mode*
   u_tap.mbist_bit*
