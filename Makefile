@@ -119,6 +119,7 @@ check-floorplan: $(BUILD)/placed.odb
 	DB=$< $(OPENROAD) -log $(BUILD)/check_floorplan.log flow/scripts/check_floorplan.tcl
 
 # The check must fail on a copy of the placement with row 2 east turned R0
+# and 6 points of extra cell area
 check-floorplan-selftest: $(BUILD)/placed.odb
 	DB=$< OUT=$(BUILD)/selftest_defects.odb \
 	  $(OPENROAD) -log $(BUILD)/selftest_defects.log flow/scripts/floorplan_defects.tcl
@@ -127,7 +128,8 @@ check-floorplan-selftest: $(BUILD)/placed.odb
 	  echo "check_floorplan passed a placement with a flipped macro"; exit 1; \
 	fi
 	grep -q '^FAIL macro: u_mem_ch1a_odd.u_macro is R0, not MX' $(BUILD)/selftest_check.log
-	@echo "check_floorplan failed on the flipped macro, as it must"
+	grep -q '^FAIL utilization: ' $(BUILD)/selftest_check.log
+	@echo "check_floorplan failed on the flipped macro and the utilization, as it must"
 
 # ============================================================================
 # Physical flow from the clock tree to GDS

@@ -16,7 +16,8 @@ CHECKS_DIR  = $(BUILD)/checks
 check-reset:
 	python3 tests/reset/check_reset.py --work $(CHECKS_DIR)/reset
 
-# The check must fail on a copy of the RTL in which tgt_valid has no reset
+# The check must fail on a copy of the RTL in which tgt_valid has no reset,
+# and on one in which tdo comes from its flop alone
 check-reset-selftest:
 	@mkdir -p $(CHECKS_DIR)
 	status=0; \
@@ -27,6 +28,14 @@ check-reset-selftest:
 	grep -q '^FAIL tgt_valid (BUTTERFLY_UNITS = 2): unknown' $(CHECKS_DIR)/reset_selftest.log || \
 	  { echo "FAIL check_reset did not report the unknown tgt_valid"; exit 1; }
 	@echo "PASS check_reset failed on the missing tgt_valid reset"
+	status=0; \
+	python3 tests/reset/check_reset.py --work $(CHECKS_DIR)/reset_selftest_tdo \
+	  --ungate-tdo > $(CHECKS_DIR)/reset_selftest_tdo.log 2>&1 || status=$$?; \
+	cat $(CHECKS_DIR)/reset_selftest_tdo.log; \
+	if [ $$status -eq 0 ]; then echo "FAIL check_reset passed RTL with tdo ungated"; exit 1; fi
+	grep -q '^FAIL tdo_idle (BUTTERFLY_UNITS = 2): not 0' $(CHECKS_DIR)/reset_selftest_tdo.log || \
+	  { echo "FAIL check_reset did not report tdo with tck idle"; exit 1; }
+	@echo "PASS check_reset failed on tdo without its gate"
 
 # ----------------------------------------------------------------------------
 # MBIST through the TAP on a netlist

@@ -46,8 +46,22 @@ foreach inst [$block getInsts] {
   }
 }
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-puts [format "INFO utilization: %.1f %% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
-  [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area $core_area]
+
+# The placed design stands 2 points under the layout's 52%, since the
+# clock tree, repair and hold buffers come later, and keeps the layout
+# check's 5 points either way
+set target    50.0
+set band_low  45.0
+set band_high 55.0
+
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set text [format "%.1f %% (cells %.0f um2, macros %.0f um2, core %.0f um2), placed target %.0f %%, band %.0f to %.0f %%" \
+  $utilization $cell_area $macro_area $core_area $target $band_low $band_high]
+if {$utilization >= $band_low && $utilization <= $band_high} {
+  pass utilization $text
+} else {
+  fail utilization $text
+}
 
 # ----------------------------------------------------------------------------
 # Macros

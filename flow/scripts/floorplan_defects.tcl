@@ -16,4 +16,14 @@ $inst setLocation 0 0
 $inst setLocation [expr {$x - [[$inst getBBox] xMin]}] [expr {$y - [[$inst getBBox] yMin]}]
 $inst setPlacementStatus FIRM
 
+# Unplaced buffers worth 6 points of utilization
+set master [[ord::get_db] findMaster sg13g2_buf_16]
+set dbu    [$block getDefUnits]
+set core   [$block getCoreArea]
+set each   [expr {double([$master getWidth]) * [$master getHeight]}]
+set count  [expr {int(ceil(0.06 * [$core dx] * [$core dy] / $each))}]
+for {set index 0} {$index < $count} {incr index} {
+  odb::dbInst_create $block $master defect_area_$index
+}
+
 write_db $::env(OUT)

@@ -15,7 +15,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "lib"))
 import gatesim
 
 ROOT = gatesim.ROOT
-OUTPUTS = ["tgt_valid", "apb_pready", "apb_pslverr", "irq", "tdo", "scan_out"]
+OUTPUTS = ["tgt_valid", "apb_pready", "apb_pslverr", "irq", "tdo", "scan_out", "tdo_idle"]
 UNIT_COUNTS = [2, 1]
 
 
@@ -43,6 +43,16 @@ def drop_reset(rtl_dir, file_name, signal):
         raise RuntimeError(f"{file_name}: {len(hits)} reset assignments of {signal}, expected 1")
     del lines[hits[0]]
     path.write_text("".join(lines))
+
+
+def ungate_tdo(rtl_dir):
+    """Drive tdo from the falling-edge flop alone in a copy."""
+    path = rtl_dir / "rsp_tap.sv"
+    text = path.read_text()
+    pattern = re.compile(r"^(\s*)assign\s+tdo\s*=\s*tdo_q\s*&\s*tdo_enable\s*;", re.M)
+    if len(pattern.findall(text)) != 1:
+        raise RuntimeError("rsp_tap.sv: no single assign of tdo from tdo_q and tdo_enable")
+    path.write_text(pattern.sub(r"\1assign tdo = tdo_q;", text))
 
 
 # ============================================================================
@@ -113,6 +123,8 @@ def main():
     parser.add_argument("--rtl", type=Path, default=ROOT / "rtl")
     parser.add_argument("--drop-reset", metavar="FILE:SIGNAL",
                         help="run on a copy of the RTL in which SIGNAL loses its reset")
+    parser.add_argument("--ungate-tdo", action="store_true",
+                        help="run on a copy of the RTL in which tdo comes from its flop alone")
     arguments = parser.parse_args()
 
     work = arguments.work.resolve()
@@ -120,17 +132,21 @@ def main():
     tally = gatesim.Tally()
 
     rtl_dir = arguments.rtl.resolve()
-    if arguments.drop_reset:
-        file_name, signal = arguments.drop_reset.split(":")
+    if arguments.drop_reset or arguments.ungate_tdo:
         copy = work / "rtl_broken"
         shutil.rmtree(copy, ignore_errors=True)
         shutil.copytree(rtl_dir, copy)
         try:
-            drop_reset(copy, file_name, signal)
-        except (OSError, RuntimeError) as error:
+            if arguments.drop_reset:
+                file_name, signal = arguments.drop_reset.split(":")
+                drop_reset(copy, file_name, signal)
+                print(f"Simulating a copy of the RTL without the reset of {signal} in {file_name}")
+            if arguments.ungate_tdo:
+                ungate_tdo(copy)
+                print("Simulating a copy of the RTL with tdo driven by its flop alone")
+        except (OSError, RuntimeError, ValueError) as error:
             tally.result(False, f"patch: {error}")
             return tally.summary()
-        print(f"Simulating a copy of the RTL without the reset of {signal} in {file_name}")
         rtl_dir = copy
 
     try:

@@ -14,7 +14,9 @@ module reset_tb;
 
   localparam real RST_LENGTH    = 120.0;
   localparam real PRESET_LENGTH = 80.0;
+  localparam real TRST_START    = 1.0;
   localparam real TRST_LENGTH   = 200.0;
+  localparam real TCK_START     = 300.0;
 
   localparam int  SETTLE_CYCLES = 8;
   localparam real IDLE_END      = 5000.0;
@@ -28,7 +30,7 @@ module reset_tb;
   logic        tck = 1'b0;
   logic        rst_n = 1'b0;
   logic        presetn = 1'b0;
-  logic        trst_n = 1'b0;
+  logic        trst_n = 1'bx;
 
   logic        smp_valid = 1'b0;
   logic [1:0]  smp_tag = 2'b00;
@@ -55,10 +57,17 @@ module reset_tb;
 
   always #(CLK_PERIOD / 2.0)  clk  = ~clk;
   always #(PCLK_PERIOD / 2.0) pclk = ~pclk;
-  always #(TCK_PERIOD / 2.0)  tck  = ~tck;
+
+  // tck stays low until after the trst_n release, so that tdo is seen with
+  // the TAP reset by trst_n alone
+  initial begin
+    #(TCK_START);
+    forever #(TCK_PERIOD / 2.0) tck = ~tck;
+  end
 
   initial #(RST_LENGTH)    rst_n   = 1'b1;
   initial #(PRESET_LENGTH) presetn = 1'b1;
+  initial #(TRST_START)    trst_n  = 1'b0;
   initial #(TRST_LENGTH)   trst_n  = 1'b1;
 
   mimetite_rsp #(
@@ -165,6 +174,21 @@ module reset_tb;
   end
 
   // ==========================================================================
+  // tdo with tck idle
+  // ==========================================================================
+
+  // From trst_n low until tck first rises, tdo must be 0
+  real tdo_idle_miss = -1.0;
+
+  initial begin
+    #(TRST_START + 0.5);
+    while ($realtime < TCK_START) begin
+      if (tdo !== 1'b0 && tdo_idle_miss < 0.0) tdo_idle_miss = $realtime;
+      #0.5;
+    end
+  end
+
+  // ==========================================================================
   // Report
   // ==========================================================================
 
@@ -193,6 +217,15 @@ module reset_tb;
                  names[index], cycles, resets[index], IDLE_END);
         passed++;
       end
+    end
+    if (tdo_idle_miss >= 0.0) begin
+      $display("FAIL tdo_idle: not 0 at %0.1f ns, with trst_n asserted at %0.1f ns and tck idle until %0.1f ns",
+               tdo_idle_miss, TRST_START, TCK_START);
+      failed++;
+    end else begin
+      $display("PASS tdo_idle: 0 from %0.1f ns after trst_n fell through %0.1f ns, tck idle",
+               0.5, TCK_START);
+      passed++;
     end
     $display("RESULT %0d passed, %0d failed", passed, failed);
     $finish;

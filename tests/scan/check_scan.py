@@ -355,7 +355,7 @@ def returned_after(pattern_in, pattern_out):
     return None
 
 
-def check_capture(orders, patterns, tally):
+def check_capture(orders, falling, patterns, tally):
     stem = re.compile(rf"^{FOLD_WRAPPER}\.(\w+?)(?:\[(\d+)\])?(?:\$.*)?$")
     place = {}
     for chain, order in orders.items():
@@ -375,13 +375,17 @@ def check_capture(orders, patterns, tally):
             missing += [f"{name}[{index}]" if index is not None else name for name, index in absent]
             continue
 
-        # After the load, position j holds the bit driven j shifts before
-        # its end. After the capture, position j leaves at unload cycle L-1-j.
+        # After the load, a rising-edge flop at position j holds the bit
+        # driven j - f shifts before its end, where f falling-edge flops
+        # stand ahead of it, since the high-phase force passes those within
+        # its cycle. After the capture, position j leaves at unload cycle
+        # L-1-j.
         expected = 0
         for key in sources:
             chain, position = place[key]
+            ahead = sum(1 for name in orders[chain][:position] if name in falling[chain])
             shifted_in = patterns[chain]["in"]
-            expected ^= int(shifted_in[len(shifted_in) - 1 - position])
+            expected ^= int(shifted_in[len(shifted_in) - 1 - position + ahead])
         chain, position = place[register]
         length = len(orders[chain])
         observed = int(patterns[chain]["unload"][length - 1 - position])
@@ -478,6 +482,7 @@ def main():
 
     # Structure
     orders = {}
+    falling = {}
     clock_cache = {}
     for chain in range(CHAIN_COUNT):
         listed = chains[chain]
@@ -487,6 +492,12 @@ def main():
             tally.result(False, f"chain {chain} trace: {error}")
             continue
         orders[chain] = listed["order"] or traced
+        try:
+            falling[chain] = {name for name in orders[chain]
+                              if clock_source(netlist, name, "CLK", clock_cache)[1]}
+        except ValueError as error:
+            tally.result(False, f"chain {chain} clock edges: {error}")
+            falling[chain] = set()
         lockups = len(path) - len(traced)
         noun = "lockup latch" if lockups == 1 else "lockup latches"
         if listed["order"] is not None:
@@ -557,21 +568,24 @@ def main():
         tally.result(False, f"simulation: exit {run.returncode}, incomplete output (see {log})")
         return tally.summary()
 
-    # Shift
+    # Shift. A chain returns the pattern after as many shifts as it has
+    # rising-edge flops, because scan_in is forced in the high phase.
     lengths = {}
     for chain in range(CHAIN_COUNT):
         listed = chains[chain]["length"]
+        edges = len(falling.get(chain, ()))
+        expected = listed - edges
+        flops = f"{listed} flops listed, {edges} on the falling edge"
         delay = returned_after(patterns[chain]["in"], patterns[chain]["out"])
         if delay is not None:
-            lengths[chain] = delay
+            lengths[chain] = delay + edges
         if delay is None:
-            tally.result(False, f"chain {chain} shift: pattern never returns in {cycles} shifts, "
-                                f"{listed} flops listed")
-        elif delay != listed:
+            tally.result(False, f"chain {chain} shift: pattern never returns in {cycles} shifts, {flops}")
+        elif delay != expected or chain not in orders:
             tally.result(False, f"chain {chain} shift: pattern returns after {delay} shifts, "
-                                f"{listed} flops listed")
+                                f"{expected} expected ({flops})")
         else:
-            tally.result(True, f"chain {chain} shift: pattern returns after {delay} shifts")
+            tally.result(True, f"chain {chain} shift: pattern returns after {delay} shifts ({flops})")
 
     # Balance of the shifted lengths
     unmeasured = [str(chain) for chain in range(CHAIN_COUNT) if chain not in lengths]
@@ -585,7 +599,7 @@ def main():
                      f"chain balance: {spread}, limit {100 * BALANCE:.0f}%")
 
     # Capture
-    check_capture(orders, patterns, tally)
+    check_capture(orders, falling, patterns, tally)
     return tally.summary()
 
 

@@ -77,14 +77,21 @@ module scan_tb;
   // TAP access
   // ==========================================================================
 
-  // Inputs change at 30 ns of each cycle, 10 ns before the rising edge
+  // Inputs change 10 ns after the rising edge, inside the 0 to 18 ns that
+  // the shift constraints give them, and scan_out is read 5 ns before the
+  // next rising edge. Clock enables change only in the low phase.
+  task automatic force_point();
+    @(posedge clock_source);
+    #10;
+  endtask
+
   task automatic low_phase();
     @(negedge clock_source);
     #10;
   endtask
 
   task automatic tap_step(input logic tms_value, input logic tdi_value);
-    low_phase();
+    force_point();
     tms = tms_value;
     tdi = tdi_value;
   endtask
@@ -119,9 +126,10 @@ module scan_tb;
   logic        shift_out [CHAINS][MAX_SHIFT];
   logic        unload    [CHAINS][MAX_SHIFT];
 
-  // Called in a low phase. Each cycle drives scan_in and then samples
-  // scan_out before its rising edge, so a chain of L flops returns the
-  // pattern L cycles later.
+  // Called at a force point. Each cycle drives scan_in there and reads
+  // scan_out before the next rising edge. A bit forced in the high phase
+  // passes a falling-edge flop within its cycle, so a chain returns the
+  // pattern after as many cycles as it has rising-edge flops.
   task automatic shift(input int cycles, input logic load);
     for (int cycle = 0; cycle < cycles; cycle++) begin
       for (int chain = 0; chain < CHAINS; chain++) begin
@@ -132,7 +140,7 @@ module scan_tb;
                          lfsr[chain][15:1]};
         end
       end
-      #1;
+      #25;
       for (int chain = 0; chain < CHAINS; chain++) begin
         if (load) begin
           shift_out[chain][cycle] = scan_out[chain];
@@ -140,7 +148,7 @@ module scan_tb;
           unload[chain][cycle] = scan_out[chain];
         end
       end
-      low_phase();
+      force_point();
     end
   endtask
 
@@ -168,30 +176,36 @@ module scan_tb;
     end
 
     // Function-mode reset, then scan mode through the TAP
-    repeat (8) low_phase();
+    repeat (8) force_point();
     rst_n   = 1'b1;
     presetn = 1'b1;
     trst_n  = 1'b1;
-    repeat (4) low_phase();
+    repeat (4) force_point();
     tms = 1'b0;
-    repeat (2) low_phase();
+    repeat (2) force_point();
     set_scan_mode();
-    repeat (2) low_phase();
+    repeat (2) force_point();
 
     // Load
     scan_en = 1'b1;
     shift(cycles, 1'b1);
 
     // One capture pulse on clk alone, resets held high by the protocol
-    scan_en     = 1'b0;
+    scan_en = 1'b0;
+    low_phase();
     pclk_enable = 1'b0;
     tck_enable  = 1'b0;
-    low_phase();
-    scan_en     = 1'b1;
-    pclk_enable = 1'b1;
-    tck_enable  = 1'b1;
+    force_point();
 
-    // Unload
+    // Unload, from the cycle of the capture edge
+    scan_en = 1'b1;
+    fork
+      begin
+        low_phase();
+        pclk_enable = 1'b1;
+        tck_enable  = 1'b1;
+      end
+    join_none
     shift(cycles, 1'b0);
 
     for (int chain = 0; chain < CHAINS; chain++) begin
