@@ -429,7 +429,9 @@ the hub's inputs idle. A full load takes 807 shift cycles, 32.3 us.
 
 MBIST runs March C- on all twelve macros in parallel on ``clk`` at
 133 MHz, in about 19.3 us (plan, section 7.2). ``rst_n`` must be high,
-because the core reset clears the MBIST controller.
+because a core reset clears the MBIST controller, which then starts
+March C- again when the reset ends if the MBIST bit is still set (plan,
+section 3.1).
 
 1. Load MBIST_CTRL (0b1000) and shift a 1 into its data register. The
    MBIST bit aborts any measurement in progress and clears ``CTRL.RUN``.

@@ -120,9 +120,9 @@ Bits     Field       Meaning
 ----------------
 
 Registers are 32 bits wide at word addresses. Reserved bits read 0 and
-ignore writes. An address outside the map completes with ``apb_pslverr``
-and no effect. No register has a read side effect, and every write can be
-repeated with the same outcome.
+ignore writes. An address outside the map, or with ``apb_paddr[1:0]`` not
+0, completes with ``apb_pslverr`` and no effect. No register has a read
+side effect, and every write can be repeated with the same outcome.
 
 =======  ==================  ======  ==========  ===========================================
 Offset   Name                Access  Reset       Contents
@@ -168,7 +168,8 @@ Bit    Name                  Set when
 4      ``FFT_OVERFLOW``      an FFT result saturates
 5      ``PEAKS_A_OVERFLOW``  ramp A has more than 64 peaks
 6      ``PEAKS_B_OVERFLOW``  ramp B has more than 64 peaks
-7      ``MBIST_ABORT``       MBIST start discards a measurement or targets
+7      ``MBIST_ABORT``       MBIST starts with ``OPEN`` or ``BUSY`` set, or
+                             discards a target
 16     ``BUSY``              (state) the FFT, CFAR or pairing holds the buffers
 17     ``OPEN``              (state) a measurement is being received
 =====  ====================  ======================================================
@@ -183,15 +184,23 @@ cycles after the change in the core.
 An access has the usual APB3 setup and access phases. ``apb_pready`` rises
 in the access phase after the request has crossed to ``clk``, been served
 and been acknowledged. Counted in ``pclk`` cycles from the first cycle with
-``apb_penable`` high to the cycle with ``apb_pready`` high, an access takes
-4 to 6 cycles in function, and a window access that meets an input-unit
-read takes at most one more. An access that follows another with
-``apb_psel`` held high between them can take one more cycle again, because
-the request line must return to zero first. An access whose setup phase
-falls while the core reset is visible completes with ``apb_pslverr`` in the
-first cycle with ``apb_penable`` high. A register write takes effect in the core
-before ``apb_pready`` rises, and a read returns the value of the core cycle
-in which it was served.
+``apb_penable`` high to the cycle with ``apb_pready`` high, both counted,
+a register access or window write takes 4 or 5 cycles and a window read 5
+or 6 cycles. These bounds hold at every phase of ``clk`` against ``pclk``
+and include a window access that meets an input-unit read. An access whose
+setup phase directly follows the previous access's ``apb_pready`` cycle
+(``apb_psel`` held high) can take up to two cycles more, and one that
+follows it after a single idle cycle up to one more, because the previous
+handshake must first return to zero.
+
+An access whose setup phase falls while the core reset is visible completes
+with ``apb_pslverr`` in the first cycle with ``apb_penable`` high. An access
+whose setup phase falls while ``presetn`` is still being synchronized waits
+with ``apb_pready`` low and starts at the fifth rising ``pclk`` edge after
+``presetn`` rises. It is then served, or completes with ``apb_pslverr`` if
+the core reset is visible. A register write takes effect in the core before
+``apb_pready`` rises, and a read returns the value of the core cycle in
+which it was served.
 
 4.4 Where requests meet
 -----------------------
@@ -219,8 +228,10 @@ Configuration write during a     takes effect from the next measurement
 measurement
 MBIST bit set during a           the measurement is aborted (plan, section 6.4)
 measurement
-MBIST bit and scan-mode bit      scan mode has priority: the MBIST controller is
-both set                         held idle
+MBIST bit and scan-mode bit      scan mode has priority and holds the MBIST
+both set                         controller idle. Clearing the scan-mode bit with
+                                 the MBIST bit still set aborts any measurement
+                                 and starts March C-
 TAP and APB                      independent; neither resource is shared
 ===============================  ==================================================
 

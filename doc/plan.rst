@@ -126,13 +126,20 @@ tester controls the reset.
 
 A core reset alone clears the sequencer, every datapath unit, the target
 list pointers, the output skid buffer (``tgt_valid`` falls), the register
-file and the MBIST controller. Macro contents are kept, the window included.
+file and the MBIST controller. With the MBIST bit still set, March C-
+starts again once the reset ends. Macro contents are kept, the window
+included. The TAP is not affected.
+
 The pclk side of the APB bridge sees the reset through a synchronizer
-within three ``pclk`` cycles. An access that it issued before then
-completes after the reset ends, with its own data. An access that starts
-while the reset is visible completes with ``apb_pslverr`` and no effect.
-The 6 pclk cycles of the minimum length make the reset visible to the pclk
-side in every phase. The TAP is not affected.
+within three ``pclk`` cycles. An access that the core served just before
+the reset acted can be completed by its acknowledge during the reset, and
+a register write so completed is then cleared by the reset. An access that
+the core had not yet served, or whose acknowledge the reset cut, is served
+after the reset ends, with its own data, and stands. A window write stands
+in every case, because the window keeps its contents. An access that
+starts while the reset is visible completes with ``apb_pslverr`` and no
+effect. The 6 pclk cycles of the minimum length make the reset visible to
+the pclk side in every phase.
 
 3.2 APB reset
 -------------
@@ -140,9 +147,9 @@ side in every phase. The TAP is not affected.
 ``presetn`` clears the pclk side of the bridge: ``apb_pready`` and ``irq``
 fall at once, and the request line falls. A request that was already with
 the clk side completes there with full effect, and the pclk side issues no
-new request until it sees the acknowledge low. An access whose setup phase
-falls while ``presetn`` is still being synchronized waits with
-``apb_pready`` low and is then served.
+new request until it sees the acknowledge low. The outcome of an access
+whose setup phase falls while ``presetn`` is still being synchronized is
+given in the interface specification (Mimetite-RSP interface, section 4.3).
 
 3.3 TAP reset
 -------------
@@ -217,7 +224,9 @@ on each component. If bit s of the working scale schedule is set, each
 result v becomes (v + 1) >>> 1. Every result is then saturated to 16 bits,
 and a saturation sets the sticky status bit ``FFT_OVERFLOW``. The reset
 schedule 0x1FF halves every stage, so the output is the transform divided
-by 512 and never saturates.
+by 512. No result then saturates while every windowed word has a magnitude
+sqrt(I^2 + Q^2) of at most 32,750, because a halved stage raises the
+largest magnitude by little more than one unit of rounding.
 
 Each butterfly unit processes one ramp and alternates between its two
 channel buffers stage by stage (ch0 stage 0, ch1 stage 0, ch0 stage 1 and
@@ -277,8 +286,8 @@ Two phase differences are formed from each pair with exact products::
 
 Each is a 34-bit complex value (re, im). It is normalized by the smallest
 shift s >= 0 for which re >>> s and im >>> s both lie in [-2^21, 2^21 - 1],
-giving (x, y). Angles are 16-bit binary angles, where 2^15 is pi and
-arithmetic wraps modulo 2^16. The vectoring CORDIC starts with
+giving (x, y). Angles are signed 16-bit binary angles, where 0x8000 is -pi
+and arithmetic wraps modulo 2^16. The vectoring CORDIC starts with
 (x, y, z) = (x, y, 0), or (-x, -y, 2^15) when x < 0, and then makes one
 micro-rotation per cycle for i = 0 to 15::
 
@@ -293,8 +302,9 @@ with T[i] = floor(atan(2^-i) * 2^15 / pi + 0.5). The final z is the angle,
 
 The half-bin position uses both peaks. With d = (b - a) mod 512 taken as
 -1, 0 or +1 (511 is -1), h = 2a + d, and hs = h for h < 512, h - 1024
-otherwise. With the working solver constants (signed 16 bits each) and
-saturation to signed 16 bits::
+otherwise. With the working solver constants and the angles ``phase_ab``
+and ``phase_ch``, all taken as signed 16-bit values, and saturation to
+signed 16 bits::
 
     range    = sat16((RANGE_BIN * hs + RANGE_PHASE * phase_ab) >>> 12)
     velocity = sat16((VELOCITY_BIN * hs + VELOCITY_PHASE * phase_ab) >>> 12)
@@ -376,43 +386,71 @@ about 150 cycles to the first pair.
 
 Pairing, CORDIC, solver and target output follow fixed cycle rules, so
 with ``tgt_ready`` held high each target word leaves in a cycle that the
-two peak lists alone decide. The table gives the rules, with cycle n the
-cycle of the event in the first column.
+two peak lists alone decide. Each pass takes the entries of both lists in
+list order, and an entry that the current pass has not yet taken is said
+to remain. The table gives the rules, with cycle n the cycle of the event
+in the first column.
 
-==================================  ==============================================
+==================================  ==================================================
 Event in cycle n                    Consequence
-==================================  ==============================================
-Pairing requests a list entry       the entry arrives in cycle n + 3 and can
-                                    be taken from the list's four-entry queue
-                                    from cycle n + 4; reads stop while four
-                                    entries are queued or in flight
-Search step                         pass 1 and pass 2 each take at most one A
-                                    or B entry per cycle from the queue heads
-Pair found while the found          the search stops until the found register
-register is still occupied          is free
+==================================  ==================================================
+Pairing starts                      pass 1 runs from cycle n + 1. Each list that
+                                    holds entries requests its last entry in cycle
+                                    n + 1, which is not queued
+Cycle of pass 1 or pass 2           each list requests its next entry of the pass,
+                                    from entry 0 on, in cycle n + 1 if fewer than
+                                    four of its entries are queued after the take of
+                                    cycle n or were requested in cycles n - 3 to n
+Pairing requests a list entry       the entry arrives in cycle n + 3 and is in the
+                                    list's four-entry queue from cycle n + 4
+Cycle of pass 1                     pass 1 ends if either list has no entry
+                                    remaining. Otherwise, once both lists have an
+                                    entry queued, the search takes the queue head
+                                    with the lower bin, or both heads as a pair
+                                    when their bins are equal
+Pass 1 ends                         the search has ended from cycle n + 1 if pass 1
+                                    paired every entry of A or of B. Otherwise
+                                    pass 2 starts in cycle n + 2, or two cycles
+                                    after the last entry requested in pass 1
+                                    arrives if that is later, with both queues
+                                    empty
+Cycle of pass 2                     pass 2 ends, and the search has ended from cycle
+                                    n + 1, if A has no entry remaining. Otherwise
+                                    the search waits until the A head and the A
+                                    entry after it are queued, as are the B head
+                                    and, if that lies one bin below the A head, the
+                                    B entry after it. It then takes the B head if
+                                    that lies more than one bin below the A head,
+                                    else the A head. No entry is waited for past
+                                    the end of its list, nor the B head when B has
+                                    none remaining
+Search step that forms a pair       the step waits until the cycle in which the
+while the found register holds one  found pair moves to the output register
 Found pair moves to the output      its four points are read in cycle n + 1,
 register                            and it is offered from cycle n + 5 once
                                     the next pair is found or the search has
                                     ended
-CORDIC starts a pair (issue step    one product step per cycle up to step 31;
-0, with the pair offered and the    step 16 waits while the rotator has not yet
+CORDIC starts a pair (issue step    one product step per cycle up to step 31.
+0, with the pair offered and the    Step 16 waits while the rotator has not yet
 previous z_ab in the rotator)       taken the previous pair's z_ch
-CORDIC issue step 23, the 24th      the CORDIC takes the offered pair; the found
-cycle of the pair's products        pair moves to the output register and a
-                                    stopped search takes its next step in
-                                    cycle n + 1
+CORDIC issue step 23, the 24th      the CORDIC takes the offered pair. The found
+cycle of the pair's products        pair moves to the output register, and a
+                                    stopped search takes its next step in cycle
+                                    n + 1
 Rotator loads z_ab or z_ch          16 micro-rotations, done in cycle n + 17
-==================================  ==============================================
+==================================  ==================================================
 
 With dense pairs the rotator sets the pace of 34 cycles per target and the
 hand-over step stays hidden. It shows when a stopped search has a long way
-to the next pair or to its end. In the scene ``handover`` three pairs at
-bins 100, 104 and 108 stop the search, which then walks 31 unpaired A peaks
-in both passes before it ends. The second target leaves 34 cycles after the
-first and the third 128 cycles after it. A hand-over in issue step 21 would
-move the third target to 126 cycles (bench run ``test=scenes``). The
-reference model carries these rules and gives the cycle of every target
-of each bench scene, counted from the first target of its measurement.
+to the next pair or to its end. In the scene ``handover`` ramp A holds
+peaks at bins 100, 104 and 108 and 31 more at bins 150 to 450, and ramp B
+holds peaks at bins 100, 104, 108 and 480. The three pairs stop the search,
+which then walks the 31 unpaired A peaks in pass 1 and all 34 in pass 2
+before it ends. The second target leaves 34 cycles after the first and the
+third 128 cycles after the first. A hand-over in issue step 21 would move
+the third target to 126 cycles (bench run ``test=scenes``). The reference
+model carries these rules and gives the cycle of every target of each bench
+scene, counted from the first target of its measurement.
 
 6. Errors, limits and mode changes
 ==================================
@@ -421,22 +459,27 @@ of each bench scene, counted from the first target of its measurement.
 ----------------
 
 Every dropped word adds one to the saturating 16-bit ``DROP_COUNT``, and
-its cause sets a sticky status bit.
+its cause sets a sticky status bit. A word that fits more than one row of
+the table takes the outcome of the first.
 
-===================================================  =========================
+===================================================  ==============================
 Word                                                 Outcome
-===================================================  =========================
+===================================================  ==============================
+any word while ``RUN`` is 0, or during MBIST         ignored, not counted
 arrives while the FFT, CFAR or pairing holds the     dropped, ``OVERRUN``
 buffers, or fewer than 4 cycles after the last
 accepted word
-``smp_tag[1]`` before 512 words of each ramp         partial measurement
-                                                     discarded,
-                                                     ``EARLY_START``; the word
-                                                     opens a new measurement
-beyond 512 in its ramp, or with no measurement       dropped, ``EXCESS``
-open
-any word while ``RUN`` is 0, or during MBIST         ignored, not counted
-===================================================  =========================
+``smp_tag[1]``                                       opens a new measurement.
+                                                     Discarding an open one sets
+                                                     ``EARLY_START``
+any other word beyond 512 in its ramp, or with no    dropped, ``EXCESS``
+measurement open
+===================================================  ==============================
+
+Neither the word that sets ``EARLY_START`` nor the words of the discarded
+measurement are added to ``DROP_COUNT``. Clearing ``RUN`` keeps a
+measurement being received open. Its words are ignored while ``RUN`` is 0,
+and it continues when ``RUN`` is set again.
 
 6.2 Working configuration
 -------------------------
@@ -463,12 +506,12 @@ read stop, every macro port is idle for at least one cycle before
 ``BIST_EN`` rises, the peak and target lists are emptied, and the targets
 that were in the target list are added to ``DISCARD_COUNT``. A target
 already in the output skid buffer stays presented until it is accepted.
-``STATUS.MBIST_ABORT`` is set if a measurement was open or a target was
-discarded. ``CTRL.RUN`` is cleared, because MBIST leaves test patterns in
-every memory and the window must be loaded again. Clearing the MBIST bit
-lowers ``BIST_EN`` after an idle cycle, and function resumes one idle cycle
-later. While MBIST runs, every APB window access completes with
-``apb_pslverr`` and no effect, and sample words are ignored.
+``STATUS.MBIST_ABORT`` is set if MBIST starts with ``STATUS.OPEN`` or
+``BUSY`` set, or discards a target. ``CTRL.RUN`` is cleared, because MBIST
+leaves test patterns in every memory and the window must be loaded again.
+Clearing the MBIST bit lowers ``BIST_EN`` after an idle cycle, and function
+resumes one idle cycle later. While MBIST runs, every APB window access
+completes with ``apb_pslverr`` and no effect, and sample words are ignored.
 
 7. Test
 =======
@@ -499,13 +542,11 @@ capture cycle. The capture constraints hold both by case analysis.
 An open gate makes its registers load in every ``clk`` cycle. For a CFAR
 detector this matters only between its start and its first cell, 6 cycles
 in which the window would otherwise stand still. A gated scan enable high
-in those cycles adds the cell values of that time to the reference sum, and
-both detectors take the same values, since they share the gated scan
-enable. A measurement whose ramps carry one signal therefore keeps equal
-peak lists and pairs only equal bins with the gated scan enable high
-across the detector start (bench run ``test=tap``). Outside a detector
-pass the window needs no care, because a start clears the sum and no cell
-from before it is used.
+in those cycles adds the cell values of that time to the reference sum,
+and both detectors take the same extra cells, since they share the gated
+scan enable (bench run ``test=tap``). Outside a detector pass the window
+needs no care, because a start clears the sum and no cell from before it
+is used.
 
 7.2 MBIST
 ---------
