@@ -165,6 +165,7 @@ module mimetite_rsp_tb;
   string case_name;
   int    errors;
   logic  clk_held;
+  logic  tck_held;
   real   clk_period_ns;
   real   clk_quarter_ns;
   real   pclk_offset_ns;
@@ -206,10 +207,11 @@ module mimetite_rsp_tb;
     end
   endtask
 
+  // A held tck stays low and resumes on its own grid
   task automatic run_tck();
     #(tck_offset_ns);
     forever begin
-      tck = 1'b1;
+      if (!tck_held) tck = 1'b1;
       #25.0;
       tck = 1'b0;
       #25.0;
@@ -660,6 +662,35 @@ module mimetite_rsp_tb;
     end
   end
 
+  // tdo gate edges. The constraints drop the setup check from the TAP state
+  // bit that gates tdo, which is sound only while the tdo flop holds 0
+  // wherever that bit changes: at the rising edge into Update-DR or
+  // Update-IR, and from the rising edge out of Capture-DR or Capture-IR to
+  // the next falling edge.
+  logic tdo_gate_opened;
+
+  always @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      tdo_gate_opened = 1'b0;
+    end else begin
+      if (judge && tms && tdo !== 1'b0
+          && (tap_state == TAP_EXIT1_DR || tap_state == TAP_EXIT2_DR
+              || tap_state == TAP_EXIT1_IR || tap_state == TAP_EXIT2_IR)) begin
+        fail($sformatf("tdo %b at the edge from %s into Update", tdo, tap_state.name()));
+      end
+      tdo_gate_opened = judge && (tap_state == TAP_CAPTURE_DR || tap_state == TAP_CAPTURE_IR);
+    end
+  end
+
+  always @(tdo) begin
+    if (judge && tdo_gate_opened && tdo !== 1'b0) fail("tdo rose after the edge out of Capture");
+  end
+
+  always @(negedge tck) begin
+    if (judge && tdo_gate_opened && tdo !== 1'b0) fail("tdo high at the falling edge after Capture");
+    tdo_gate_opened = 1'b0;
+  end
+
   task automatic tap_step(input logic mode, input logic data_in, output logic data_out);
     data_out = 1'b0;
     if (tap_abort > 0) return;
@@ -670,6 +701,19 @@ module mimetite_rsp_tb;
     @(posedge tck);
     data_out = tdo;
     #1.0;
+  endtask
+
+  // Parks tck low after its current or next falling edge. tap_step waits
+  // for a falling edge, so it is not called until tck_release, and the
+  // first rising edge after the release takes tms as it stands.
+  task automatic tck_hold();
+    tck_held = 1'b1;
+    if (tck) @(negedge tck);
+    #1.0;
+  endtask
+
+  task automatic tck_release();
+    tck_held = 1'b0;
   endtask
 
   task automatic tap_goto_idle();
@@ -683,6 +727,25 @@ module mimetite_rsp_tb;
 
     repeat (5) tap_step(1'b1, 1'b0, unused);
     tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_bypass_shift_dr();
+    logic unused;
+
+    tap_load_ir(IR_BYPASS);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  // From Shift-DR, five tck cycles with tms high reach Test-Logic-Reset at
+  // the fifth rising edge, and tck is parked after the fifth falling edge
+  task automatic tap_reset_by_tms_parked();
+    logic unused;
+
+    repeat (5) tap_step(1'b1, 1'b0, unused);
+    tck_hold();
+    if (tap_state != TAP_RESET) fail("reference TAP model not in Test-Logic-Reset");
   endtask
 
   task automatic tap_shift_ir(input logic [3:0] code, output logic [3:0] captured);
@@ -1500,6 +1563,72 @@ module mimetite_rsp_tb;
     if (aborted || error) fail($sformatf("window read refused after a %s", label));
   endtask
 
+  // The MBIST bit is set on the falling tck edge in Update-DR and trst_n
+  // falls half a clk period after the second clk edge that follows, well
+  // before the rising edge that leaves Update-DR. The controller has then
+  // seen the bit for two edges: enough to abort and clear RUN, too few to
+  // raise BIST_EN, so no macro is written and the window keeps its rows.
+  task automatic mbist_set_at_update_fall();
+    logic [7:0]  rows [4];
+    logic [15:0] values [4];
+    logic [31:0] control;
+    logic [31:0] status;
+    logic        unused;
+    realtime     update_fall;
+
+    rows   = '{8'd0, 8'd5, 8'd130, 8'd255};
+    values = '{16'h1234, 16'h5A5A, 16'hC3C3, 16'h0F0F};
+    foreach (rows[i]) begin
+      window_image[rows[i]] = values[i];
+      apb_write(REG_WINDOW + {2'b00, rows[i], 2'b00}, {16'h0, values[i]});
+    end
+    apb_write(REG_CTRL, 32'h1);
+
+    tap_load_ir(IR_MBIST_CTRL);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b1, unused);
+    tap_step(1'b1, 1'b0, unused);
+    @(negedge tck);
+    update_fall = $realtime;
+    repeat (2) @(posedge clk);
+    #(clk_period_ns / 2.0);
+    if ($realtime - update_fall > 20.0) fail("trst_n too close to the rising edge that leaves Update-DR");
+    pulse_tap_reset();
+    tap_goto_idle();
+    clk_wait(8);
+
+    apb_read(REG_CTRL, control);
+    if (control !== 32'h0) fail($sformatf("CTRL %08h after a request set at the falling edge in Update-DR", control));
+    apb_expect(REG_STATUS, 32'h0);
+    foreach (rows[i]) apb_expect(REG_WINDOW + {2'b00, rows[i], 2'b00}, {16'h0, values[i]});
+    mbist_read_status(status);
+    if (status !== 32'h0) fail($sformatf("MBIST_STAT %08h after a request of two clk edges", status));
+  endtask
+
+  // MBIST stopped by five tck cycles with tms high, with tck parked once
+  // Test-Logic-Reset is reached
+  task automatic mbist_stopped_by_tms();
+    logic [31:0] data;
+    logic        error;
+    int          cycles;
+    logic        aborted;
+
+    pulse_tap_reset();
+    mbist_set(1'b1);
+    clk_wait(40);
+    apb_expect_error(1'b0, REG_WINDOW + 12'h014, 32'h0);
+
+    tap_bypass_shift_dr();
+    tap_reset_by_tms_parked();
+    clk_wait(40);
+    apb_transfer(1'b0, REG_WINDOW + 12'h014, 32'h0, data, error, cycles, aborted);
+    if (aborted || error) fail("window read refused after Test-Logic-Reset by tms, tck parked");
+    tck_release();
+    mbist_withdrawn("Test-Logic-Reset by tms");
+  endtask
+
   task automatic test_mbist();
     logic [31:0] status;
     logic [31:0] data;
@@ -1507,6 +1636,10 @@ module mimetite_rsp_tb;
     logic [63:0] presented;
     int          drained;
     int          base_meas;
+
+    // Bit changes on falling tck edges
+    mbist_set_at_update_fall();
+    mbist_stopped_by_tms();
 
     // Requests cut short by trst_n, from before the core sees them to past the start
     tap_goto_idle();
@@ -2055,6 +2188,64 @@ module mimetite_rsp_tb;
   // tap
   // --------------------------------------------------------------------------
 
+  task automatic expect_tdo_low(input real span_ns, input string label);
+    repeat (int'(span_ns / 5.0)) begin
+      if (tdo !== 1'b0) begin
+        fail($sformatf("tdo %b %s", tdo, label));
+        return;
+      end
+      #5.0;
+    end
+  endtask
+
+  // trst_n with tck stopped just after tdo took the first IDCODE bit
+  task automatic tap_reset_tck_stopped();
+    logic unused;
+
+    tap_load_ir(IR_IDCODE);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tck_hold();
+    if (tdo !== IDCODE_VALUE[0]) fail($sformatf("tdo %b on the first IDCODE bit", tdo));
+
+    trst_n = 1'b0;
+    #0.1;
+    expect_tdo_low(TRST_LOW_NS, "with trst_n low and tck stopped");
+    trst_n = 1'b1;
+    expect_tdo_low(100.0, "after trst_n with tck stopped");
+    tck_release();
+  endtask
+
+  // Scan mode cleared by five tck cycles with tms high, clk held and
+  // scan_en high. On a netlist the chains of the tck and pclk domains shift
+  // meanwhile, the TAP's shift registers among them, so BYPASS is loaded
+  // and Shift-DR reached first, outputs are not judged, and every domain
+  // is reset after.
+  task automatic scan_mode_stopped_by_tms();
+    logic previous;
+
+    pulse_tap_reset();
+    tap_set_bit(IR_SCAN_MODE, 1'b1, previous);
+    tap_set_bit(IR_SCAN_MODE, 1'b1, previous);
+    if (previous !== 1'b1) fail("scan-mode bit not set");
+    tap_bypass_shift_dr();
+
+    clk_hold();
+    judge   = 1'b0;
+    scan_in = 8'hA5;
+    scan_en = 1'b1;
+    tap_reset_by_tms_parked();
+    #100.0;
+    if (scan_out !== 8'h00) fail($sformatf("scan_out %02h after Test-Logic-Reset by tms, tck parked", scan_out));
+
+    scan_en = 1'b0;
+    scan_in = 8'h00;
+    tck_release();
+    clk_held = 1'b0;
+    power_up();
+  endtask
+
   task automatic test_tap();
     logic [31:0] data;
     logic [3:0]  captured;
@@ -2152,6 +2343,10 @@ module mimetite_rsp_tb;
     tap_expect_idcode("IDCODE after Test-Logic-Reset");
     tap_set_bit(IR_SCAN_MODE, 1'b0, previous);
     if (previous !== 1'b0) fail("scan-mode bit kept through Test-Logic-Reset");
+
+    // Resets with tck stopped
+    scan_mode_stopped_by_tms();
+    tap_reset_tck_stopped();
 
     // Scan mode set and cleared leaves function intact
     load_case("workload");
@@ -2251,6 +2446,7 @@ module mimetite_rsp_tb;
     judge          = 1'b0;
     clk            = 1'b0;
     clk_held       = 1'b0;
+    tck_held       = 1'b0;
     clk_count      = 0;
     sink_collect   = 0;
     last_word_cycle = 0;
