@@ -306,11 +306,16 @@ VIEWS        = $(BUILD)/views
 VIEW_STAGE   = $(if $(wildcard $(BUILD)/eco.gds),eco,final)
 VIEW_SDC     = flow/sdc/mimetite_rsp_func.sdc
 VIEW_WORK    = $(VIEWS)/work
-VIEW_INPUTS  = $(BUILD)/$(VIEW_STAGE).odb $(BUILD)/$(VIEW_STAGE).gds $(MODE_SDCS) \
+VIEW_INPUTS  = $(BUILD)/$(VIEW_STAGE).odb $(BUILD)/$(VIEW_STAGE).gds $(MODE_SDCS) $(SHIFT_SDCS) \
                flow/scripts/timing_view.tcl flow/scripts/sdc_view.tcl flow/scripts/model_margin.py \
                flow/scripts/netlist_view.tcl flow/scripts/abstract.py \
                tests/views/read_flat.tcl tests/views/read_model.tcl tests/views/worst_paths.tcl
 VIEW_PYTHON  = openroad -no_splash -threads $(NUM_CORES) -python -exit
+
+# The shift mode is signed off with its SDC and the scan enable exception,
+# which the views read as one file
+SHIFT_SDCS    = flow/sdc/mimetite_rsp_shift.sdc flow/sdc/mimetite_rsp_shift_enable.sdc
+view_mode_sdc = $(if $(filter shift,$(1)),$(VIEW_WORK)/mimetite_rsp_shift.sdc,flow/sdc/mimetite_rsp_$(1).sdc)
 
 .PHONY: views views-check views-check-selftest check-pin-order check-pin-order-selftest
 
@@ -325,7 +330,7 @@ view_sdc = $$(sdc=$(VIEWS)/mimetite_rsp_$(1)_$(2).sdc; [ -f $$sdc ] || sdc=$(VIE
 # register it names for a budget is nearest the mean at each of them.
 define sdc_view
 	DB=$(BUILD)/$(VIEW_STAGE).odb CORNERS="slow typ fast" PARASITICS=$(BUILD)/$(VIEW_STAGE) \
-	  SDC=flow/sdc/mimetite_rsp_$(1).sdc OUT=$(VIEWS)/mimetite_rsp_$(1).sdc \
+	  SDC=$(call view_mode_sdc,$(1)) OUT=$(VIEWS)/mimetite_rsp_$(1).sdc \
 	  $(REPORT) -log $(VIEW_WORK)/sdc_$(1).log flow/scripts/sdc_view.tcl
 
 endef
@@ -354,6 +359,7 @@ endef
 $(VIEWS)/mimetite_rsp.lef: $(BUILD)/views.hash
 	rm -rf $(VIEW_WORK)
 	mkdir -p $(VIEWS) $(VIEW_WORK)
+	cat $(SHIFT_SDCS) > $(VIEW_WORK)/mimetite_rsp_shift.sdc
 	for corner in slow typ fast; do cp $(BUILD)/$(VIEW_STAGE)_$$corner.spef $(VIEWS)/mimetite_rsp_$$corner.spef; done
 	DB=$(BUILD)/$(VIEW_STAGE).odb OUT=$(VIEWS)/mimetite_rsp $(REPORT) -log $(VIEWS)/netlist.log flow/scripts/netlist_view.tcl
 	$(foreach mode,func mbist shift capture,$(call sdc_view,$(mode)))
@@ -441,7 +447,7 @@ MODEL_LIMIT_PS = 10
 # $(1) corner, $(2) its libraries, $(3) mode, $(4) folder, $(5) hand-off SDC
 define read_flat
 	LEF_FILES="$(VIEW_TECH_LEF) $(VIEW_LEFS)" LIB_FILES="$(2)" NETLIST=$(VIEWS)/mimetite_rsp.v \
-	  SPEF=$(VIEWS)/mimetite_rsp_$(1).spef SDC=flow/sdc/mimetite_rsp_$(3).sdc MODE=$(3) CORNER=$(1) \
+	  SPEF=$(VIEWS)/mimetite_rsp_$(1).spef SDC=$(call view_mode_sdc,$(3)) MODE=$(3) CORNER=$(1) \
 	  FIGURES=$(4)/signoff_$(3)_$(1).tcl $(REPORT) -log $(4)/signoff_$(3)_$(1).log tests/views/read_flat.tcl \
 	  > /dev/null 2>&1 || echo signoff_$(3)_$(1) >> $(4)/failed
 	LIB_FILES="$(2)" NETLIST=$(VIEWS)/mimetite_rsp.v SPEF=$(VIEWS)/mimetite_rsp_$(1).spef \

@@ -73,7 +73,8 @@ check-scan:
 # The check must fail on a copy of the netlist in which two neighbours of
 # chain 0 have their scan inputs swapped, and on a copy in which the first
 # lockup latch of chain 0 is a buffer. The zero-delay shift passes without
-# the latch, so only the lockup check can catch it.
+# the latch, so only the lockup check can catch it. It must also fail when
+# scan_en falls with tck running, as the protocol forbids.
 check-scan-selftest:
 	@mkdir -p $(CHECKS_DIR)
 	status=0; \
@@ -92,3 +93,11 @@ check-scan-selftest:
 	grep -q '^FAIL chain 0 lockups: .* without a lockup latch' $(CHECKS_DIR)/scan_selftest_lockup.log || \
 	  { echo "FAIL check_scan did not report the missing lockup latch"; exit 1; }
 	@echo "PASS check_scan failed on the missing lockup latch"
+	status=0; \
+	python3 tests/scan/check_scan.py --netlist $(NETLIST) --chains $(CHAINS) \
+	  --work $(CHECKS_DIR)/scan_selftest_protocol --no-dead-cycle > $(CHECKS_DIR)/scan_selftest_protocol.log 2>&1 || status=$$?; \
+	cat $(CHECKS_DIR)/scan_selftest_protocol.log; \
+	if [ $$status -eq 0 ]; then echo "FAIL check_scan passed scan_en changed with tck running"; exit 1; fi
+	grep -q '^FAIL scan enable protocol: tck fell within 40 ns' $(CHECKS_DIR)/scan_selftest_protocol.log || \
+	  { echo "FAIL check_scan did not report the scan_en change with tck running"; exit 1; }
+	@echo "PASS check_scan failed on the scan_en change with tck running"

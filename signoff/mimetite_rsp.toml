@@ -37,7 +37,7 @@ sdc  = ["flow/sdc/mimetite_rsp_mbist.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["flow/sdc/mimetite_rsp_shift.sdc"]
+sdc  = ["flow/sdc/mimetite_rsp_shift.sdc", "flow/sdc/mimetite_rsp_shift_enable.sdc"]
 
 [[mode]]
 name = "capture"

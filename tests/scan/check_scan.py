@@ -412,6 +412,8 @@ def main():
     parser.add_argument("--work", required=True, type=Path)
     parser.add_argument("--swap", action="store_true",
                         help="swap the scan inputs of two flops of chain 0 in a copy of the netlist")
+    parser.add_argument("--no-dead-cycle", action="store_true",
+                        help="change scan_en with tck running, as the protocol forbids")
     parser.add_argument("--drop-lockup", action="store_true",
                         help="replace the first lockup latch of chain 0 by a buffer in a copy of the netlist")
     arguments = parser.parse_args()
@@ -550,7 +552,8 @@ def main():
     cycles = max(chain["length"] for chain in chains.values()) + EXTRA_SHIFTS
     log = work / "scan.log"
     try:
-        run = subprocess.run([str(binary), f"+shift_cycles={cycles}"], capture_output=True,
+        plusargs = [f"+shift_cycles={cycles}"] + (["+no_dead_cycle"] if arguments.no_dead_cycle else [])
+        run = subprocess.run([str(binary)] + plusargs, capture_output=True,
                              text=True, timeout=1200, cwd=work)
     except subprocess.TimeoutExpired:
         tally.result(False, "simulation: time-out after 1200 s")
@@ -559,6 +562,15 @@ def main():
     for line in run.stdout.splitlines():
         if line.startswith("FAIL "):
             tally.result(False, f"simulation: {line[5:]}")
+
+    protocol = re.search(r"^PROTOCOL (\d+)$", run.stdout, re.M)
+    if protocol is None:
+        tally.result(False, "scan enable protocol: no PROTOCOL line from the simulation")
+    elif int(protocol.group(1)):
+        tally.result(False, f"scan enable protocol: tck fell within 40 ns of a scan_en change "
+                            f"{protocol.group(1)} times")
+    else:
+        tally.result(True, "scan enable protocol: tck never fell within 40 ns of a scan_en change")
 
     patterns = {}
     for chain, kind, values in re.findall(r"^CHAIN (\d+) (IN|OUT|UNLOAD) ([01]+)$", run.stdout, re.M):

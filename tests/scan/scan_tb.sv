@@ -116,6 +116,24 @@ module scan_tb;
   endtask
 
   // ==========================================================================
+  // Scan enable protocol
+  // ==========================================================================
+
+  // The shift constraints give the falling-edge tdo flop a second cycle to
+  // take scan_en, so tck must not fall within 40 ns of a scan_en change
+  realtime scan_en_changed = -1000.0;
+  int      protocol_errors = 0;
+
+  always @(posedge scan_en or negedge scan_en) scan_en_changed = $realtime;
+
+  always @(negedge tck) begin
+    if ($realtime - scan_en_changed < 40.0) begin
+      $display("FAIL protocol: tck fell %0.1f ns after scan_en changed", $realtime - scan_en_changed);
+      protocol_errors++;
+    end
+  end
+
+  // ==========================================================================
   // Shift
   // ==========================================================================
 
@@ -190,12 +208,25 @@ module scan_tb;
     scan_en = 1'b1;
     shift(cycles, 1'b1);
 
-    // One capture pulse on clk alone, resets held high by the protocol
-    scan_en = 1'b0;
-    low_phase();
-    pclk_enable = 1'b0;
-    tck_enable  = 1'b0;
-    force_point();
+    // All clocks stop for the cycle in which scan_en falls, then one
+    // capture pulse on clk alone, resets held high by the protocol
+    if (!$test$plusargs("no_dead_cycle")) begin
+      low_phase();
+      clk_enable  = 1'b0;
+      pclk_enable = 1'b0;
+      tck_enable  = 1'b0;
+      force_point();
+      scan_en = 1'b0;
+      low_phase();
+      clk_enable = 1'b1;
+      force_point();
+    end else begin
+      scan_en = 1'b0;
+      low_phase();
+      pclk_enable = 1'b0;
+      tck_enable  = 1'b0;
+      force_point();
+    end
 
     // Unload, from the cycle of the capture edge
     scan_en = 1'b1;
@@ -213,6 +244,7 @@ module scan_tb;
       $display("CHAIN %0d OUT %s", chain, bits(shift_out[chain], cycles));
       $display("CHAIN %0d UNLOAD %s", chain, bits(unload[chain], cycles));
     end
+    $display("PROTOCOL %0d", protocol_errors);
     $display("DONE");
     $finish;
   end
