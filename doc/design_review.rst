@@ -224,3 +224,40 @@ DR-55  Every move of a gate during feeding and     minor     Only the nets that 
        (1.4 s a move); the tree stage took 73                 are recomputed
        minutes in run 26
 =====  ==========================================  ========  ==============================================  =========================================
+
+Release 1.3 was then checked against the requirements, the interface
+specification and IEEE 1149.1 at the block's ports, and its constraints
+and checks against the requirements. The findings are listed below.
+
+=====  ==========================================  ========  ==============================================  =========================================
+ID     Failing case                                Severity  Fix                                             Cover
+=====  ==========================================  ========  ==============================================  =========================================
+DR-56  The TAP loaded its instruction register     serious   The instruction register and both bits change   bench runs test=mbist and test=tap, run
+       and both test bits on the rising edge that            on the falling edge in Update-IR, Update-DR     32
+       leaves Update-IR or Update-DR, and cleared            and Test-Logic-Reset, and their reset is
+       them only at the rising edge after                    released by a rising-edge stage of trst_n
+       entering Test-Logic-Reset, so five tck
+       cycles with tms high from Shift-DR, tck
+       then parked, left MBIST or scan mode on,
+       and MBIST started 25 ns late
+DR-57  tdo came from the falling-edge flop alone,  moderate  tdo is gated by a TAP state bit that trst_n     bench run test=tap, check-reset
+       which has no reset, so after trst_n with              resets and that changes only where the flop     (tdo_idle), run 32
+       tck stopped it kept its last value,                   holds 0. Every SDC drops the setup check from
+       unknown at power-up                                   that bit to tdo
+DR-58  Every mode held scan_en by case analysis,   moderate  The shift constraints leave scan_en free, so    sign-off slack, shift mode, run 32
+       so its tree to 6,456 scan enables and                 sign-off times it with its 18 ns budget at 25
+       every clock gate test enable was bounded              MHz
+       only by the flow's constraints
+DR-59  The scan protocol and simulation forced     moderate  Protocol and simulation force every scan input  check-scan, run 32
+       scan_in in the low phase, outside the                 0 to 18 ns after the rising edge, so chain 0
+       window of 0 to 18 ns after the rising edge            of 807 flops takes 806 shift cycles
+       that the shift constraints time, and chain
+       0's length in shift cycles depended on the
+       force time
+DR-60  The CI floorplan check printed utilization  minor     The placed design is held to 45 to 55% (plan,   check-floorplan and its self-test in CI
+       and passed any figure                                 section 8.1)
+DR-61  The Liberty models are written with the     minor     The integration notes state that the models     none needed
+       function constraints, so they carry no arc            serve function mode and that shift is timed
+       from scan_en or to scan_out, which the                with the netlist and SPEF
+       integration notes did not say
+=====  ==========================================  ========  ==============================================  =========================================

@@ -313,9 +313,11 @@ Ports                            Clock         Input (ns)    Output (ns)   Modes
 In shift the hub's ports keep their budgets against the 40 ns clocks.
 ``tdo`` changes on the falling edge of ``tck``, and its budget counts from
 that edge. ``scan_in[0]`` feeds the TAP's falling-edge ``tdo`` flop at the
-head of chain 0, so it is timed against ``tck``. Outside shift ``scan_en``
-is held at 0 by case analysis, the scan inputs are idle behind the gated
-scan enable, and ``scan_out`` is held at 0.
+head of chain 0, so it is timed against ``tck``. In shift ``scan_en`` is
+timed to the scan enable of every scan flop and the test enable of every
+clock gate, which covers its change between shift and capture. In the
+other modes ``scan_en`` is held at 0 by case analysis, the scan inputs are
+idle behind the gated scan enable, and ``scan_out`` is held at 0.
 
 The resets have bounds instead of budgets. ``rst_n`` reaches its
 synchronizer within 7.5 ns and ``presetn`` within 20 ns in function and
@@ -358,8 +360,9 @@ BYPASS       0b1111  1      bypass, also selected by all other codes
 The block has eight scan chains of 807 flops, 6,456 in all.
 Synthesis keeps every register of the RTL as its own flop, 6,490 in
 run 30, so the chains hold 30 flops more than in release 1.2. The TAP
-state machine, its instruction register and the scan-mode and MBIST bits
-are kept out of the chains. Chain 0 begins at the TAP's falling-edge
+state machine, the stage that releases its falling-edge registers from
+``trst_n``, its instruction register and the scan-mode and MBIST bits are
+kept out of the chains. Chain 0 begins at the TAP's falling-edge
 ``tdo`` flop and crosses from ``tck`` to ``pclk`` to ``clk``. A lockup
 latch (``sg13g2_dllrq_1``) stands at each change of clock:
 ``scan_lockup_0_1``, open while ``tck`` is low, after the TAP's data
@@ -399,12 +402,24 @@ the shift source.
 2. Load SCAN_MODE (0b1010) into the instruction register, shift a 1 into
    its data register, and end in Run-Test/Idle. Update-DR sets the
    scan-mode bit.
-3. Shift with ``scan_en`` high. ``clk``, ``pclk`` and ``tck`` run from one
-   40 ns source with their rising edges together. ``scan_in`` changes in
-   the low phase, and ``scan_out`` is read before the rising edge.
-4. Capture with ``scan_en`` low, then shift again to unload.
+3. Stop all three clocks for one cycle and raise ``scan_en`` in it. Then
+   shift with ``scan_en`` high. ``clk``, ``pclk`` and ``tck`` run from one
+   40 ns source with their rising edges together. ``scan_in`` and
+   ``scan_en`` change from 0 to 18 ns after a rising edge (``tms`` and
+   ``tdi`` up to 25 ns), which is the window that the shift constraints
+   time, and ``scan_out`` is valid from 22 ns after a rising edge until
+   the next one.
+4. Stop all three clocks for one cycle and lower ``scan_en`` in it. Give
+   the capture pulse on ``clk`` with ``pclk`` and ``tck`` stopped, raise
+   ``scan_en`` after it, restart ``pclk`` and ``tck`` in the low phase of
+   that cycle, and shift again to unload. ``tck`` must not fall within
+   40 ns of a change of ``scan_en``, because the falling-edge ``tdo`` flop
+   at the head of chain 0 is timed to take it one cycle later.
 
-The table gives what the tester holds through shift and capture.
+A bit forced in that window passes the falling-edge ``tdo`` flop at the
+head of chain 0 within its cycle, so chain 0 takes one shift cycle less
+than it has flops. The table gives what the tester holds through shift
+and capture.
 
 ===========  ===============  ===============  =============================================
 Signal       Shift            Capture          Why
@@ -508,12 +523,18 @@ the largest difference is 2.8 ps, at the fast corner.
 
 Each corner has two Liberty models, a late one for setup and an early one
 for hold, since one Liberty arc holds a single delay for both. The models
-are written without the 5% derate of the flat sign-off. Each port's
-constraints and output delays are therefore moved by the optimism that the
-model showed against the flat timing of the same corner, so that no port
-path through a model is more optimistic than the layout. The read-back
-compares every port of each corner again and fails at 10 ps of optimism.
-Its table, ``model_vs_flat.txt``, gives each port's slack in both.
+are written with the function constraints and serve function mode only.
+Those hold ``scan_en`` and the scan-mode bit at 0, so the models carry no
+arc from ``scan_en`` and none to ``scan_out[7:0]``, whose values are then
+constant. Shift,
+capture and MBIST are timed at the chip level with the netlist, the SPEF
+and the mode's SDC. The models are written without the 5% derate of the
+flat sign-off. Each port's constraints and output delays are therefore
+moved by the optimism that the model showed against the flat timing of
+the same corner, so that no port path through a model is more optimistic
+than the layout. The read-back compares every port that the function
+constraints time at each corner and fails at 10 ps of optimism. Its
+table, ``model_vs_flat.txt``, gives each such port's slack in both.
 
 7.2 Sign-off figures
 --------------------

@@ -155,9 +155,13 @@ given in the interface specification (Mimetite-RSP interface, section 4.3).
 -------------
 
 ``trst_n`` resets the TAP controller to Test-Logic-Reset, the instruction
-register to IDCODE, and the scan-mode and MBIST bits to 0, with no
-synchronizer. The TAP follows ``tms`` from the first rising edge of ``tck``
-after ``trst_n`` rises. ``trst_n`` must be driven low at chip power-up,
+register to IDCODE, and the scan-mode and MBIST bits to 0 at once, with no
+clock, and ``tdo`` is 0 from then on. The TAP follows ``tms`` from the first
+rising edge of ``tck`` after ``trst_n`` rises. The instruction register and
+the two bits change on falling ``tck`` edges (in Update-IR, Update-DR and
+Test-Logic-Reset), so their reset is released by a stage that ``trst_n``
+clears and the next rising edge sets, half a period ahead of the falling
+edge at which ``trst_n`` itself may rise. ``trst_n`` must be driven low at chip power-up,
 because the test-mode bits live in the TAP. Clearing the MBIST bit stops a
 running MBIST as in section 6.4.
 
@@ -525,8 +529,8 @@ at most 1%, in placement order. A lockup latch (``sg13g2_dllrq_1``) is
 inserted wherever a chain changes clock domain. The stages of a
 synchronizer are stitched as one unit, so that a first stage feeds only its
 own second stage, and no chain ends on a first stage. Falling-edge flops
-head their chains. The TAP state machine, instruction register and the
-scan-mode and MBIST bits are kept out of the chains.
+head their chains. The TAP state machine, its reset stage, the instruction
+register and the scan-mode and MBIST bits are kept out of the chains.
 
 The scan enable is gated inside the block by the scan-mode bit. Each
 ``scan_out`` is the chain's last flop ANDed with the gated scan enable, so
@@ -581,6 +585,14 @@ of 3.51 mm2 and a height of 1,551 um, a ratio of 1.46. The flow uses that
 height from run 09 on. The extra height goes to the south strip, because
 the rows and bands are placed from the north edge. The outline is fixed at
 RTL freeze from the measured cell area.
+
+Two checks hold the design to the 52% target. The layout check accepts
+47 to 57% on the routed layout, so the cell area may miss the estimate by
+a fifth either way before the outline must be sized again. The clock
+tree, the repairs after placement and the hold buffers add about 2 points
+(run 32: 50.4% placed, RUN32_FINAL% after the ECO), so the floorplan check
+in CI holds the placed design to 50% with the same 5 points either way,
+45 to 55%.
 
 8.2 Macro placement
 -------------------

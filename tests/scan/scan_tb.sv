@@ -204,8 +204,18 @@ module scan_tb;
     set_scan_mode();
     repeat (2) force_point();
 
-    // Load
+    // Load, after a cycle with every clock stopped in which scan_en rises
+    low_phase();
+    clk_enable  = 1'b0;
+    pclk_enable = 1'b0;
+    tck_enable  = 1'b0;
+    force_point();
     scan_en = 1'b1;
+    low_phase();
+    clk_enable  = 1'b1;
+    pclk_enable = 1'b1;
+    tck_enable  = 1'b1;
+    force_point();
     shift(cycles, 1'b1);
 
     // All clocks stop for the cycle in which scan_en falls, then one
