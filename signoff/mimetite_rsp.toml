@@ -134,6 +134,12 @@ to     = ["u_apb_bridge.u_reset_sync_pclk.stage1", "u_apb_bridge.u_reset_sync_pc
 modes  = ["func", "mbist"]
 reason = "APB reset, asserted at once and released through two pclk stages"
 
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "presetn"]
+modes  = ["shift"]
+reason = "in scan mode both resets bypass their synchronizers and reach their registers directly, and the scan protocol holds them high through shift and capture, so neither changes while the clocks run"
+
 # In scan mode both reset synchronizers are bypassed. The test protocol
 # holds rst_n and presetn inactive through capture, and the capture
 # constraints set them by case analysis, so they form no crossing there.
