@@ -81,6 +81,22 @@ proc every {text} {
   return $line
 }
 
+# A ? in a name pattern matches a bus bracket in OpenROAD but not in plain
+# sta, so such a pattern is written out as the names it matches here
+proc named_objects {text} {
+  foreach {whole command pattern} [regexp -all -inline {\[(get_cells|get_pins)\s+\{([^{}]*\?[^{}]*)\}\]} $text] {
+    set names {}
+    foreach object [$command $pattern] {
+      lappend names [get_full_name $object]
+    }
+    if {![llength $names]} {
+      error "[file tail $::env(SDC)]: $pattern matches nothing"
+    }
+    set text [string map [list $whole "\[$command {[join $names]}\]"] $text]
+  }
+  return $text
+}
+
 proc arrival_call {text} {
   regexp {\m(at_mean_arrival|mean_clock_arrival)\M} $text
 }
@@ -127,7 +143,7 @@ foreach item $items {
     if {[string first "\$" [regsub -all {\{[^{}]*\}} $written ""]] >= 0} {
       error "[file tail $::env(SDC)]: a value that can't be resolved: $text"
     }
-    dict set line $corner $written
+    dict set line $corner [named_objects $written]
   }
   lappend lines $line
 }
