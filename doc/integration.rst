@@ -11,17 +11,15 @@ clocked by the hub at 133 MHz (``clk``) and 50 MHz (``pclk``) and by the
 test pads at 20 MHz (``tck``). The ports and registers are given in the
 interface specification, and the processing in the plan.
 
-Every figure in this document comes from run 31, whose ECO database is the
-layout of release 1.3 and the one the views are written from. Run 31's
-stages up to the final extraction are those of run 30, one build from an
-empty build folder; run 31 reran the ECO stage and the sign-off on a copy
-of that build with one change to the ECO script (section 7.2). The
+Every figure in this document comes from run 32, whose ECO database is the
+layout of release 1.4 and the one the views are written from. Run 32 is
+one build from an empty build folder through the ECO stage, followed by
+the sign-off and the own checks on the same build (section 7.2). The
 floorplan, outline, signal pins and supply straps are those of release
-1.2 (run 23). Release 1.3 adds clock gating and a smaller clock tree,
-which bring the FFT-phase power from 99.8 to 66.9 mW. The block is not
-signed off: ``signoff run --release`` on run 31's build leaves one check
-open, the testbench's mutant score, which the released testbench cannot
-raise (section 7.2); every other check passes. Figures that rest on the SRAM macros as black boxes
+1.2 (run 23), and the clock gating and tree of release 1.3. The block is
+not signed off: the testbench's mutant score stays under its bar, and
+the release run of the sign-off tool was not made on run 32 (section
+7.2). Figures that rest on the SRAM macros as black boxes
 are marked *(black box)*, and those that rest on typical-only data are
 marked *(typical only)*. The typical-only data are the power, taken at the
 typical corner alone, and the parasitics, because the kit's extraction
@@ -34,7 +32,7 @@ rules are nominal and the slow and fast corners scale their capacitance by
 2.1 Outline
 -----------
 
-The table gives the outline as the run 31 database holds it, with the
+The table gives the outline as the run 32 database holds it, with the
 origin at the lower-left corner of the die.
 
 =====================  ==========================================
@@ -49,14 +47,14 @@ TopMetal2, TopVia2     none drawn
 Cell utilization       52.7% of the core
 =====================  ==========================================
 
-TopMetal2 over the block belongs to the chip. The merged GDS of run 31
+TopMetal2 over the block belongs to the chip. The merged GDS of run 32
 holds no shape on TopMetal2 or TopVia2.
 
 2.2 Signal pins
 ---------------
 
 Signal pins lie on two edges only. The north and east edges carry no pin.
-The table gives their layers and positions in the run 31 database, where n
+The table gives their layers and positions in the run 32 database, where n
 counts the pins of an edge from 1 and each position is a pin's centre.
 
 =====  =====  ======  ===============  ==============================
@@ -107,7 +105,7 @@ the scan pins.
 ---------------
 
 The block's supply pins ``VDD`` and ``VSS`` are its vertical TopMetal1
-straps. The table gives them as the run 31 database holds them.
+straps. The table gives them as the run 32 database holds them.
 
 =====================  ==================================================
 Item                   Value
@@ -151,7 +149,7 @@ themselves. Lines must be 5.0 um apart wherever one of them is wider than
 -----------------
 
 Static drop from the supply at the cells must stay within 2% per rail at
-1.25 times the FFT-phase power. The FFT-phase power of run 31 is 66.9 mW,
+1.25 times the FFT-phase power. The FFT-phase power of run 32 is 66.6 mW,
 about 56 mA per rail at 1.2 V *(typical only)*. It is taken at the typical
 corner from the workload run between the figures ``fft_start_ns`` and
 ``fft_end_ns`` (63,064 to 97,624 ns), with activity from a simulation
@@ -163,18 +161,18 @@ supply to the taps. The table gives the shares.
 
 ====  =================  =================  =================  =================
 Rail  Block, FFT phase   Block, 1.25 x      Left to the chip,  Worst point in
-      (run 31)           (scaled)           1.25 x             the block (um)
+      (run 32)           (scaled)           1.25 x             the block (um)
 ====  =================  =================  =================  =================
-VDD   0.315%, 3.78 mV    0.393%, 4.72 mV    1.607%, 19.28 mV   858.8, 1,277.4
-VSS   0.305%, 3.66 mV    0.381%, 4.58 mV    1.619%, 19.42 mV   829.4, 1,281.1
+VDD   0.314%, 3.76 mV    0.392%, 4.70 mV    1.608%, 19.30 mV   864.0, 1,278.1
+VSS   0.313%, 3.75 mV    0.391%, 4.69 mV    1.609%, 19.31 mV   876.4, 1,281.1
 ====  =================  =================  =================  =================
 
 At 1.25 times the FFT-phase power the block draws about 70 mA per rail.
 The specification's limit for the block alone is 1.6% at the FFT-phase
 power, which is the whole 2% at 1.25 times it. The shares above are
-therefore those of the run 31 layout, and a later layout must be measured
+therefore those of the run 32 layout, and a later layout must be measured
 again. Release 1.2's layout (run 23) drew 99.8 mW and dropped 0.596% on
-VDD and 0.428% on VSS, with its worst points in the south-east; run 31's
+VDD and 0.428% on VSS, with its worst points in the south-east; run 32's
 worst points lie in band A, among the clock tree's cells beside the FFT
 butterflies.
 
@@ -230,8 +228,8 @@ on each clock, which must cover the jitter of the chip's clocks, and with
 The port budgets of section 5 count from the mean clock arrival at the
 block's registers, midway between early and late, so the chip balances the
 hub's clocks against these means. The table gives the means from the
-sign-off of run 31 and, at slow and fast, the spread of the late arrivals
-(with the 5% derate) from the project's layout check of run 31, both on
+sign-off of run 32 and, at slow and fast, the spread of the late arrivals
+(with the 5% derate) from the project's layout check of run 32, both on
 the extracted parasitics *(typical only)*. The last column gives the
 number of registers on port paths and how far they lie from the mean at
 most. The typical corner has no layout-check figures.
@@ -240,16 +238,17 @@ most. The typical corner has no layout-check figures.
 Clock   Mean, slow, typ, fast  Late, slow      Late, fast      Skew, slow and  Port registers
         (ns)                   (ns)            (ns)            fast (ns)       at slow (ns)
 ======  =====================  ==============  ==============  ==============  ==============
-clk     2.693, 1.666, 1.097    2.513 to 3.113  0.985 to 1.233  0.599, 0.248    204, 0.235
-pclk    0.552, 0.343, 0.229    0.567 to 0.601  0.233 to 0.243  0.034, 0.010    60, 0.020
-tck     0.851, 0.527, 0.346    0.873 to 0.964  0.344 to 0.379  0.091, 0.035    34, 0.061
+clk     2.679, 1.658, 1.090    2.483 to 3.025  0.982 to 1.201  0.542, 0.218    204, 0.159
+pclk    0.557, 0.346, 0.230    0.574 to 0.601  0.233 to 0.244  0.027, 0.010    60, 0.016
+tck     0.666, 0.412, 0.268    0.686 to 0.747  0.263 to 0.289  0.061, 0.026    17, 0.016
 ======  =====================  ==============  ==============  ==============  ==============
 
 The ``clk`` skew is within the project's limit of 0.75 ns at both
-corners, and every macro clock leads its pin registers by 0.616 to 0.796
-ns at slow (band 0.5 to 1.0 ns). Against release 1.2 the ``clk`` mean
-arrival at slow is 0.015 ns later (2.678 ns in run 23): the chip's clock
-balance must take the new means.
+corners, and every macro clock leads its pin registers by 0.611 to 0.819
+ns at slow (band 0.5 to 1.0 ns). Against release 1.3 the ``clk`` mean
+arrival at slow is 0.014 ns earlier (2.693 ns in run 31) and the ``tck``
+mean 0.185 ns earlier (0.851 ns): the chip's clock balance must take the
+new means.
 
 4.3 Resets
 ----------
@@ -272,8 +271,9 @@ Reset        Minimum  Clock     Applied alone
 ``presetn``  80 ns    ``pclk``  Clears the pclk side of the APB bridge, and ``apb_pready`` and
                                 ``irq`` fall at once. A request already with the core
                                 completes there, and the core is not reset.
-``trst_n``   200 ns   none      Resets the TAP to Test-Logic-Reset, selects IDCODE and clears
-                                the scan-mode and MBIST bits, which stops a running MBIST.
+``trst_n``   200 ns   none      Resets the TAP to Test-Logic-Reset, selects IDCODE, clears
+                                the scan-mode and MBIST bits, which stops a running MBIST,
+                                and holds ``tdo`` at 0, all with ``tck`` stopped.
                                 The TAP follows ``tms`` from the first rising ``tck`` edge
                                 after release.
 ===========  =======  ========  ==============================================================
@@ -312,7 +312,9 @@ Ports                            Clock         Input (ns)    Output (ns)   Modes
 
 In shift the hub's ports keep their budgets against the 40 ns clocks.
 ``tdo`` changes on the falling edge of ``tck``, and its budget counts from
-that edge. ``scan_in[0]`` feeds the TAP's falling-edge ``tdo`` flop at the
+that edge. A TAP state bit holds ``tdo`` at 0 from ``trst_n`` on, and it
+changes only at rising edges where the falling-edge flop already holds 0,
+so every mode drops the setup check from that bit to ``tdo``. ``scan_in[0]`` feeds the TAP's falling-edge ``tdo`` flop at the
 head of chain 0, so it is timed against ``tck``. In shift ``scan_en`` is
 timed to the scan enable of every scan flop and the test enable of every
 clock gate, which covers its change between shift and capture. In the
@@ -368,7 +370,7 @@ latch (``sg13g2_dllrq_1``) stands at each change of clock:
 ``scan_lockup_0_1``, open while ``tck`` is low, after the TAP's data
 register, and ``scan_lockup_0_2``, open while ``pclk`` is low, after the
 APB bridge. The other chains hold ``clk`` flops only. The table gives the
-chains of run 31 with the west-edge positions of ``scan_in[i]`` and
+chains of run 32 with the west-edge positions of ``scan_in[i]`` and
 ``scan_out[i]`` for chain i.
 
 =====  ==================  ===================  =====  ===========================  =======
@@ -435,9 +437,10 @@ Clocks       one 40 ns        capture pulse    The capture constraints time ``cl
              phase                             50 ns.
 ===========  ===============  ===============  =============================================
 
-Run 31's scan check loaded and unloaded all eight chains on the ECO netlist
-with one capture pulse on ``clk`` alone, ``pclk`` and ``tck`` stopped, and
-the hub's inputs idle. A full load takes 807 shift cycles, 32.3 us.
+Run 32's scan check loaded and unloaded all eight chains on the ECO netlist
+by this protocol, with one capture pulse on ``clk`` alone and the hub's
+inputs idle. Chain 0 returned the pattern after 806 shift cycles and
+chains 1 to 7 after 807. A full load takes 807 shift cycles, 32.3 us.
 
 6.4 MBIST
 ---------
@@ -464,7 +467,7 @@ fail vector (bits 13:2), and the index of the first failing macro
 of the plan (section 11.2): 0 to 7 are the buffer banks from
 ``u_mem_ch0a_even`` to ``u_mem_ch1b_odd``, 8 the window, 9 and 10 peak
 lists A and B, and 11 the target list. The table gives the status read by
-run 31's MBIST check on the ECO netlist, with the kit's behavioural macro
+run 32's MBIST check on the ECO netlist, with the kit's behavioural macro
 models and faults forced into them.
 
 ==========================  ============  =====================================
@@ -518,17 +521,23 @@ together, and one file serves all three. Should a later layout give a
 mode a value that differs per corner, that mode gets one file per corner,
 ``mimetite_rsp_{mode}_{corner}.sdc``, and the header of each file says so.
 The read-back holds the worst slack at each port, setup and hold, in every
-mode and corner to within 5 ps of the signed-off constraints. In run 31
-the largest difference is 2.8 ps, at the fast corner.
+mode and corner to within 5 ps of the signed-off constraints. In run 32
+the largest difference is 0.7 ps, at the fast corner. The shift mode is
+signed off with two files, the mode SDC and the scan enable's exception
+of section 6.3, and its hand-off file holds both.
 
 Each corner has two Liberty models, a late one for setup and an early one
 for hold, since one Liberty arc holds a single delay for both. The models
 are written with the function constraints and serve function mode only.
 Those hold ``scan_en`` and the scan-mode bit at 0, so the models carry no
 arc from ``scan_en`` and none to ``scan_out[7:0]``, whose values are then
-constant. Shift,
-capture and MBIST are timed at the chip level with the netlist, the SPEF
-and the mode's SDC. The models are written without the 5% derate of the
+constant. Shift, capture and MBIST are timed at the chip level with the
+netlist, the SPEF and the mode's SDC. A Liberty arc cannot carry the
+constraints' setup exception from the TAP state bit that gates ``tdo``
+(section 5), so the models' ``tdo`` setup arc is 25.3 ns pessimistic and
+reads -2.52 ns at slow. A chip that times the block with the models must
+drop the setup check from the rising ``tck`` edge to ``tdo`` in the same
+way. The models are written without the 5% derate of the
 flat sign-off. Each port's constraints and output delays are therefore
 moved by the optimism that the model showed against the flat timing of
 the same corner, so that no port path through a model is more optimistic
@@ -539,36 +548,37 @@ table, ``model_vs_flat.txt``, gives each such port's slack in both.
 7.2 Sign-off figures
 --------------------
 
-The table gives run 31's sign-off figures for the layout that the views
+The table gives run 32's sign-off figures for the layout that the views
 come from, with the basis of each. Setup, hold, slew, capacitance and
-fanout are met in all modes and corners. The rtl check proves run 31's
-ECO netlist equal to the RTL at all 101 outputs, 6,627 registers and
-3,388 macro inputs. The sign-off run of run 31's ``make signoff`` failed
-the record check, whose file still held release 1.2's figures, and left
-the mutants check open. Run 30, the build from an empty folder that run
-31 continues, had also failed one capacitance item by 0.2 fF, which run
-31's ECO removed. ``signoff run --record`` then renewed the record from
-run 31's build, and ``signoff run --release`` on the same build ended
-``SIGNOFF FAIL`` on the mutants check alone, with 29 checks passed.
+fanout are met in all modes and corners. The rtl check proves run 32's
+ECO netlist equal to the RTL at all 101 outputs, 6,631 registers and
+3,388 macro inputs. The sign-off run of run 32's ``make signoff`` passed
+27 checks, left the mutants check open, and failed the record check,
+whose file still held release 1.3's figures, and the crossings check,
+which found the resets' crossings in shift unlisted. The entry that lists
+them passes the crossings check on the same build, and ``signoff run
+--record`` renewed the record from it. ``signoff run --release`` was not
+run on run 32's build.
 
 ==============================  ====================================  ===============
-Figure                          Run 31                                Basis
+Figure                          Run 32                                Basis
 ==============================  ====================================  ===============
 DRC                             0 markers of 862 rules, density       *black box*
                                 not checked
 LVS                             pass                                  *black box*
 Antenna                         0 nets
-Setup, slow, all modes          +0.045 ns (func, mbist, capture),     *typical only*
-                                +0.629 ns (shift)
-Hold, all corners and modes     +0.027 ns at fast                     *typical only*
-Slew and capacitance            none over; worst at slow 0.4725 ns    *typical only*
+Setup, slow, all modes          +0.162 ns (func, mbist, capture),     *typical only*
+                                +0.950 ns (shift)
+``scan_en`` in shift, slow      +2.313 ns                             *typical only*
+Hold, all corners and modes     +0.030 ns at fast                     *typical only*
+Slew and capacitance            none over; worst at slow 0.522 ns     *typical only*
                                 of 0.5952 and 55.6 fF of 64 fF
-Clock-pin slew at typ           121 ps against 150 ps                 *typical only*
-``clk`` skew (project)          0.599 ns at slow, 0.248 ns at fast    *typical only*
+Clock-pin slew at typ           124 ps against 150 ps                 *typical only*
+``clk`` skew (project)          0.542 ns at slow, 0.218 ns at fast    *typical only*
 Macro clock lead, slow          12 of 12 within 0.5 to 1.0 ns         *typical only*
 (project)
-Power in the FFT phase          66.9 mW (goal 75 mW)                  *typical only*
-Static IR drop                  VDD 0.315%, VSS 0.305%                *typical only*
+Power in the FFT phase          66.6 mW (goal 75 mW)                  *typical only*
+Static IR drop                  VDD 0.314%, VSS 0.313%                *typical only*
 Mutants caught (testbench)      25 of 30 against 26, open
 ==============================  ====================================  ===============
 

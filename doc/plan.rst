@@ -590,7 +590,7 @@ Two checks hold the design to the 52% target. The layout check accepts
 47 to 57% on the routed layout, so the cell area may miss the estimate by
 a fifth either way before the outline must be sized again. The clock
 tree, the repairs after placement and the hold buffers add about 2 points
-(run 32: 50.4% placed, RUN32_FINAL% after the ECO), so the floorplan check
+(run 32: 50.4% placed, 52.0% after the ECO), so the floorplan check
 in CI holds the placed design to 50% with the same 5 points either way,
 45 to 55%.
 

@@ -8,7 +8,7 @@ solves range, radial velocity and azimuth for up to 64 targets per
 measurement. It is implemented flat in IHP SG13G2 at 133 MHz with twelve
 SRAM macros, eight scan chains and March C- MBIST under an IEEE 1149.1 TAP.
 
-![Routed block after the ECO stage, run 31](runs/31_routed.png)
+![Routed block after the ECO stage, run 32](runs/32_routed.png)
 
 The specification is in `doc/`: the plan (`doc/plan.rst`), the ports and
 registers (`doc/interface.rst`), the design review table
@@ -16,105 +16,96 @@ registers (`doc/interface.rst`), the design review table
 (`doc/integration.rst`). `runs/` holds the table of runs and a record of
 each run that decided something.
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is tag `release-1.3`, which lands run 31 (`runs/31_release.rst`)
-and hands off its ECO layout. It brings the FFT-phase power from release
-1.2's 99.8 mW to 66.9 mW, under the specification's goal of 75 mW, by
-clock gating (plan, section 13) and a clock tree of buf_4 and buf_8
-stages in place of buf_16.
+Release 1.4 is tag `release-1.4`, which lands run 32 (`runs/32_release.rst`)
+and hands off its ECO layout. It changes the TAP, the shift-mode
+constraints, the scan protocol and the checks against release 1.3:
 
-How it was built: run 30 is one `make signoff` from an empty build folder
-on a fresh clone at commit 1598869, with 8 threads. Its sign-off run
-failed one capacitance item by 0.2 fF, which the ECO script had not
-treated (commit 3e3b484 fixes that). Run 31 is `make signoff` at commit
-3e3b484 on a copy of run 30's build folder: the content stamps of every
-stage up to the final extraction were unchanged, so it reran the ECO,
-the sign-off run and the own checks only. Release 1.3 is therefore not
-one `make signoff` from an empty folder at a single commit. Its stages
-up to the final extraction come from run 30, which was built from an
-empty folder, and trial run 29 gave the same ECO reports as run 30, so
-the flow repeats exactly at a fixed commit. `make views pictures pin-nets` ran on run 31's build at
-3e3b484, and the commits after it change no flow input.
+- The TAP's instruction register and its MBIST and scan-mode bits change
+  on the falling `tck` edge in Update-IR and Update-DR, as IEEE 1149.1
+  has it, and are cleared on the falling edge in Test-Logic-Reset, so
+  five `tck` cycles with `tms` high clear them with `tck` parked after
+  the fifth falling edge. `trst_n` resets them at once through a stage
+  that releases them at a rising edge (DR-56).
+- `tdo` is 0 from the moment `trst_n` acts, with `tck` stopped, and is
+  known in the four-state reset simulation (DR-57).
+- Sign-off times `scan_en` in the shift mode to every scan flop and clock
+  gate with its 18 ns budget. The falling-edge `tdo` flop at the head of
+  chain 0 takes it over two cycles, which the scan protocol's stopped
+  clocks allow and the scan simulation asserts (DR-58).
+- The scan protocol, the shift constraints and the scan simulation share
+  one force window, 0 to 18 ns after the rising edge. Chain 0 of 807
+  flops then takes 806 shift cycles (DR-59).
+- CI's floorplan check fails outside 45 to 55% utilization on the placed
+  design (DR-60).
+- The integration notes state that the Liberty models serve function
+  mode only and that shift is timed with the netlist and SPEF (DR-61).
 
-The design is **not signed off**. On run 31's build, `signoff run
---release` ends `SIGNOFF FAIL` with 29 checks passed and one failed,
-mutants, whose pending row counts as a failure in a release run
-(`runs/31_signoff_release.txt`). Every other check passes or has
-nothing to judge, and the project's own checks of floorplan, reset,
-MBIST, scan and layout pass. The mutants check fails with the testbench
-as released in 1.2, which this release does not change: it catches 25 of
-the 30 mutants drawn from the gated RTL against a bar of 26. The five
-survivors are argued in `runs/rtl_freeze.rst` (section 5), the check
-stands on `signoff/pending`, and a test that observes the clock gates is
-the first item of the testbench's next change.
+How it was built: run 32 is `make eco` from an empty build folder on this
+machine at commit 7cff3d1, with 8 threads on cores 0 to 7, followed by
+`make signoff` at commit f52d6dc on the same build. The content stamps of
+every stage up to the ECO were unchanged between the two commits, so
+`make signoff` ran the sign-off and the own checks. The later commits
+change the shift mode's second SDC, its crossing entry, the view writer,
+the documents and the records, and no stage input.
+`make views pictures pin-nets`, `make tree-report`, `make power-tables`
+and `make power-phases` ran on run 32's build. No ECO script or metal
+change lies outside the flow: the ECO stage is part of `make` and ran on
+this layout.
 
-| Figure, FFT phase at typ | Goal | Release 1.2, run 23 (23654a9) | Release 1.3, run 31 (3e3b484) |
-|---|---|---|---|
-| Power (`signoff` power) | 75 mW at most | 99.8 mW | 66.9 mW |
-| Sequential | | 36.0 mW | 24.2 mW |
-| Clock network | | 33.5 mW | 12.7 mW |
-| Macros | | 17.6 mW | 17.6 mW |
-| Combinational | | 12.7 mW | 12.5 mW |
+The design is **not signed off**. The sign-off run of run 32's
+`make signoff` passed 27 checks, left mutants open on `signoff/pending`,
+and failed crossings and record. The crossings of the resets in shift,
+which scan mode passes around their synchronizers, had no entry; the
+entry added after it passes (`signoff run --only crossings`, 18 of 18),
+and `signoff run --record` renewed `runs/signoff.csv` from run 32.
+`signoff run --release` was not run on run 32's build: its DRC took 65
+minutes in the sign-off run, more than the session had left. The mutants
+check catches 25 of the 30 mutants drawn from the RTL against a bar of
+26, with the same five survivors as release 1.3, argued in
+`runs/rtl_freeze.rst` (section 5); a release run counts that pending row
+as a failure.
 
-The saving by item, estimated from the tables of runs 23, 24 and 26
-(`runs/26_power_trials.rst`, section 2): the smaller tree buffers about
-16 mW, the gates about 17 mW, 12 of it in the gated units' flops and the
-rest in their idle leaf trees.
-
-Release 1.3 changes the following against release 1.2:
-
-- Every register bank that cannot change in a phase is behind a clock
-  gate fed from an enable register loaded a cycle ahead (plan, section
-  13); 4,472 of 6,357 clk flops are gated in run 26's synthesis, whose
-  RTL release 1.3 keeps.
-- The tree is built of buf_4 leaves and buf_4 or buf_8 stages; each gate
-  is copied into every zone that holds any of its registers, fed from the
-  trunk stage that brings its registers nearest the ungated ones, and
-  padded where it stays early; each macro clock goes through a feed
-  buffer at its tree net's driver (DR-52 to DR-55). The tree stage takes
-  33 minutes (73 in trial run 26).
-- The ECO treats every cell output above 97% of its capacitance limit.
-- `make power-tables`, `make power-phases` and `make tree-report` give
-  the power by group, unit and cell, the power in each phase of the
-  workload, and the clock tree's cells and capacitance.
-
-Release 1.2 (tag `release-1.2`, commit 23654a9, run 23) was signed off
-with `SIGNOFF PASS`; release 1.1 (tag `release-1.1`) was run 21's and
-release 1.0 (tag `release-1.0`) run 20's.
+Release 1.3 (tag `release-1.3`, commit 50f09c8, run 31) brought the
+FFT-phase power to 66.9 mW by clock gating and a tree of buf_4 and buf_8
+stages. Release 1.2 (tag `release-1.2`, commit 23654a9, run 23) was
+signed off with `SIGNOFF PASS`; release 1.1 (tag `release-1.1`) was run
+21's and release 1.0 (tag `release-1.0`) run 20's.
 
 ## Targets and results
 
 The table gives each target of the specification against the figure of
-run 31 at release 1.3.
+run 32 at release 1.4.
 
 | Target | Limit | Measured | Measured by |
 |---|---|---|---|
 | Latency, last sample to last target (U = 2) | 8,108 cycles | 7,415 cycles | bench `test=workload` |
-| Cells without buffers and ties | 33,000 planned, 66,000 ceiling | 39,144 on the ECO layout (49,251 mapped at synthesis) | `signoff` size |
+| Cells without buffers and ties | 33,000 planned, 66,000 ceiling | 39,244 on the ECO layout (49,250 mapped at synthesis) | `signoff` size |
 | Bench runs on RTL and the ECO netlist | all pass | 10 of 10; gate simulation 20 of 20 | `signoff` bench, gatesim |
 | Line and branch coverage | 90% each | 99.5%, 98.5% | `signoff` coverage |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | **25 of 30** (open, on `signoff/pending`), 20 of 20 | `signoff` mutants |
-| Equivalence with synthesis, crossings | proved, every crossing listed | pass (6,478 registers), 15 of 15 items | `signoff` equiv, crossings |
-| RTL against the final netlist | proved | pass (6,627 registers, 101 outputs, 3,388 macro inputs) | `signoff` rtl |
-| Setup, slow corner, every mode | 0 ns | +0.045 ns (func, mbist, capture), +0.629 ns (shift) | `signoff` slack |
-| Hold, every corner and mode | 0 ns | +0.027 ns at fast | `signoff` slack |
-| Slew and capacitance | Liberty limits | none over at any corner, worst 0.4725 of 0.5952 ns and 55.6 of 64 fF at slow | `signoff` electrical |
+| Equivalence with synthesis, crossings | proved, every crossing listed | pass (6,467 registers); crossings 16 of 17 items in run 32's sign-off run, 18 of 18 with the shift entry added after it | `signoff` equiv, crossings |
+| RTL against the final netlist | proved | pass (6,631 registers, 101 outputs, 3,388 macro inputs) | `signoff` rtl |
+| Setup, slow corner, every mode | 0 ns | +0.162 ns (func, mbist, capture), +0.950 ns (shift) | `signoff` slack |
+| Hold, every corner and mode | 0 ns | +0.030 ns at fast | `signoff` slack |
+| `scan_en` in shift, to every scan flop, clock gate and `scan_out` | 18 ns budget at 25 MHz | +2.313 ns at slow, +3.217 ns at fast (to `scan_out[5]` and `scan_out[0]`); the `tdo` flop's scan enable over two cycles | `signoff` slack, shift mode |
+| Slew and capacitance | Liberty limits | none over at any corner, worst 0.522 of 0.5952 ns and 55.6 of 64 fF at slow | `signoff` electrical |
 | Macro output load (own target) | 90% of a limit | 86.9% (55.6 fF), slew far below 1.0 ns | `signoff` electrical, ECO report |
-| Clock-pin slew at typ | 150 ps | 121 ps | `signoff` clocks |
-| clk skew (own check) | 0.75 ns | 0.599 ns at slow, 0.248 ns at fast | `check-layout` |
-| Macro clock lead at slow (own check) | 0.5 to 1.0 ns | 12 of 12, 0.616 to 0.796 ns | `check-layout` |
-| Clock nets across a macro (own check) | none | none of 1,760 | `check-layout` |
-| Hold buffers | under 8% of cell area | 0.45% | `check-layout` |
-| Outline and utilization | 3,590,000 um2 at most, 52% | 3,588,242 um2, 52.0% | `signoff` size, `check-layout` |
-| Global-route overflow | 0 | 0 | run 30 global route |
+| Clock-pin slew at typ | 150 ps | 124 ps | `signoff` clocks |
+| clk skew (own check) | 0.75 ns | 0.542 ns at slow, 0.218 ns at fast | `check-layout` |
+| Macro clock lead at slow (own check) | 0.5 to 1.0 ns | 12 of 12, 0.611 to 0.819 ns | `check-layout` |
+| Clock nets across a macro (own check) | none | none of 1,747 | `check-layout` |
+| Hold buffers | under 8% of cell area | 0.43% | `check-layout` |
+| Outline and utilization | 3,590,000 um2 at most, 52% | 3,588,242 um2, 52.0% (50.4% placed, band 45 to 55% in CI) | `signoff` size, `check-layout`, `check-floorplan` |
+| Global-route overflow | 0 | 0 | run 32 global route |
 | DRC, LVS | clean | 0 markers of 862 rules, LVS pass | `signoff` drc, lvs |
 | Antenna | clean | 0 nets | `signoff` antenna |
-| Static IR drop at the FFT-phase power | 1.6% per rail | VDD 0.315%, VSS 0.305% | `signoff` ir |
-| Power in the FFT phase of the workload, typ | 75 mW (goal since release 1.2) | 66.9 mW | `signoff` power, goals |
-| Scan chains | 8 within 1% | 807 flops each, shift passes on the ECO netlist | `check-scan` |
+| Static IR drop at the FFT-phase power | 1.6% per rail | VDD 0.314%, VSS 0.313% | `signoff` ir |
+| Power in the FFT phase of the workload, typ | 75 mW (goal since release 1.2) | 66.6 mW | `signoff` power, goals |
+| Scan chains | 8 within 1% | 807 flops each, shift passes on the ECO netlist (chain 0 in 806 cycles) | `check-scan` |
 | MBIST through the TAP on the ECO netlist | pass, report a fault | pass, faults found with macro and address | `check-mbist` |
-| Hand-off SDC and Liberty against flat timing | 5 ps, 10 ps of optimism | 2.8 ps, 0.1 ps | `make views-check` |
+| Hand-off SDC and Liberty against flat timing | 5 ps, 10 ps of optimism | 0.7 ps, 0.1 ps | `make views-check` |
 
 ## Building and testing
 
@@ -137,22 +128,28 @@ flow, the sign-off and every own check (`check-floorplan`,
 `check-reset`, `check-mbist`, `check-scan`, `check-layout` and
 `rtl-synthesis`); each own check has a `-selftest` target that shows it
 failing on a bad input. A whole run from an empty build folder took
-2 h 18 min on 8 threads in run 30, as the table shows by stage.
+2 h 18 min on 8 threads in run 30. Run 32 took 2 h 48 min to the ECO
+layout and 4 h 6 min with the sign-off, on 8 threads beside other jobs
+on the remaining cores, as the table shows by stage.
 
-| Stage | Minutes |
-|---|---|
-| Synthesis | 1.2 |
-| Floorplan | 0.3 |
-| Placement | 8.1 |
-| Clock tree | 33.0 |
-| Global route | 8.7 |
-| Detailed route | 22.0 |
-| Final stage and extraction | 3.1 |
-| ECO, three rounds | 22.8 |
-| Sign-off run (its DRC, beside the other checks, ends last) | 32.7 |
-| Own checks | 6.5 |
+| Stage | Run 30, minutes | Run 32, minutes |
+|---|---|---|
+| Synthesis | 1.2 | 2.1 |
+| Floorplan | 0.3 | 0.7 |
+| Placement | 8.1 | 11.9 |
+| Clock tree | 33.0 | 48.9 |
+| Global route | 8.7 | 11.2 |
+| Detailed route | 22.0 | 51.4 |
+| Final stage and extraction | 3.1 | 4.3 |
+| ECO, three rounds | 22.8 | 37.6 |
+| Sign-off run (its DRC, beside the other checks, ends last) | 32.7 | 66.0 |
+| Own checks | 6.5 | 10.5 |
 
-`make views pictures pin-nets` took a further 16 minutes on 6 threads in run 31.
+Run 32's detailed route took 22 minutes for its first pass and then three
+antenna repair rounds (140, 16 and 1 violations), and its sign-off DRC took
+65 minutes, against 32.7 for the whole of run 30's sign-off run. `make
+views pictures pin-nets` took a further 31 minutes on 6 threads in run
+32, beside the sign-off run.
 
 ## Hand-off views
 
@@ -171,13 +168,18 @@ takes it (`make views-check`, report `read_back.rpt`):
 | Model against flat timing, per port | `model_vs_flat.txt` |
 | Pin table, checked against the hub order | `mimetite_rsp_pins.csv` |
 
-The read-back holds each SDC's port slacks within 5 ps of the signed-off
-constraints and each model within 10 ps of optimism against the flat
-netlist with its parasitics, and `make views-check-selftest` shows both
+The Liberty models are written with the function constraints and serve
+function mode only: they carry no arc from `scan_en` and none to
+`scan_out`, and their `tdo` setup arc keeps the TAP state bit's
+rising-edge path that the constraints drop, which makes it 25 ns
+pessimistic. Shift, capture and MBIST are timed with the netlist, the
+SPEF and the mode's SDC. The read-back holds each SDC's port slacks
+within 5 ps of the signed-off constraints and each model within 10 ps of
+optimism against the flat netlist with its parasitics, and `make views-check-selftest` shows both
 comparisons failing on altered views. `make pictures` draws the routed
 layout and the units, and `make pin-nets` reports each macro's pin
 register nets. No view is committed. `doc/integration.rst` describes each
-one, and `runs/31_release.rst` gives the read-back of run 31.
+one, and `runs/32_release.rst` gives the read-back of run 32.
 
 ## Power
 
