@@ -133,6 +133,22 @@ module scan_tb;
     end
   end
 
+  // Every clock stops for one cycle, in which scan_en changes, and clk, or
+  // every clock, runs again from the next rising edge
+  task automatic change_enable(input logic value, input logic restart_all);
+    low_phase();
+    clk_enable  = 1'b0;
+    pclk_enable = 1'b0;
+    tck_enable  = 1'b0;
+    force_point();
+    scan_en = value;
+    low_phase();
+    clk_enable  = 1'b1;
+    pclk_enable = restart_all;
+    tck_enable  = restart_all;
+    force_point();
+  endtask
+
   // ==========================================================================
   // Shift
   // ==========================================================================
@@ -205,31 +221,13 @@ module scan_tb;
     repeat (2) force_point();
 
     // Load, after a cycle with every clock stopped in which scan_en rises
-    low_phase();
-    clk_enable  = 1'b0;
-    pclk_enable = 1'b0;
-    tck_enable  = 1'b0;
-    force_point();
-    scan_en = 1'b1;
-    low_phase();
-    clk_enable  = 1'b1;
-    pclk_enable = 1'b1;
-    tck_enable  = 1'b1;
-    force_point();
+    change_enable(1'b1, 1'b1);
     shift(cycles, 1'b1);
 
     // All clocks stop for the cycle in which scan_en falls, then one
     // capture pulse on clk alone, resets held high by the protocol
     if (!$test$plusargs("no_dead_cycle")) begin
-      low_phase();
-      clk_enable  = 1'b0;
-      pclk_enable = 1'b0;
-      tck_enable  = 1'b0;
-      force_point();
-      scan_en = 1'b0;
-      low_phase();
-      clk_enable = 1'b1;
-      force_point();
+      change_enable(1'b0, 1'b0);
     end else begin
       scan_en = 1'b0;
       low_phase();
