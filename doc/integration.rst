@@ -181,19 +181,19 @@ butterflies.
 
 The block's supply current follows the phases of a measurement. The table
 gives the power and the current at 1.2 V of each phase of the workload
-for the run 31 layout *(typical only)*, from ``make power-phases`` with
+for the run 32 layout *(typical only)*, from ``make power-phases`` with
 the typ extraction. The workload sends a sample word every 4 cycles
 (30 ns). At the specification's timing of one word a microsecond the
 block draws close to the pause current for most of the acquisition, and
-one measurement of 1,124 us takes 28.3 uJ, 25.1 mW on average.
+one measurement of 1,124 us takes 28.0 uJ, 25.0 mW on average.
 
 =============================  ========  ========  ========
 Phase                          Length    Power     Current
 =============================  ========  ========  ========
 Acquisition                    30.75 us  30.7 mW   25.6 mA
-FFT                            34.56 us  66.7 mW   55.6 mA
-Back end, to the last target   20.99 us  39.9 mW   33.2 mA
-Pause, block idle              0.83 us   23.3 mW   19.4 mA
+FFT                            34.56 us  66.4 mW   55.3 mA
+Back end, to the last target   20.99 us  39.7 mW   33.0 mA
+Pause, block idle              0.83 us   23.1 mW   19.3 mA
 =============================  ========  ========  ========
 
 The FFT phase sets the IR-drop budget of section 3.3. Release 1.2's

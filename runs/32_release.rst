@@ -164,7 +164,22 @@ Sequential, clock, macros,         24.2, 12.7, 17.6,     24.0, 12.4, 17.6,
 combinational (mW)                 12.5                  12.6
 =================================  ====================  ====================
 
-POWERPHASES
+``make power-phases`` on run 32's ECO layout with its typ extraction
+(``runs/32_power_phases.txt``) gives each phase of the workload:
+
+==========================  ========  ==========  ==========
+Phase                       Length    Run 31      Run 32
+==========================  ========  ==========  ==========
+Acquisition                 30.75 us  30.7 mW     30.7 mW
+FFT                         34.56 us  66.7 mW     66.4 mW
+Back end, to the last       20.99 us  39.9 mW     39.7 mW
+target
+Pause                       0.83 us   23.3 mW     23.1 mW
+==========================  ========  ==========  ==========
+
+At the specification's timing one measurement takes 28.0 uJ on run 32's
+layout (25.0 mW on average; run 31: 28.3 uJ). The script's FFT window
+reads 66.4 mW, 0.35% under the sign-off's 66.6 mW.
 
 5. Own checks and views
 =======================

@@ -2,16 +2,17 @@ name,figure,value
 mimetite_rsp,bench_fft_end_ns,97624
 mimetite_rsp,bench_fft_start_ns,63064
 mimetite_rsp,bench_latency_cycles,7415
-mimetite_rsp,cell_area_um2,870732
+mimetite_rsp,cell_area_um2,871618
 mimetite_rsp,core_area_um2,3.5023e+06
 mimetite_rsp,die_area_um2,3.58824e+06
-mimetite_rsp,excepted_endpoints,3654
-mimetite_rsp,exceptions,47
-mimetite_rsp,hold_slack_ns,0.027441
+mimetite_rsp,excepted_endpoints,3652
+mimetite_rsp,exceptions,52
+mimetite_rsp,hold_slack_ns,0.029603
 mimetite_rsp,max_delays_ns,67.5
+mimetite_rsp,multicycles,3
 mimetite_rsp,period_ns,7.5
-mimetite_rsp,power_mw,66.9243
-mimetite_rsp,setup_slack_ns,0.045103
-mimetite_rsp,synth_cells,49251
-mimetite_rsp,timed_endpoints,59146
-mimetite_rsp,wire_length_um,3.19589e+06
+mimetite_rsp,power_mw,66.6212
+mimetite_rsp,setup_slack_ns,0.162216
+mimetite_rsp,synth_cells,49250
+mimetite_rsp,timed_endpoints,65532
+mimetite_rsp,wire_length_um,3.17482e+06

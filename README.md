@@ -197,26 +197,28 @@ reports go to `build/mimetite_rsp/power/`, and
 `make power-phases-selftest` shows the script failing on a window that
 ends after the run.
 
-The table gives the phases of release 1.2 (run 23) and of release 1.3
-(run 31) (`runs/23_power_phases.txt`, `runs/31_power_phases.txt`), with
-the supply current at 1.2 V.
+The table gives the phases of release 1.2 (run 23), release 1.3 (run 31)
+and release 1.4 (run 32) (`runs/23_power_phases.txt`,
+`runs/31_power_phases.txt`, `runs/32_power_phases.txt`), with the supply
+current at 1.2 V.
 
-| Phase | Length | Run 23 | Run 31 |
-|---|---|---|---|
-| Acquisition, first word to FFT start | 30.75 us | 57.1 mW, 47.5 mA | 30.7 mW, 25.6 mA |
-| FFT | 34.56 us | 99.5 mW, 82.9 mA | 66.7 mW, 55.6 mA |
-| Back end, FFT end to last target | 20.99 us | 54.7 mW, 45.6 mA | 39.9 mW, 33.2 mA |
-| Pause, last target to end of run | 0.83 us | 49.5 mW, 41.3 mA | 23.3 mW, 19.4 mA |
+| Phase | Length | Run 23 | Run 31 | Run 32 |
+|---|---|---|---|---|
+| Acquisition, first word to FFT start | 30.75 us | 57.1 mW, 47.5 mA | 30.7 mW, 25.6 mA | 30.7 mW, 25.6 mA |
+| FFT | 34.56 us | 99.5 mW, 82.9 mA | 66.7 mW, 55.6 mA | 66.4 mW, 55.3 mA |
+| Back end, FFT end to last target | 20.99 us | 54.7 mW, 45.6 mA | 39.9 mW, 33.2 mA | 39.7 mW, 33.0 mA |
+| Pause, last target to end of run | 0.83 us | 49.5 mW, 41.3 mA | 23.3 mW, 19.4 mA | 23.1 mW, 19.3 mA |
 
-The FFT figures are within 0.4% of the sign-off's. At the
-specification's timing, 1,024 words at 1 us and a 100 us pause, one
-measurement takes 57.7 uJ on run 23's layout and 28.3 uJ on run 31's
-(51.3 and 25.1 mW on average). The clock tree database of release 1.2,
-read with placement parasitics, gives 99.9 mW for the FFT
-(`runs/23_power_phases_cts.txt`), so a layout can be judged at that
-stage. `make tree-report` lists the clock tree's cells by master and the
-capacitance of its nets on any stage's database
-(`runs/23_tree_report.txt`, `runs/31_tree_report.txt`).
+The FFT figures are within 0.4% of the sign-off's (run 32: 66.4 against
+66.6 mW). At the specification's timing, 1,024 words at 1 us and a 100 us
+pause, one measurement takes 57.7 uJ on run 23's layout, 28.3 uJ on run
+31's and 28.0 uJ on run 32's (51.3, 25.1 and 25.0 mW on average). The
+clock tree database of release 1.2, read with placement parasitics, gives
+99.9 mW for the FFT (`runs/23_power_phases_cts.txt`), so a layout can be
+judged at that stage. `make tree-report` lists the clock tree's cells by
+master and the capacitance of its nets on any stage's database
+(`runs/23_tree_report.txt`, `runs/31_tree_report.txt`,
+`runs/32_tree_report.txt`).
 
 ## Tools
 
