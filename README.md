@@ -42,8 +42,8 @@ constraints, the scan protocol and the checks against release 1.3:
 - The integration notes state that the Liberty models serve function
   mode only and that shift is timed with the netlist and SPEF (DR-61).
 
-How it was built: run 32 is `make eco` from an empty build folder on this
-machine at commit 7cff3d1, with 8 threads on cores 0 to 7, followed by
+How it was built: run 32 is `make eco` from an empty build folder at
+commit 7cff3d1, with 8 threads on cores 0 to 7, followed by
 `make signoff` at commit f52d6dc on the same build. The content stamps of
 every stage up to the ECO were unchanged between the two commits, so
 `make signoff` ran the sign-off and the own checks. The later commits
@@ -60,8 +60,8 @@ and failed crossings and record. The crossings of the resets in shift,
 which scan mode passes around their synchronizers, had no entry; the
 entry added after it passes (`signoff run --only crossings`, 18 of 18),
 and `signoff run --record` renewed `runs/signoff.csv` from run 32.
-`signoff run --release` was not run on run 32's build: its DRC took 65
-minutes in the sign-off run, more than the session had left. The mutants
+`signoff run --release` was not run on run 32's build, whose DRC alone
+took 65 minutes in the sign-off run. The mutants
 check catches 25 of the 30 mutants drawn from the RTL against a bar of
 26, with the same five survivors as release 1.3, argued in
 `runs/rtl_freeze.rst` (section 5); a release run counts that pending row
