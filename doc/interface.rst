@@ -184,14 +184,14 @@ cycles after the change in the core.
 An access has the usual APB3 setup and access phases. ``apb_pready`` rises
 in the access phase after the request has crossed to ``clk``, been served
 and been acknowledged. Counted in ``pclk`` cycles from the first cycle with
-``apb_penable`` high to the cycle with ``apb_pready`` high, both counted,
-a register access or window write takes 4 or 5 cycles and a window read 5
-or 6 cycles. These bounds hold at every phase of ``clk`` against ``pclk``
-and include a window access that meets an input-unit read. An access whose
-setup phase directly follows the previous access's ``apb_pready`` cycle
-(``apb_psel`` held high) can take up to two cycles more, and one that
-follows it after a single idle cycle up to one more, because the previous
-handshake must first return to zero.
+``apb_penable`` high to the cycle with ``apb_pready`` high, both counted, a
+register access, a window write or a window read refused during MBIST takes
+4 or 5 cycles, and a served window read 5 or 6. These bounds hold at every
+phase of ``clk`` against ``pclk`` and include a window access that meets an
+input-unit read. An access whose setup phase directly follows the previous
+access's ``apb_pready`` cycle (``apb_psel`` held high) can take up to two
+cycles more, and one that follows it after a single idle cycle up to one
+more, because the previous handshake must first return to zero.
 
 An access whose setup phase falls while the core reset is visible completes
 with ``apb_pslverr`` in the first cycle with ``apb_penable`` high. An access

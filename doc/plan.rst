@@ -436,12 +436,16 @@ register                            and it is offered from cycle n + 5 once
                                     ended
 CORDIC starts a pair (issue step    one product step per cycle up to step 31.
 0, with the pair offered and the    Step 16 waits while the rotator has not yet
-previous z_ab in the rotator)       taken the previous pair's z_ch
+previous z_ab in the rotator)       taken the previous pair's z_ch. The rotator
+                                    can take the pair's z_ab from cycle n + 19
+                                    and its z_ch from cycle n + 35, later by the
+                                    cycles that step 16 waits
 CORDIC issue step 23, the 24th      the CORDIC takes the offered pair. The found
 cycle of the pair's products        pair moves to the output register, and a
                                     stopped search takes its next step in cycle
                                     n + 1
-Rotator loads z_ab or z_ch          16 micro-rotations, done in cycle n + 17
+Rotator loads z_ab or z_ch          16 micro-rotations, done in cycle n + 17,
+                                    in which it can take the next value
 ==================================  ==================================================
 
 With dense pairs the rotator sets the pace of 34 cycles per target and the
