@@ -435,11 +435,11 @@ register                            and it is offered from cycle n + 5 once
                                     the next pair is found or the search has
                                     ended
 CORDIC starts a pair (issue step    one product step per cycle up to step 31.
-0, with the pair offered and the    Step 16 waits while the rotator has not yet
-previous z_ab in the rotator)       taken the previous pair's z_ch. The rotator
-                                    can take the pair's z_ab from cycle n + 19
-                                    and its z_ch from cycle n + 35, later by the
-                                    cycles that step 16 waits
+0, with the pair offered, in a      Step 16 waits until the cycle after the rotator
+cycle after the one in which the    loads the previous pair's z_ch. The rotator can
+rotator loads the previous pair's   take the pair's z_ab from cycle n + 19 and its
+z_ab)                               z_ch from cycle n + 35, later by the cycles that
+                                    step 16 waits
 CORDIC issue step 23, the 24th      the CORDIC takes the offered pair. The found
 cycle of the pair's products        pair moves to the output register, and a
                                     stopped search takes its next step in cycle
