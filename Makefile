@@ -147,7 +147,7 @@ CTS_INPUTS   = $(BUILD)/placed.odb flow/config.mk $(FLOW_SDC) \
                flow/scripts/tree_fanout.tcl
 GRT_INPUTS   = $(BUILD)/cts.odb flow/config.mk flow/scripts/pre_grt.tcl \
                flow/scripts/route_capacity.tcl flow/scripts/fastroute.tcl \
-               flow/scripts/post_grt.tcl
+               flow/scripts/post_grt.tcl flow/scripts/macro_diodes.tcl
 ROUTE_INPUTS = $(BUILD)/grt.odb flow/config.mk
 FINAL_INPUTS = $(BUILD)/routed.odb flow/config.mk flow/scripts/extract.tcl
 
@@ -233,7 +233,7 @@ ECO_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/mimetite_rsp/eco
 ECO_ROUNDS = 1 2 3
 ECO_INPUTS  = $(BUILD)/final.gds flow/config.mk $(FLOW_SDC) \
               flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/layer_rc.tcl \
-              flow/scripts/clock_procs.tcl
+              flow/scripts/clock_procs.tcl flow/scripts/macro_diodes.tcl
 
 .PHONY: eco
 
@@ -535,4 +535,5 @@ FORCE:
 include mk/checks.mk
 include mk/power.mk
 include mk/signoff.mk
+include mk/antenna.mk
 include mk/ci.mk

@@ -376,6 +376,10 @@ if {$round == 1} {
   utl::info FLW 957 "eco: [llength $diodes] antenna diodes held out of the design-rule repair"
 }
 
+# SRAM pin diodes that a new buffer split from their pins are made again
+source [file join [file dirname [file normalize [info script]]] macro_diodes.tcl]
+utl::info FLW 973 "eco: [rsp_macro_diodes $block] antenna diodes at SRAM pins and SRAM loads"
+
 # Only new and resized cells move in legalization
 set locked {}
 foreach inst [$block getInsts] {

@@ -1,14 +1,24 @@
 # ============================================================================
-# post_grt.tcl    Routes kept in the global-route database
+# post_grt.tcl    SRAM pin diodes and the routes they change
 # ============================================================================
 
-# Diodes are no longer inserted here. The router's incremental round inside
-# repair_antennas stopped the stage on three gcells one track over
-# (GRT-0232, runs 14 and 16), even with the overflow allowance set again.
-# The flow repairs antennas after detailed routing instead.
+source [file join [file dirname [info script]] macro_diodes.tcl]
 
-# After the flow's repair rounds, a database written here read back
-# without routes, and detailed routing stopped on it. An empty
-# incremental round sets the routes again before the flow writes it.
+# repair_antennas is not run here. Its own incremental round stopped the
+# stage on three gcells one track over (GRT-0232, runs 14 and 16), and
+# the flow repairs antennas after detailed routing instead.
+
+# Diodes at the SRAM pins come after the flow's repairs, so that no buffer
+# splits one from the pin it guards. The incremental round also sets the
+# routes again: without it, a database written after the repairs read back
+# without routes and detailed routing stopped on it.
+set block [ord::get_db_block]
+
 global_route -start_incremental
+set diodes [rsp_macro_diodes $block]
+global_connect
+detailed_placement
+check_placement -verbose
 global_route -end_incremental -allow_congestion
+
+utl::info FLW 974 "post_grt: $diodes antenna diodes at SRAM pins and SRAM loads"
