@@ -23,6 +23,7 @@ ci:
 	step early signoff run signoff/mimetite_rsp.toml -j 8 --early $(BUILD)/placed.odb \
 	  --out build/signoff/ci-early; \
 	step floorplan $(MAKE) --no-print-directory check-floorplan check-floorplan-selftest; \
+	step antenna $(MAKE) --no-print-directory check-antenna-selftest; \
 	passed=$$(grep -c '^PASS' $(CI_DIR)/results || true); \
 	failed=$$(grep -c '^FAIL' $(CI_DIR)/results || true); \
 	echo "$$passed passed, $$failed failed"; \

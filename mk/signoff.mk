@@ -45,6 +45,7 @@ signoff: eco
 	$(MAKE) --no-print-directory check-scan NETLIST=$(FINAL_NETLIST) CHAINS=$(SCAN_CHAINS) || \
 	  echo check-scan >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory check-layout || echo check-layout >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory check-antenna || echo check-antenna >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory rtl-synthesis || echo rtl-synthesis >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "FAIL signoff:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 	@echo "PASS signoff: sign-off run and every own check"
