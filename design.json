@@ -68,13 +68,15 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tests/probes"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
       "+test=scenes",
+      "+test=threshold",
       "+test=backpressure",
       "+test=reset_core",
       "+test=reset_apb",

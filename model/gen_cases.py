@@ -488,31 +488,33 @@ CASES = {
 # Files
 # ----------------------------------------------------------------------------
 
-def write_lines(path, lines):
+def write_lines(path, lines, header=HEADER):
     with open(path, "w") as handle:
-        handle.write(HEADER)
+        handle.write(header)
         for line in lines:
             handle.write(line + "\n")
 
 
-def write_case(name, config, samples, result, status):
-    base = CASE_DIR / name
+def write_case(name, config, samples, result, status, folder=CASE_DIR,
+               header=HEADER):
+    base = folder / name
 
     write_lines(str(base) + ".cfg.hex",
-                ["%03X%08X" % (addr, data) for addr, data in config_writes(config)])
+                ["%03X%08X" % (addr, data) for addr, data in config_writes(config)],
+                header)
     write_lines(str(base) + ".smp.hex",
-                ["%X%016X" % (tag, data) for tag, data in samples])
+                ["%X%016X" % (tag, data) for tag, data in samples], header)
     write_lines(str(base) + ".exp.hex",
                 ["%016X" % len(result.targets), "%016X" % status]
-                + ["%016X" % word for word in result.targets])
+                + ["%016X" % word for word in result.targets], header)
     write_lines(str(base) + ".spec.hex",
                 ["%08X" % model.pack_complex(*z)
-                 for spectrum in result.spectra for z in spectrum])
+                 for spectrum in result.spectra for z in spectrum], header)
 
     cycles = model.target_cycles(peak_bins(result.peaks_a),
                                  peak_bins(result.peaks_b))
     write_lines(str(base) + ".time.hex",
-                ["%08X" % (cycle - cycles[0]) for cycle in cycles])
+                ["%08X" % (cycle - cycles[0]) for cycle in cycles], header)
 
 
 def describe(name, result, status):

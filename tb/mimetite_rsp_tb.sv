@@ -270,13 +270,15 @@ module mimetite_rsp_tb;
   logic [31:0] exp_sticky;
   logic [15:0] window_image [256];
 
-  // Unused entries keep bit 71, which no line of at most 17 digits can set
-  task automatic load_case(input string name);
+  // Unused entries keep bit 71, which no line of at most 17 digits can set.
+  // The specification's vectors are in tests/cases, the bench's own probes
+  // in tests/probes.
+  task automatic load_case(input string name, input string folder = "tests/cases");
     string prefix;
     int    exp_lines_count;
 
     case_name = name;
-    prefix    = {"tests/cases/", name};
+    prefix    = {folder, "/", name};
     for (int i = 0; i < MAX_CFG; i++) cfg_lines[i] = {1'b1, 71'd0};
     for (int i = 0; i < MAX_SMP; i++) smp_lines[i] = {1'b1, 71'd0};
     for (int i = 0; i < MAX_EXP; i++) exp_lines[i] = {1'b1, 71'd0};
@@ -1013,8 +1015,9 @@ module mimetite_rsp_tb;
   endtask
 
   // Configure, send, collect and check one case with the sink as it stands
-  task automatic run_case(input string name, input int timeout_cycles);
-    load_case(name);
+  task automatic run_case(input string name, input int timeout_cycles,
+                          input string folder = "tests/cases");
+    load_case(name, folder);
     apply_config(1);
     expect_case_targets();
     send_samples(0, smp_count, 0);
@@ -1095,6 +1098,21 @@ module mimetite_rsp_tb;
       check_target_cycles();
       clear_status();
     end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // threshold
+  // --------------------------------------------------------------------------
+
+  // Cells of both ramps at 0.94 and 1.06 times the CA-CFAR threshold, above
+  // the floor and with a factor of 4.5, whose two nibbles each make a
+  // partial product of the threshold. Only the cells above it are peaks and
+  // pair into targets; a threshold off by one partial product adds or loses
+  // a target.
+  task automatic test_threshold();
+    ready_mode = READY_HIGH;
+    run_case("threshold", 3 * LATENCY_BUDGET, "tests/probes");
+    check_target_cycles();
   endtask
 
   // --------------------------------------------------------------------------
@@ -2506,6 +2524,7 @@ module mimetite_rsp_tb;
       "errors":       begin seed = 18; pclk_offset_ns = 14.2; tck_offset_ns =  8.9; end
       "registers":    begin seed = 19; pclk_offset_ns = 18.9; tck_offset_ns = 33.1; end
       "tap":          begin seed = 20; pclk_offset_ns = 10.4; tck_offset_ns = 47.6; end
+      "threshold":    begin seed = 22; pclk_offset_ns =  6.9; tck_offset_ns = 31.7; end
       default:        begin seed = 21; pclk_offset_ns =  2.2; tck_offset_ns = 13.3; end
     endcase
     void'($urandom(seed));
@@ -2532,6 +2551,7 @@ module mimetite_rsp_tb;
       "errors":       test_errors();
       "registers":    test_registers();
       "tap":          test_tap();
+      "threshold":    test_threshold();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
