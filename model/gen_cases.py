@@ -407,14 +407,17 @@ WRONG_CELLS = {
 }
 
 
-def targets_with_cells(config, samples, cells):
-    saved = model.cells
-    model.cells = cells
+# Each variant of one function of the model must change the scene's targets
+def require_sensitive(scene, config, samples, targets, function, variants):
+    saved = getattr(model, function)
     try:
-        result, _ = simulate(config, samples)
+        for name, variant in variants.items():
+            setattr(model, function, variant)
+            result, _ = simulate(config, samples)
+            if result.targets == targets:
+                raise RuntimeError("%s scene blind to '%s'" % (scene, name))
     finally:
-        model.cells = saved
-    return result.targets
+        setattr(model, function, saved)
 
 
 def case_floor():
@@ -464,9 +467,7 @@ def case_floor():
     for k, ramp, target in wanted:
         if (k in found[ramp]) != (target == floor):
             raise RuntimeError("bin %d decided by more than the floor" % k)
-    for name, cells in WRONG_CELLS.items():
-        if targets_with_cells(config, samples, cells) == result.targets:
-            raise RuntimeError("floor scene blind to '%s'" % name)
+    require_sensitive("floor", config, samples, result.targets, "cells", WRONG_CELLS)
     return config, samples, result, status
 
 
