@@ -261,3 +261,23 @@ DR-61  The Liberty models are written with the     minor     The integration not
        from scan_en or to scan_out, which the                with the netlist and SPEF
        integration notes did not say
 =====  ==========================================  ========  ==============================================  =========================================
+
+Release 1.4's layout was then read with the kit's antenna rules on the
+GDS, and its bench with single-line faults of the RTL. The findings are
+listed below.
+
+=====  ==========================================  ========  ==============================================  =========================================
+ID     Failing case                                Severity  Fix                                             Cover
+=====  ==========================================  ========  ==============================================  =========================================
+DR-62  A net into an SRAM input reached a          serious   An antenna diode beside every SRAM input and    check-antenna, run 33
+       cumulative antenna ratio of 229 on Metal4             every gate that an SRAM output drives, placed
+       against 200 in the GDS, where a higher                after the global route's repairs and put back
+       metal was the first to join its driver.               by the ECO where a buffer splits one from its
+       check_antennas reads the SRAM from its LEF            pin. The own check runs the kit's antenna deck
+       and counts a driver from any layer, so                with drivers and diodes counted only from the
+       sign-off passed it                                    layer that joins them
+DR-63  No bench case put a cell between the        moderate  Bench run test=threshold, with cells of both    bench run test=threshold, on the RTL and
+       CA-CFAR threshold and one a partial                   ramps at 0.94 and 1.06 of the threshold and a   on a copy with the high product halved
+       product away from it, so a halved high                factor of 4.5
+       partial product passed every run
+=====  ==========================================  ========  ==============================================  =========================================

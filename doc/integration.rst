@@ -12,7 +12,9 @@ test pads at 20 MHz (``tck``). The ports and registers are given in the
 interface specification, and the processing in the plan.
 
 Every figure in this document comes from run 32, whose ECO database is the
-layout of release 1.4 and the one the views are written from. Run 32 is
+layout of release 1.4 and the one the views are written from. Section 2.4
+alone gives run 33, which adds antenna diodes at the SRAM pins and is the
+layout that the project builds after release 1.4. Run 32 is
 one build from an empty build folder through the ECO stage, followed by
 the sign-off and the own checks on the same build (section 7.2). The
 floorplan, outline, signal pins and supply straps are those of release
@@ -97,6 +99,20 @@ The west edge carries, from south to north, ``trst_n``, ``tck``, ``tms``,
 ``tdi``, ``tdo`` and ``scan_en`` at n = 1 to 6, then ``scan_in[i]`` and
 ``scan_out[i]`` in pairs for i = 0 to 7. Section 6.2 gives the positions of
 the scan pins.
+
+2.4 Antennas
+------------
+
+Every SRAM input, and every gate that an SRAM output drives, has an
+antenna diode beside it inside the block. Run 33's GDS passes the kit's
+antenna deck with a driver or diode counted only from the layer that
+joins it to a net. One net stands between the limit of 200 and the
+allowance of 220, at a cumulative ratio of 203.6 from Metal2 up: the
+wire from the ``smp_tag[0]`` pin to the hold buffer that it feeds. The
+block's input pins have no diode inside the block, so in the chip their
+ratio also depends on the top's metal on the same net. The LEF abstract
+gives each signal pin's gate, diffusion and partial metal areas for the
+top's antenna check.
 
 3. Power
 ========

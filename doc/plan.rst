@@ -851,7 +851,18 @@ Sign-off runs the installed ``signoff`` command on
 ``signoff/mimetite_rsp.limits.toml``. The project's own scripts measure
 utilization, chain lengths and lockup latches, hold-buffer area, clock skew
 and insertion delay, the MBIST and scan simulations on the final netlist,
-and a four-state reset simulation.
+and a four-state reset simulation. The own antenna check runs the kit's
+antenna deck on the layout GDS with a driver or diode counted only from
+the layer that joins it to a net, and fails on a cumulative metal ratio
+above 220 (limit 200) or on any other antenna rule over its limit. The
+sign-off antenna check cannot see these nets, because it reads each SRAM
+from its LEF and counts a driver from any layer.
+
+Every SRAM input, and every gate that an SRAM output drives, has an
+antenna diode beside it. The diodes are placed after the global route's
+repairs, within 20 um of the pin where the rows allow, so that no repair
+buffer stands between a diode and its pin. The ECO puts back a diode
+wherever a new buffer splits one from its pin.
 
 The routed layout is finished by a scripted ECO stage on the routed
 database (``flow/scripts/eco.tcl``) of up to three rounds. The first

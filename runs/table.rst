@@ -43,6 +43,7 @@ Run  Stage      WNS, ns   TNS, ns   Hold WNS  Overflow  DRC    Cell area,
 30   signoff    +0.035    0.00      +0.027    0         0      870,640
 31   signoff    +0.045    0.00      +0.027    0         0      870,732
 32   signoff    +0.162    0.00      +0.030    0         0      871,618
+33   signoff    +0.170    0.00      +0.029    0         0      893,260
 ===  =========  ========  ========  ========  ========  =====  ===========
 
 Runs 01 and 03 were read with ideal clocks and the function constraints. The worst slack of run 01 is ``tck`` (a recovery check into the ``tdo`` flop, removed in the RTL afterwards), and its clk setup slack was +0.128 ns. Its overflow comes from 10 rip-up rounds at an adjustment of 0.3 on every layer. Run 02 is a simulation and has no row. The
@@ -102,3 +103,8 @@ which reran the ECO, the sign-off run and the own checks (record of runs
 1.3. Run 32 is ``make eco`` from an empty build folder at commit 7cff3d1
 and ``make signoff`` at commit f52d6dc on the same build, read as run 16;
 it is release 1.4 (record of run 32).
+
+Run 33 is ``make cts`` from an empty build folder at commit d13e478,
+then ``make eco`` and ``make signoff`` at commit 894029d on the same
+build, read as run 16 (record of run 33). It adds antenna diodes at the
+SRAM pins, which account for most of its larger cell area.

@@ -8,13 +8,38 @@ solves range, radial velocity and azimuth for up to 64 targets per
 measurement. It is implemented flat in IHP SG13G2 at 133 MHz with twelve
 SRAM macros, eight scan chains and March C- MBIST under an IEEE 1149.1 TAP.
 
-![Routed block after the ECO stage, run 32](runs/32_routed.png)
+![Routed block after the ECO stage, run 33](runs/33_routed.png)
 
 The specification is in `doc/`: the plan (`doc/plan.rst`), the ports and
 registers (`doc/interface.rst`), the design review table
 (`doc/design_review.rst`) and the integration notes for the chip team
 (`doc/integration.rst`). `runs/` holds the table of runs and a record of
 each run that decided something.
+
+## After release 1.4
+
+Main after release 1.4 adds antenna protection at the SRAM pins, an own
+antenna check on the GDS and a bench test of the CA-CFAR threshold. Run 33
+(`runs/33_antenna.rst`) built it from an empty build folder and is the
+layout that `make` now gives. No tag has been set on it.
+
+- Every SRAM input, and every gate that an SRAM output drives, gets an
+  antenna diode after the global route's repairs, and the ECO puts back a
+  diode that a new buffer splits from its pin (DR-62). Run 32's GDS held
+  an MBIST address net into an SRAM at a cumulative ratio of 229 on
+  Metal4 against 200, which the sign-off antenna check could not see.
+- `make check-antenna` runs the kit's antenna deck on the layout GDS with
+  a driver or diode counted only from the layer that joins it to a net.
+  It fails on a cumulative metal ratio above 220 against the limit of 200
+  and on any other antenna rule over its limit. `make signoff` runs it,
+  and CI runs its self-test. `signoff/pending` lists the antenna check
+  with a `tool:` reason, because the sign-off command sees each SRAM only
+  through its LEF.
+- Bench run `test=threshold` puts cells of both ramps at 0.94 and 1.06 of
+  the CA-CFAR threshold with a factor whose two nibbles are both set, so
+  that a threshold one partial product off adds or loses a target
+  (DR-63). A copy of the RTL with the high partial product halved passed
+  every earlier run and fails this one.
 
 ## Release 1.4
 
@@ -76,36 +101,36 @@ signed off with `SIGNOFF PASS`; release 1.1 (tag `release-1.1`) was run
 ## Targets and results
 
 The table gives each target of the specification against the figure of
-run 32 at release 1.4.
+run 33, the layout that main builds after release 1.4.
 
 | Target | Limit | Measured | Measured by |
 |---|---|---|---|
 | Latency, last sample to last target (U = 2) | 8,108 cycles | 7,415 cycles | bench `test=workload` |
 | Cells without buffers and ties | 33,000 planned, 66,000 ceiling | 39,244 on the ECO layout (49,250 mapped at synthesis) | `signoff` size |
-| Bench runs on RTL and the ECO netlist | all pass | 10 of 10; gate simulation 20 of 20 | `signoff` bench, gatesim |
+| Bench runs on RTL and the ECO netlist | all pass | 11 of 11; gate simulation 22 of 22 | `signoff` bench, gatesim |
 | Line and branch coverage | 90% each | 99.5%, 98.5% | `signoff` coverage |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | **25 of 30** (open, on `signoff/pending`), 20 of 20 | `signoff` mutants |
-| Equivalence with synthesis, crossings | proved, every crossing listed | pass (6,467 registers); crossings 16 of 17 items in run 32's sign-off run, 18 of 18 with the shift entry added after it | `signoff` equiv, crossings |
+| Equivalence with synthesis, crossings | proved, every crossing listed | pass (6,467 registers); crossings 18 of 18 items | `signoff` equiv, crossings |
 | RTL against the final netlist | proved | pass (6,631 registers, 101 outputs, 3,388 macro inputs) | `signoff` rtl |
-| Setup, slow corner, every mode | 0 ns | +0.162 ns (func, mbist, capture), +0.950 ns (shift) | `signoff` slack |
-| Hold, every corner and mode | 0 ns | +0.030 ns at fast | `signoff` slack |
-| `scan_en` in shift, to every scan flop, clock gate and `scan_out` | 18 ns budget at 25 MHz | +2.313 ns at slow, +3.217 ns at fast (to `scan_out[5]` and `scan_out[0]`); the `tdo` flop's scan enable over two cycles | `signoff` slack, shift mode |
-| Slew and capacitance | Liberty limits | none over at any corner, worst 0.522 of 0.5952 ns and 55.6 of 64 fF at slow | `signoff` electrical |
-| Macro output load (own target) | 90% of a limit | 86.9% (55.6 fF), slew far below 1.0 ns | `signoff` electrical, ECO report |
+| Setup, slow corner, every mode | 0 ns | +0.170 ns (func, mbist, capture), +0.949 ns (shift) | `signoff` slack |
+| Hold, every corner and mode | 0 ns | +0.029 ns at fast | `signoff` slack |
+| `scan_en` in shift, to every scan flop, clock gate and `scan_out` | 18 ns budget at 25 MHz | +2.312 ns at slow, +3.218 ns at fast (to `scan_out[5]` and `scan_out[0]`); the `tdo` flop's scan enable over two cycles | `signoff` slack, shift mode |
+| Slew and capacitance | Liberty limits | none over at any corner, worst 0.584 of 0.5952 ns and 55.5 of 64 fF at slow | `signoff` electrical |
+| Macro output load (own target) | 90% of a limit | 86.7% (55.5 fF), slew far below 1.0 ns | `signoff` electrical, ECO report |
 | Clock-pin slew at typ | 150 ps | 124 ps | `signoff` clocks |
-| clk skew (own check) | 0.75 ns | 0.542 ns at slow, 0.218 ns at fast | `check-layout` |
-| Macro clock lead at slow (own check) | 0.5 to 1.0 ns | 12 of 12, 0.611 to 0.819 ns | `check-layout` |
+| clk skew (own check) | 0.75 ns | 0.520 ns at slow, 0.216 ns at fast | `check-layout` |
+| Macro clock lead at slow (own check) | 0.5 to 1.0 ns | 12 of 12, 0.616 to 0.828 ns | `check-layout` |
 | Clock nets across a macro (own check) | none | none of 1,747 | `check-layout` |
 | Hold buffers | under 8% of cell area | 0.43% | `check-layout` |
-| Outline and utilization | 3,590,000 um2 at most, 52% | 3,588,242 um2, 52.0% (50.4% placed, band 45 to 55% in CI) | `signoff` size, `check-layout`, `check-floorplan` |
-| Global-route overflow | 0 | 0 | run 32 global route |
+| Outline and utilization | 3,590,000 um2 at most, 52% | 3,588,242 um2, 52.6% (50.4% placed, band 45 to 55% in CI) | `signoff` size, `check-layout`, `check-floorplan` |
+| Global-route overflow | 0 | 0 | run 33 global route |
 | DRC, LVS | clean | 0 markers of 862 rules, LVS pass | `signoff` drc, lvs |
-| Antenna | clean | 0 nets | `signoff` antenna |
+| Antenna | clean | 0 nets; on the GDS with drivers counted from the joining layer, no net above 220 and one at 203.6 (limit 200) | `signoff` antenna (open, on `signoff/pending` as a tool fault), `check-antenna` |
 | Static IR drop at the FFT-phase power | 1.6% per rail | VDD 0.314%, VSS 0.313% | `signoff` ir |
-| Power in the FFT phase of the workload, typ | 75 mW (goal since release 1.2) | 66.6 mW | `signoff` power, goals |
+| Power in the FFT phase of the workload, typ | 75 mW (goal since release 1.2) | 66.7 mW | `signoff` power, goals |
 | Scan chains | 8 within 1% | 807 flops each, shift passes on the ECO netlist (chain 0 in 806 cycles) | `check-scan` |
 | MBIST through the TAP on the ECO netlist | pass, report a fault | pass, faults found with macro and address | `check-mbist` |
-| Hand-off SDC and Liberty against flat timing | 5 ps, 10 ps of optimism | 0.7 ps, 0.1 ps | `make views-check` |
+| Hand-off SDC and Liberty against flat timing | 5 ps, 10 ps of optimism | 0.8 ps, 0.1 ps | `make views-check` |
 
 ## Building and testing
 
@@ -118,32 +143,34 @@ mutants), the four-state reset simulation and its self-test, the flow
 through global placement and scan stitching (which fails on an
 unconstrained endpoint, an unmatched constraint, an illegal macro or an
 open supply), the early sign-off run on the placed database, and the
-floorplan and scan check with its self-test. It takes about 20 minutes on
-8 cores.
+floorplan and scan check with its self-test, and the self-test of the
+antenna check. It takes about 20 minutes on 8 cores.
 
 `make place`, `make cts`, `make grt`, `make route`, `make final` and
 `make eco` build the stages into `build/mimetite_rsp/`, each rerun only
 when the content of its inputs changes. `make signoff` runs the whole
 flow, the sign-off and every own check (`check-floorplan`,
-`check-reset`, `check-mbist`, `check-scan`, `check-layout` and
-`rtl-synthesis`); each own check has a `-selftest` target that shows it
-failing on a bad input. A whole run from an empty build folder took
+`check-reset`, `check-mbist`, `check-scan`, `check-layout`,
+`check-antenna` and `rtl-synthesis`); each own check has a `-selftest`
+target that shows it failing on a bad input. A whole run from an empty build folder took
 2 h 18 min on 8 threads in run 30. Run 32 took 2 h 48 min to the ECO
 layout and 4 h 6 min with the sign-off, on 8 threads beside other jobs
-on the remaining cores, as the table shows by stage.
+on the remaining cores, as the table shows by stage. Run 33 took 1 h 40
+min to the ECO layout and 2 h 43 min with the sign-off, in which the
+antenna check took 14 minutes of the own checks.
 
-| Stage | Run 30, minutes | Run 32, minutes |
-|---|---|---|
-| Synthesis | 1.2 | 2.1 |
-| Floorplan | 0.3 | 0.7 |
-| Placement | 8.1 | 11.9 |
-| Clock tree | 33.0 | 48.9 |
-| Global route | 8.7 | 11.2 |
-| Detailed route | 22.0 | 51.4 |
-| Final stage and extraction | 3.1 | 4.3 |
-| ECO, three rounds | 22.8 | 37.6 |
-| Sign-off run (its DRC, beside the other checks, ends last) | 32.7 | 66.0 |
-| Own checks | 6.5 | 10.5 |
+| Stage | Run 30, minutes | Run 32, minutes | Run 33, minutes |
+|---|---|---|---|
+| Synthesis | 1.2 | 2.1 | 1.7 |
+| Floorplan | 0.3 | 0.7 | 0.4 |
+| Placement | 8.1 | 11.9 | 8.0 |
+| Clock tree | 33.0 | 48.9 | 29.1 |
+| Global route | 8.7 | 11.2 | 6.0 |
+| Detailed route | 22.0 | 51.4 | 26.7 |
+| Final stage and extraction | 3.1 | 4.3 | 3.1 |
+| ECO, three rounds | 22.8 | 37.6 | 23.7 |
+| Sign-off run (its DRC, beside the other checks, ends last) | 32.7 | 66.0 | 41.5 |
+| Own checks | 6.5 | 10.5 | 21.7 |
 
 Run 32's detailed route took 22 minutes for its first pass and then three
 antenna repair rounds (140, 16 and 1 violations), and its sign-off DRC took
@@ -179,7 +206,8 @@ optimism against the flat netlist with its parasitics, and `make views-check-sel
 comparisons failing on altered views. `make pictures` draws the routed
 layout and the units, and `make pin-nets` reports each macro's pin
 register nets. No view is committed. `doc/integration.rst` describes each
-one, and `runs/32_release.rst` gives the read-back of run 32.
+one, and `runs/32_release.rst` and `runs/33_views.txt` give the read-back
+of runs 32 and 33.
 
 ## Power
 
