@@ -273,9 +273,9 @@ DR-62  A net into an SRAM input reached a          serious   An antenna diode be
        cumulative antenna ratio of 229 on Metal4             every gate that an SRAM output drives, placed
        against 200 in the GDS, where a higher                after the global route's repairs and put back
        metal was the first to join its driver.               by the ECO where a buffer splits one from its
-       check_antennas reads the SRAM from its LEF            pin. The own check runs the kit's antenna deck
-       and counts a driver from any layer, so                with drivers and diodes counted only from the
-       sign-off passed it                                    layer that joins them
+       check_antennas sees the SRAM only through             pin. The own check runs the kit's antenna deck
+       its LEF, not the metal and gates inside               with drivers and diodes counted only from the
+       it, so sign-off passed it                             layer that joins them
 DR-63  No bench case put a cell between the        moderate  Bench run test=threshold, with cells of both    bench run test=threshold, on the RTL and
        CA-CFAR threshold and one a partial                   ramps at 0.94 and 1.06 of the threshold and a   on a copy with the high product halved
        product away from it, so a halved high                factor of 4.5

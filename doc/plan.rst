@@ -855,8 +855,8 @@ and a four-state reset simulation. The own antenna check runs the kit's
 antenna deck on the layout GDS with a driver or diode counted only from
 the layer that joins it to a net, and fails on a cumulative metal ratio
 above 220 (limit 200) or on any other antenna rule over its limit. The
-sign-off antenna check cannot see these nets, because it reads each SRAM
-from its LEF and counts a driver from any layer.
+sign-off antenna check cannot see these nets, because it sees each SRAM
+only through its LEF, not the metal and gates inside it.
 
 Every SRAM input, and every gate that an SRAM output drives, has an
 antenna diode beside it. The diodes are placed after the global route's

@@ -8,7 +8,10 @@ Run 33 is ``make cts`` from an empty build folder at commit d13e478,
 have the same inputs at both commits, so the later make reran none of
 them. ``make views pictures pin-nets`` ran on the ECO layout on cores 8
 to 14, beside the sign-off run. The later commits change the case
-generators, whose files are unchanged, and the documents.
+generators, whose files are unchanged, the documents, and a comment in
+``flow/scripts/macro_diodes.tcl``. That file is an input of the
+global-route and ECO stages, so ``make`` on run 33's build at a later
+commit reruns the flow from the global route.
 
 .. image:: 33_routed.png
 
@@ -21,10 +24,11 @@ Run 32's GDS held a net into an SRAM input
 (``u_mem_ch0a_odd.u_macro/A_BIST_ADDR[6]``) at a cumulative antenna ratio
 of 229 on Metal4 against the technology LEF's 200, counted with the metal
 and gate inside the macro. The sign-off antenna check passed it:
-``check_antennas`` reads the SRAM from its LEF and counts the driver's
-diffusion from any layer, where in the wafer the Metal4 piece on the SRAM
-pin was etched before the Metal5 that joined it to its driver. The kit's
-own antenna deck passes such a net for the same reason.
+``check_antennas`` sees the SRAM only through its LEF, not the metal and
+gates inside it. In the wafer the Metal4 piece on the SRAM pin is etched
+before the Metal5 that joins it to its driver. The kit's own antenna deck
+passes such a net too, because it counts a driver that only a higher
+metal joins.
 
 2. Fix
 ======

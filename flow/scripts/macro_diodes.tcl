@@ -2,10 +2,10 @@
 # macro_diodes.tcl    Antenna diodes at the SRAM pins and their loads
 # ============================================================================
 
-# check_antennas sees an SRAM only through its LEF and counts a driver from
-# any layer of the net. In the GDS, a net into an SRAM input, or a gate
-# behind an SRAM output, can then exceed the kit's cumulative ratio where
-# a higher metal is the first to join the driver (229 against 200 on an
+# check_antennas sees an SRAM only through its LEF, not the metal and
+# gates inside it. In the GDS, a net into an SRAM input, or a gate behind
+# an SRAM output, can then exceed the kit's cumulative ratio where a
+# higher metal is the first to join the driver (229 against 200 on an
 # MBIST address net, run 32). Every SRAM input and every gate that an SRAM
 # output drives gets a diode beside it, unless a diode on its net already
 # stands within 20 um. The caller legalizes and routes the new cells.
