@@ -25,9 +25,7 @@ layout that `make` now gives. No tag has been set on it.
 
 - Every SRAM input, and every gate that an SRAM output drives, gets an
   antenna diode after the global route's repairs, and the ECO puts back a
-  diode that a new buffer splits from its pin (DR-62). Run 32's GDS held
-  an MBIST address net into an SRAM at a cumulative ratio of 229 on
-  Metal4 against 200, which the sign-off antenna check could not see.
+  diode that a new buffer splits from its pin (DR-62).
 - `make check-antenna` runs the kit's antenna deck on the layout GDS with
   a driver or diode counted only from the layer that joins it to a net.
   It fails on a cumulative metal ratio above 220 against the limit of 200
@@ -38,8 +36,7 @@ layout that `make` now gives. No tag has been set on it.
 - Bench run `test=threshold` puts cells of both ramps at 0.94 and 1.06 of
   the CA-CFAR threshold with a factor whose two nibbles are both set, so
   that a threshold one partial product off adds or loses a target
-  (DR-63). A copy of the RTL with the high partial product halved passed
-  every earlier run and fails this one.
+  (DR-63).
 
 ## Release 1.4
 
