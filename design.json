@@ -68,8 +68,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases",
-      "tests/probes"
+      "tests/cases"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",

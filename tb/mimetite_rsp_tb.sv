@@ -271,14 +271,13 @@ module mimetite_rsp_tb;
   logic [15:0] window_image [256];
 
   // Unused entries keep bit 71, which no line of at most 17 digits can set.
-  // The specification's vectors are in tests/cases, the bench's own probes
-  // in tests/probes.
-  task automatic load_case(input string name, input string folder = "tests/cases");
+  // Every case's vectors are in tests/cases.
+  task automatic load_case(input string name);
     string prefix;
     int    exp_lines_count;
 
     case_name = name;
-    prefix    = {folder, "/", name};
+    prefix    = {"tests/cases/", name};
     for (int i = 0; i < MAX_CFG; i++) cfg_lines[i] = {1'b1, 71'd0};
     for (int i = 0; i < MAX_SMP; i++) smp_lines[i] = {1'b1, 71'd0};
     for (int i = 0; i < MAX_EXP; i++) exp_lines[i] = {1'b1, 71'd0};
@@ -1015,9 +1014,8 @@ module mimetite_rsp_tb;
   endtask
 
   // Configure, send, collect and check one case with the sink as it stands
-  task automatic run_case(input string name, input int timeout_cycles,
-                          input string folder = "tests/cases");
-    load_case(name, folder);
+  task automatic run_case(input string name, input int timeout_cycles);
+    load_case(name);
     apply_config(1);
     expect_case_targets();
     send_samples(0, smp_count, 0);
@@ -1111,7 +1109,7 @@ module mimetite_rsp_tb;
   // a target.
   task automatic test_threshold();
     ready_mode = READY_HIGH;
-    run_case("threshold", 3 * LATENCY_BUDGET, "tests/probes");
+    run_case("threshold", 3 * LATENCY_BUDGET);
     check_target_cycles();
   endtask
 
