@@ -49,7 +49,8 @@ FLOORPLAN_INPUTS = $(BUILD)/synth.odb flow/config.mk \
                    flow/scripts/pin_place.tcl flow/scripts/scan_replace.tcl \
                    flow/scripts/macro_place.tcl flow/scripts/pdn.tcl
 PLACE_INPUTS     = $(BUILD)/floorplan.odb flow/config.mk $(FLOW_SDC) $(MODE_SDCS) \
-                   flow/scripts/pre_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/post_place.tcl \
+                   flow/scripts/pre_place.tcl flow/scripts/macro_diodes.tcl \
+                   flow/scripts/scan_stitch.tcl flow/scripts/post_place.tcl \
                    flow/scripts/fastroute.tcl flow/scripts/check_place.tcl \
                    flow/scripts/place_report.tcl flow/scripts/route_capacity.tcl \
                    flow/scripts/layer_rc.tcl

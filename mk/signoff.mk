@@ -101,7 +101,8 @@ check-layout:
 # Each check must fail on a doctored copy and on a missing input. The copy
 # of the database has hold-named delay cells past 8% of the cell area and
 # 60% utilization, eight delay cells in front of one clk register and of the
-# window macro clock, and one register on the clk port net. The copy of the
+# window macro clock, one register on the clk port net, and two SRAM inputs
+# whose diodes are gone or 200 um away. The copy of the
 # GDS has a TopMetal2 strap. The doctored nets have no extracted parasitics,
 # so the clocks are timed on estimates there.
 define expect_failure
@@ -124,6 +125,9 @@ check-layout-selftest:
 	python3 tests/layout/gds_defects.py $(LAYOUT_GDS) $(LAYOUT_DIR)/selftest_defects.gds
 	$(call expect_failure,layout,DB=$(LAYOUT_DIR)/selftest_defects.odb $(OPENROAD) tests/layout/check_layout.tcl,^FAIL hold_buffers: )
 	$(call expect_line,layout,^FAIL utilization: )
+	$(call expect_line,layout,^FAIL macro_diodes: )
+	$(call expect_line,layout,^INFO macro_diodes: beyond: u_mem_window.u_macro/A_ADDR.0. .*no diode)
+	$(call expect_line,layout,^INFO macro_diodes: beyond: u_mem_targets.u_macro/A_DIN.0. .* um)
 	$(call expect_failure,clocks,DB=$(LAYOUT_DIR)/selftest_defects.odb CORNER=slow LIB_FILES="$(SLOW_LIB_FILES)" SPEF= $(CHECK_CLOCKS) tests/layout/check_clocks.tcl,^FAIL skew: clk at slow)
 	$(call expect_line,clocks,^FAIL insertion: clk at slow: .* 1 on the port net)
 	$(call expect_line,clocks,^FAIL macro_lead: u_mem_window.u_macro at slow)

@@ -376,9 +376,12 @@ if {$round == 1} {
   utl::info FLW 957 "eco: [llength $diodes] antenna diodes held out of the design-rule repair"
 }
 
-# SRAM pin diodes that a new buffer split from their pins are made again
+# SRAM input diodes that a new buffer split from their pins go back onto
+# the pins' nets, both of which the new buffer touches, so that both are
+# routed again; loads that a new buffer moved get diodes of their own
 source [file join [file dirname [file normalize [info script]]] macro_diodes.tcl]
-utl::info FLW 973 "eco: [rsp_macro_diodes $block] antenna diodes at SRAM pins and SRAM loads"
+lassign [rsp_macro_diodes $block] diodes returned
+utl::info FLW 973 "eco: $diodes antenna diodes at SRAM pins and SRAM loads, $returned put back on the nets of their SRAM inputs"
 
 # Only new and resized cells move in legalization
 set locked {}

@@ -78,13 +78,18 @@ place_memory $block $dbu u_mem_peaks_a.u_macro R0 $list_x [expr {$core_north - $
 # Facing south, every write net ran round the list's west end, up to
 # 0.25 pF on a solver adder net (run 14). The output unit reads it from
 # the same side, and only its port nets go round.
-place_memory $block $dbu u_mem_targets.u_macro MX $list_x [expr {$core_south + 100.0}]
+set targets [place_memory $block $dbu u_mem_targets.u_macro MX $list_x [expr {$core_south + 100.0}]]
 
-# Peak list B stands upright against the east edge, pins facing west, from
-# the target list's keep-out up past band B. Lying across the column, it
-# split band B's east end and the column's traffic in two (run 12).
+# Peak list B stands upright against the east edge, pins facing west, above
+# the target list and up past band B. Lying across the column, it split
+# band B's east end and the column's traffic in two (run 12). Between the
+# two keep-outs lie two full cell rows, so that the target list inputs
+# under peak list B have their antenna diodes beside them.
+set site_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
+set targets_top [expr {double([[$targets getBBox] yMax]) / $dbu}]
+set strip_y [expr {$core_south + ceil(($targets_top + $halo - $core_south) / $site_height - 1e-6) * $site_height}]
 set list_b_x [expr {$core_east - $list_height}]
-set list_b_y [expr {$core_south + 100.0 + $list_height + 2 * $halo}]
+set list_b_y [expr {ceil(($strip_y + 2 * $site_height + $halo) * 200.0 - 1e-6) / 200.0}]
 place_memory $block $dbu u_mem_peaks_b.u_macro R270 $list_b_x $list_b_y
 
 set window_x [expr {$east_x + $bank_width - $window_width}]

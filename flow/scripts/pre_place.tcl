@@ -1,5 +1,5 @@
 # ============================================================================
-# pre_place.tcl    Nets kept out of placement buffering
+# pre_place.tcl    Nets kept out of placement buffering, SRAM input diodes
 # ============================================================================
 
 # The buffering inside timing-driven global placement stops on the scan-mode
@@ -9,3 +9,10 @@
 set ::held_nets [get_nets -of_objects [get_pins {u_tap.scan_mode*/Q}]]
 set_dont_touch $::held_nets
 utl::info FLW 946 "pre_place: [llength $::held_nets] net held from placement buffering"
+
+# Antenna diodes of the SRAM inputs take the free sites nearest to their
+# pins before any cell is placed (macro_diodes.tcl)
+source [file join [file dirname [file normalize [info script]]] macro_diodes.tcl]
+lassign [rsp_macro_diodes [ord::get_db_block] inputs] diodes returned
+global_connect
+utl::info FLW 979 "pre_place: $diodes antenna diodes at SRAM inputs"

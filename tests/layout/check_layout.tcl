@@ -1,5 +1,5 @@
 # ============================================================================
-# check_layout.tcl    Utilization and hold-buffer area of a layout
+# check_layout.tcl    Utilization, hold-buffer area and SRAM pin diodes
 # ============================================================================
 
 set passed 0
@@ -121,5 +121,100 @@ dict for {name count} $hold_masters {
   puts [format "INFO hold_buffers: %-24s %6d" $name $count]
 }
 puts "INFO hold_buffers: $other_delays delay cells not named hold*"
+
+# ----------------------------------------------------------------------------
+# Antenna diodes at the SRAM pins
+# ----------------------------------------------------------------------------
+
+# Every SRAM input, and every gate that an SRAM output drives, has an
+# sg13g2_antennanp on its net within 25 um of its pin: from the centre of
+# the pin to the centre of the diode's pin, Manhattan. A pin whose net
+# holds no diode counts as infinitely far.
+set diode_limit 25.0
+set diode_bins  {10 20 25 40 80}
+set diode_far   {}
+set diode_count [dict create inputs 0 loads 0]
+set diode_hist  [dict create]
+foreach bin [concat $diode_bins more none] {
+  dict set diode_hist $bin 0
+}
+
+proc diode_distance {net x y} {
+  upvar #0 dbu dbu
+  set nearest inf
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} continue
+    lassign [$iterm getAvgXY] found dx dy
+    set distance [expr {double(abs($dx - $x) + abs($dy - $y)) / $dbu}]
+    if {$nearest eq "inf" || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  return $nearest
+}
+
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  foreach pin [$macro getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    set targets {}
+    if {[$pin isInputSignal]} {
+      lappend targets [list $pin inputs "[$macro getName]/[[$pin getMTerm] getName]"]
+    } elseif {[$pin isOutputSignal]} {
+      foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {$inst eq $macro || ![$load isInputSignal]} continue
+        if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} continue
+        lappend targets [list $load loads \
+          "[$inst getName]/[[$load getMTerm] getName] (from [$macro getName]/[[$pin getMTerm] getName])"]
+      }
+    }
+    foreach target $targets {
+      lassign $target iterm kind name
+      lassign [$iterm getAvgXY] found x y
+      set distance [diode_distance $net $x $y]
+      dict incr diode_count $kind
+      set bin [expr {$distance eq "inf" ? "none" : "more"}]
+      foreach limit [lreverse $diode_bins] {
+        if {$distance ne "inf" && $distance <= $limit} {
+          set bin $limit
+        }
+      }
+      dict incr diode_hist $bin
+      if {$distance eq "inf" || $distance > $diode_limit} {
+        lappend diode_far [list $distance $name]
+      }
+    }
+  }
+}
+
+set text [format "%d SRAM inputs and %d gates behind SRAM outputs, %d with their nearest diode beyond %.0f um" \
+  [dict get $diode_count inputs] [dict get $diode_count loads] [llength $diode_far] $diode_limit]
+if {[dict get $diode_count inputs] == 0} {
+  fail macro_diodes "no SRAM input found"
+} elseif {[llength $diode_far] == 0} {
+  pass macro_diodes $text
+} else {
+  fail macro_diodes $text
+}
+set low 0
+foreach bin [concat $diode_bins more none] {
+  switch $bin {
+    more    {set label "over $low um"}
+    none    {set label "no diode"}
+    default {set label "$low to $bin um"}
+  }
+  puts [format "INFO macro_diodes: %-14s %6d" $label [dict get $diode_hist $bin]]
+  if {[string is integer $bin]} {
+    set low $bin
+  }
+}
+foreach entry [lsort -real -decreasing -index 0 \
+                 [lmap entry $diode_far {lreplace $entry 0 0 [expr {[lindex $entry 0] eq "inf" ? 1e9 : [lindex $entry 0]}]}]] {
+  lassign $entry distance name
+  puts [format "INFO macro_diodes: beyond: %-48s %s" $name \
+    [expr {$distance >= 1e9 ? "no diode" : [format "%.1f um" $distance]}]]
+}
 
 finish

@@ -132,4 +132,34 @@ $clock_pin disconnect
 $clock_pin connect [[$band_b findITerm CLK] getNet]
 puts "layout_defects: [$band_a getName] clocked from butterfly B's tree"
 
+# ----------------------------------------------------------------------------
+# SRAM inputs without a diode beside them
+# ----------------------------------------------------------------------------
+
+# The diodes leave the net of the window macro's A_ADDR[0], and those of
+# the target list's A_DIN[0] move 200 um south-west of their places
+proc sram_net {name pin} {
+  upvar #0 block block
+  set iterm [[$block findInst $name] findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    utl::error FLW 954 "layout_defects: no net on $name/$pin"
+  }
+  set diodes {}
+  foreach other [[$iterm getNet] getITerms] {
+    if {[[[$other getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+      lappend diodes $other
+    }
+  }
+  return $diodes
+}
+foreach iterm [sram_net u_mem_window.u_macro {A_ADDR[0]}] {
+  $iterm disconnect
+}
+foreach iterm [sram_net u_mem_targets.u_macro {A_DIN[0]}] {
+  set inst [$iterm getInst]
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr {$x - 200 * $dbu}] [expr {max([$core yMin], $y - 200 * $dbu)}]
+}
+puts "layout_defects: diodes taken from u_mem_window.u_macro/A_ADDR\[0\] and moved from u_mem_targets.u_macro/A_DIN\[0\]"
+
 write_db $::env(OUT)
