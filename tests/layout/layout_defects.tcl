@@ -85,10 +85,12 @@ if {$register eq ""} {
 delay_chain $register CLK selftest_register_delay
 puts "layout_defects: clock of [$register getName] delayed"
 
-# A register of u_output hung on the clk port net, off the tree
+# A register of u_output (a flip-flop, not a clock gate) hung on the clk
+# port net, off the tree
 set register ""
 foreach inst [$block getInsts] {
-  if {[string match u_output.* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+  if {[string match u_output.* [$inst getName]] && [$inst findITerm CLK] ne "NULL"
+      && [string match sg13g2_*df* [[$inst getMaster] getName]]} {
     set register $inst
     break
   }
@@ -158,6 +160,7 @@ foreach iterm [sram_net u_mem_window.u_macro {A_ADDR[0]}] {
 foreach iterm [sram_net u_mem_targets.u_macro {A_DIN[0]}] {
   set inst [$iterm getInst]
   lassign [$inst getLocation] x y
+  $inst setPlacementStatus PLACED
   $inst setLocation [expr {$x - 200 * $dbu}] [expr {max([$core yMin], $y - 200 * $dbu)}]
 }
 puts "layout_defects: diodes taken from u_mem_window.u_macro/A_ADDR\[0\] and moved from u_mem_targets.u_macro/A_DIN\[0\]"
