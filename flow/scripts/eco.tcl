@@ -162,6 +162,69 @@ source [file join [file dirname [info script]] route_capacity.tcl]
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
+# Tie cells far from their loads
+# ----------------------------------------------------------------------------
+
+# Placement legalized the tie cells of peak list B's constant inputs up to
+# 326 um south of their pins, where the diodes beside the pins had taken
+# the nearest sites, and the resizer leaves tie nets alone: 0.690 ns of
+# slew at slow against 0.595 on A_DIN[55] in run 34's sign-off. A tie cell
+# more than 50 um from a load moves to the free site nearest its loads'
+# centre, which makes it a moved cell whose nets are routed again.
+source [file join [file dirname [file normalize [info script]]] macro_diodes.tcl]
+rsp_diode_rows $block
+set tie_report [open $::env(OUT_DIR)/eco_ties.rpt w]
+puts $tie_report [format "%-40s %9s %9s" "tie cell" "before" "after"]
+set tie_moves 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match sg13g2_tie* [$master getName]]} continue
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set output $iterm
+    }
+  }
+  if {$output eq ""} continue
+  lassign [$output getAvgXY] found tx ty
+  set far 0
+  set xs {}
+  set ys {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {$iterm eq $output || [[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+    set far [expr {max($far, abs($x - $tx) + abs($y - $ty))}]
+  }
+  if {$far <= 50 * [$block getDefUnits]} continue
+  set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set pin [[$output getMTerm] getBBox]
+  set site [rsp_diode_site $cx $cy [$master getWidth] \
+              [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}] $far]
+  if {$site eq {}} {
+    utl::warn FLW 980 "eco: tie cell [$inst getName] has no free site nearer its loads"
+    continue
+  }
+  lassign $site cost sx sy orient
+  $inst setPlacementStatus PLACED
+  $inst setOrient $orient
+  $inst setLocation $sx $sy
+  rsp_diode_take $sx $sy [$master getWidth]
+  lassign [$output getAvgXY] found nx ny
+  set after 0
+  foreach x $xs y $ys {
+    set after [expr {max($after, abs($x - $nx) + abs($y - $ny))}]
+  }
+  puts $tie_report [format "%-40s %6.1f um %6.1f um" [$inst getName] \
+    [expr {double($far) / [$block getDefUnits]}] [expr {double($after) / [$block getDefUnits]}]]
+  incr tie_moves
+}
+close $tie_report
+utl::info FLW 981 "eco round $round: $tie_moves tie cells moved beside their loads"
+
+# ----------------------------------------------------------------------------
 # Macro clock lead
 # ----------------------------------------------------------------------------
 
