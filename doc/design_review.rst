@@ -269,15 +269,37 @@ listed below.
 =====  ==========================================  ========  ==============================================  =========================================
 ID     Failing case                                Severity  Fix                                             Cover
 =====  ==========================================  ========  ==============================================  =========================================
-DR-62  A net into an SRAM input reached a          serious   An antenna diode beside every SRAM input and    check-antenna, run 33
-       cumulative antenna ratio of 229 on Metal4             every gate that an SRAM output drives, placed
-       against 200 in the GDS, where a higher                after the global route's repairs and put back
-       metal was the first to join its driver.               by the ECO where a buffer splits one from its
-       check_antennas sees the SRAM only through             pin. The own check runs the kit's antenna deck
-       its LEF, not the metal and gates inside               with drivers and diodes counted only from the
-       it, so sign-off passed it                             layer that joins them
+DR-62  A net into an SRAM input reached a          serious   An antenna diode within 25 um of every SRAM     check-antenna, run 34
+       cumulative antenna ratio of 229 on Metal4             input and of every gate that an SRAM output
+       against 200 in the GDS, where a higher                drives (placement: DR-64). The own check runs
+       metal was the first to join its driver.               the kit's antenna deck with drivers and diodes
+       check_antennas sees the SRAM only through             counted only from the layer that joins them
+       its LEF, not the metal and gates inside
+       it, so sign-off passed it
 DR-63  No bench case put a cell between the        moderate  Bench run test=threshold, with cells of both    bench run test=threshold, on the RTL and
        CA-CFAR threshold and one a partial                   ramps at 0.94 and 1.06 of the threshold and a   on a copy with the high product halved
        product away from it, so a halved high                factor of 4.5
        partial product passed every run
+=====  ==========================================  ========  ==============================================  =========================================
+
+The distance from each SRAM input to its diode was then measured on a
+layout of main after release 1.4, and the layout with the new diodes was
+signed off. The findings are listed below.
+
+=====  ==========================================  ========  ==============================================  =========================================
+ID     Failing case                                Severity  Fix                                             Cover
+=====  ==========================================  ========  ==============================================  =========================================
+DR-64  Legalization carried SRAM input diodes,     moderate  The SRAM input diodes take the free sites       check-layout, run 34; it fails on the
+       placed 11 um outside the macro, into free             nearest to their pins before global placement,  layout of the earlier flow rebuilt from
+       rows up to 91 um from their pins, and                 stay FIRM, and go back onto their pins' nets    an empty build folder
+       under peak list B the two keep-outs met,              after each repair. Peak list B stands two cell
+       so no row lay beside the target list's                rows higher. check-layout fails on a diode
+       inputs. 32 inputs had no diode within 40              beyond 25 um
+       um, and no check measured the distance
+DR-65  With the diodes on the sites beside peak    moderate  The ECO's first round moves a tie cell more     signoff electrical, run 34
+       list B's pins, placement legalized 29 of              than 50 um from a load to the free site
+       its tie cells up to 326 um from their                 nearest its loads, and routes its nets again
+       pins, and the resizer leaves tie nets
+       alone: 0.690 ns of slew at slow against
+       0.595 on A_DIN[55]
 =====  ==========================================  ========  ==============================================  =========================================

@@ -13,8 +13,9 @@ interface specification, and the processing in the plan.
 
 Every figure in this document comes from run 32, whose ECO database is the
 layout of release 1.4 and the one the views are written from. Section 2.4
-alone gives run 33, which adds antenna diodes at the SRAM pins and is the
-layout that the project builds after release 1.4. Run 32 is
+alone gives run 34, which adds antenna diodes beside the SRAM pins, stands
+peak list B 10.9 um higher and is the layout that the project builds after
+release 1.4. Run 32 is
 one build from an empty build folder through the ECO stage, followed by
 the sign-off and the own checks on the same build (section 7.2). The
 floorplan, outline, signal pins and supply straps are those of release
@@ -104,11 +105,14 @@ the scan pins.
 ------------
 
 Every SRAM input, and every gate that an SRAM output drives, has an
-antenna diode beside it inside the block. Run 33's GDS passes the kit's
-antenna deck with a driver or diode counted only from the layer that
-joins it to a net. One net stands between the limit of 200 and the
-allowance of 220, at a cumulative ratio of 203.6 from Metal2 up: the
-wire from the ``smp_tag[0]`` pin to the hold buffer that it feeds. The
+antenna diode on its net within 25 um of its pin inside the block,
+measured from the centre of the pin to the centre of the diode's pin. In
+run 34 the SRAM inputs' diodes stand 11.0 to 20.8 um from their pins and
+those of the gates within 20 um. Run 34's GDS passes the kit's antenna
+deck with a driver or diode counted only from the layer that joins it to
+a net. Two markers stand between the limit of 200 and the allowance of
+220, at a cumulative ratio of 201.1 from Metal4 up, beside the inputs of
+one gate of the pairing unit. The
 block's input pins have no diode inside the block, so in the chip their
 ratio also depends on the top's metal on the same net. The LEF abstract
 gives each signal pin's gate, diffusion and partial metal areas for the

@@ -634,13 +634,15 @@ Macro, from north                      Orientation  Pins face           Written 
 =====================================  ===========  ==================  ======================
 Peak list A, flush north and east      R0           south               CFAR A, pairing
 Peak list B, upright, flush east,      R270         west                CFAR B, pairing
-20 um above the target list
+30.9 um above the target list
 Target list, 100 um above the south    MX           north               solver, output unit
 edge, flush east
 =====================================  ===========  ==================  ======================
 
-Peak list B stands against the east edge from the target list's keep-out
-up to row 3's height (y = 196 to 980 um), so that its 342 pins face the
+Peak list B stands against the east edge from two cell rows above the
+target list's keep-out up to row 3's height (y = 207 to 991 um), so that
+the target list's inputs under it have their antenna diodes beside them
+in those two rows, and so that its 342 pins face the
 column where CFAR B writes it and pairing reads it. Lying across the
 column it divided band B's east end and the column's traffic. Against row
 3 it forced the traffic between band A and the south through the 50 um
@@ -859,15 +861,23 @@ sign-off antenna check cannot see these nets, because it sees each SRAM
 only through its LEF, not the metal and gates inside it.
 
 Every SRAM input, and every gate that an SRAM output drives, has an
-antenna diode beside it. The diodes are placed after the global route's
-repairs, within 20 um of the pin where the rows allow, so that no repair
-buffer stands between a diode and its pin. The ECO puts back a diode
-wherever a new buffer splits one from its pin.
+antenna diode on its net within 25 um of its pin, from the centre of the
+pin to the centre of the diode's pin (Manhattan); the layout check
+(``check-layout``) fails on any that has not. The SRAM inputs' diodes
+take the free sites nearest to their pins before global placement and
+stay there (FIRM). After the global route's repairs, and in each ECO
+round, a diode that a repair buffer split from its pin goes back onto the
+pin's net, and the gates behind SRAM outputs get theirs on the free site
+nearest to them. A macro's 10 um keep-out and the row grid keep each
+diode at least 11 um from its pin, and the diodes of dense pins spread
+along the rows, hence the 25 um.
 
 The routed layout is finished by a scripted ECO stage on the routed
 database (``flow/scripts/eco.tcl``) of up to three rounds. The first
-round works on the final stage's extraction: it delays macro clocks that
-lead by more than 0.95 ns, buffers every pin that the extraction finds
+round works on the final stage's extraction: it moves each tie cell that
+lies more than 50 um from a load to the free site nearest its loads,
+delays macro clocks that lead by more than 0.95 ns, buffers every pin
+that the extraction finds
 over its slew or capacitance limit and every macro output above 90% of
 either limit, repairs setup, hold and design rules, and routes only the
 changed nets and their neighbours, with antenna repair after the route.

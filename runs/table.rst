@@ -44,6 +44,7 @@ Run  Stage      WNS, ns   TNS, ns   Hold WNS  Overflow  DRC    Cell area,
 31   signoff    +0.045    0.00      +0.027    0         0      870,732
 32   signoff    +0.162    0.00      +0.030    0         0      871,618
 33   signoff    +0.170    0.00      +0.029    0         0      893,260
+34   signoff    +0.147    0.00      +0.033    0         0      889,720
 ===  =========  ========  ========  ========  ========  =====  ===========
 
 Runs 01 and 03 were read with ideal clocks and the function constraints. The worst slack of run 01 is ``tck`` (a recovery check into the ``tdo`` flop, removed in the RTL afterwards), and its clk setup slack was +0.128 ns. Its overflow comes from 10 rip-up rounds at an adjustment of 0.3 on every layer. Run 02 is a simulation and has no row. The
@@ -108,3 +109,8 @@ Run 33 is ``make cts`` from an empty build folder at commit d13e478,
 then ``make eco`` and ``make signoff`` at commit 894029d on the same
 build, read as run 16 (record of run 33). It adds antenna diodes at the
 SRAM pins, which account for most of its larger cell area.
+
+Run 34 is ``make cts`` from an empty build folder at commit bd01d3b,
+then ``make eco`` and ``make signoff`` at commit 75eb289 on the same
+build, read as run 16 (record of run 34). Its SRAM input diodes are
+placed before global placement, and peak list B stands 10.9 um higher.

@@ -8,7 +8,7 @@ solves range, radial velocity and azimuth for up to 64 targets per
 measurement. It is implemented flat in IHP SG13G2 at 133 MHz with twelve
 SRAM macros, eight scan chains and March C- MBIST under an IEEE 1149.1 TAP.
 
-![Routed block after the ECO stage, run 33](runs/33_routed.png)
+![Routed block after the ECO stage, run 34](runs/34_routed.png)
 
 The specification is in `doc/`: the plan (`doc/plan.rst`), the ports and
 registers (`doc/interface.rst`), the design review table
@@ -19,13 +19,21 @@ each run that decided something.
 ## After release 1.4
 
 Main after release 1.4 adds antenna protection at the SRAM pins, an own
-antenna check on the GDS and a bench test of the CA-CFAR threshold. Run 33
-(`runs/33_antenna.rst`) built it from an empty build folder and is the
+antenna check on the GDS and a bench test of the CA-CFAR threshold. Run 34
+(`runs/34_diodes.rst`) built it from an empty build folder and is the
 layout that `make` now gives. No tag has been set on it.
 
-- Every SRAM input, and every gate that an SRAM output drives, gets an
-  antenna diode after the global route's repairs, and the ECO puts back a
-  diode that a new buffer splits from its pin (DR-62).
+- Every SRAM input, and every gate that an SRAM output drives, has an
+  antenna diode on its net within 25 um of its pin (DR-62, DR-64). The
+  SRAM inputs' diodes take the free sites nearest to their pins before
+  global placement and stay there; after the global route's repairs and
+  in each ECO round, a diode that a repair buffer split from its pin goes
+  back onto the pin's net. Peak list B stands two cell rows above the
+  target list's keep-out, so that the inputs under it have rows beside
+  them. `make check-layout` fails on a pin whose nearest diode is farther
+  than 25 um.
+- The ECO's first round moves a tie cell that lies more than 50 um from
+  its loads to the free site nearest them.
 - `make check-antenna` runs the kit's antenna deck on the layout GDS with
   a driver or diode counted only from the layer that joins it to a net.
   It fails on a cumulative metal ratio above 220 against the limit of 200
@@ -98,7 +106,7 @@ signed off with `SIGNOFF PASS`; release 1.1 (tag `release-1.1`) was run
 ## Targets and results
 
 The table gives each target of the specification against the figure of
-run 33, the layout that main builds after release 1.4.
+run 34, the layout that main builds after release 1.4.
 
 | Target | Limit | Measured | Measured by |
 |---|---|---|---|
@@ -109,25 +117,26 @@ run 33, the layout that main builds after release 1.4.
 | Mutants caught, all and control | 26 of 30, 14 of 20 | **25 of 30** (open, on `signoff/pending`), 20 of 20 | `signoff` mutants |
 | Equivalence with synthesis, crossings | proved, every crossing listed | pass (6,467 registers); crossings 18 of 18 items | `signoff` equiv, crossings |
 | RTL against the final netlist | proved | pass (6,631 registers, 101 outputs, 3,388 macro inputs) | `signoff` rtl |
-| Setup, slow corner, every mode | 0 ns | +0.170 ns (func, mbist, capture), +0.949 ns (shift) | `signoff` slack |
-| Hold, every corner and mode | 0 ns | +0.029 ns at fast | `signoff` slack |
-| `scan_en` in shift, to every scan flop, clock gate and `scan_out` | 18 ns budget at 25 MHz | +2.312 ns at slow, +3.218 ns at fast (to `scan_out[5]` and `scan_out[0]`); the `tdo` flop's scan enable over two cycles | `signoff` slack, shift mode |
-| Slew and capacitance | Liberty limits | none over at any corner, worst 0.584 of 0.5952 ns and 55.5 of 64 fF at slow | `signoff` electrical |
-| Macro output load (own target) | 90% of a limit | 86.7% (55.5 fF), slew far below 1.0 ns | `signoff` electrical, ECO report |
-| Clock-pin slew at typ | 150 ps | 124 ps | `signoff` clocks |
-| clk skew (own check) | 0.75 ns | 0.520 ns at slow, 0.216 ns at fast | `check-layout` |
-| Macro clock lead at slow (own check) | 0.5 to 1.0 ns | 12 of 12, 0.616 to 0.828 ns | `check-layout` |
-| Clock nets across a macro (own check) | none | none of 1,747 | `check-layout` |
-| Hold buffers | under 8% of cell area | 0.43% | `check-layout` |
-| Outline and utilization | 3,590,000 um2 at most, 52% | 3,588,242 um2, 52.6% (50.4% placed, band 45 to 55% in CI) | `signoff` size, `check-layout`, `check-floorplan` |
-| Global-route overflow | 0 | 0 | run 33 global route |
+| Setup, slow corner, every mode | 0 ns | +0.147 ns (func, mbist, capture), +1.073 ns (shift) | `signoff` slack |
+| Hold, every corner and mode | 0 ns | +0.033 ns at fast | `signoff` slack |
+| `scan_en` in shift, to every scan flop, clock gate and `scan_out` | 18 ns budget at 25 MHz | +2.269 ns at slow, +3.202 ns at fast (to `scan_out[3]` and `scan_out[5]`); the `tdo` flop's scan enable over two cycles | `signoff` slack, shift mode |
+| Slew and capacitance | Liberty limits | none over at any corner, worst 0.592 of 0.5952 ns and 56.1 of 64 fF at slow | `signoff` electrical |
+| Macro output load (own target) | 90% of a limit | 87.6% (56.1 fF), slew far below 1.0 ns | `signoff` electrical, ECO report |
+| Clock-pin slew at typ | 150 ps | 103 ps | `signoff` clocks |
+| clk skew (own check) | 0.75 ns | 0.463 ns at slow, 0.182 ns at fast | `check-layout` |
+| Macro clock lead at slow (own check) | 0.5 to 1.0 ns | 12 of 12, 0.605 to 0.784 ns | `check-layout` |
+| Clock nets across a macro (own check) | none | none of 1,734 | `check-layout` |
+| Hold buffers | under 8% of cell area | 0.39% | `check-layout` |
+| Outline and utilization | 3,590,000 um2 at most, 52% | 3,588,242 um2, 52.5% (50.9% placed, band 45 to 55% in CI) | `signoff` size, `check-layout`, `check-floorplan` |
+| Global-route overflow | 0 | 0 | run 34 global route |
 | DRC, LVS | clean | 0 markers of 862 rules, LVS pass | `signoff` drc, lvs |
-| Antenna | clean | 0 nets; on the GDS with drivers counted from the joining layer, no net above 220 and one at 203.6 (limit 200) | `signoff` antenna (open, on `signoff/pending` as a tool fault), `check-antenna` |
-| Static IR drop at the FFT-phase power | 1.6% per rail | VDD 0.314%, VSS 0.313% | `signoff` ir |
-| Power in the FFT phase of the workload, typ | 75 mW (goal since release 1.2) | 66.7 mW | `signoff` power, goals |
+| Antenna | clean | 0 nets; on the GDS with drivers counted from the joining layer, no marker above 220 and two at 201.1 (limit 200) | `signoff` antenna (open, on `signoff/pending` as a tool fault), `check-antenna` |
+| Static IR drop at the FFT-phase power | 1.6% per rail | VDD 0.322%, VSS 0.305% | `signoff` ir |
+| Power in the FFT phase of the workload, typ | 75 mW (goal since release 1.2) | 66.8 mW | `signoff` power, goals |
+| Antenna diode beside each SRAM input and SRAM-driven gate (own target) | 25 um | SRAM inputs 11.0 to 20.8 um, gates within 20 um | `check-layout` |
 | Scan chains | 8 within 1% | 807 flops each, shift passes on the ECO netlist (chain 0 in 806 cycles) | `check-scan` |
 | MBIST through the TAP on the ECO netlist | pass, report a fault | pass, faults found with macro and address | `check-mbist` |
-| Hand-off SDC and Liberty against flat timing | 5 ps, 10 ps of optimism | 0.8 ps, 0.1 ps | `make views-check` |
+| Hand-off SDC and Liberty against flat timing | 5 ps, 10 ps of optimism | 1.8 ps, 0.1 ps | `make views-check` |
 
 ## Building and testing
 
@@ -154,20 +163,22 @@ target that shows it failing on a bad input. A whole run from an empty build fol
 layout and 4 h 6 min with the sign-off, on 8 threads beside other jobs
 on the remaining cores, as the table shows by stage. Run 33 took 1 h 40
 min to the ECO layout and 2 h 43 min with the sign-off, in which the
-antenna check took 14 minutes of the own checks.
+antenna check took 14 minutes of the own checks. Run 34 took 1 h 44 min
+to the ECO layout and 2 h 36 min with the sign-off, its stages added up
+(its ECO and sign-off ran a second time after a fix to the ECO).
 
-| Stage | Run 30, minutes | Run 32, minutes | Run 33, minutes |
+| Stage | Run 32, minutes | Run 33, minutes | Run 34, minutes |
 |---|---|---|---|
-| Synthesis | 1.2 | 2.1 | 1.7 |
-| Floorplan | 0.3 | 0.7 | 0.4 |
-| Placement | 8.1 | 11.9 | 8.0 |
-| Clock tree | 33.0 | 48.9 | 29.1 |
-| Global route | 8.7 | 11.2 | 6.0 |
-| Detailed route | 22.0 | 51.4 | 26.7 |
-| Final stage and extraction | 3.1 | 4.3 | 3.1 |
-| ECO, three rounds | 22.8 | 37.6 | 23.7 |
-| Sign-off run (its DRC, beside the other checks, ends last) | 32.7 | 66.0 | 41.5 |
-| Own checks | 6.5 | 10.5 | 21.7 |
+| Synthesis | 2.1 | 1.7 | 1.3 |
+| Floorplan | 0.7 | 0.4 | 0.4 |
+| Placement | 11.9 | 8.0 | 9.2 |
+| Clock tree | 48.9 | 29.1 | 32.8 |
+| Global route | 11.2 | 6.0 | 6.8 |
+| Detailed route | 51.4 | 26.7 | 22.2 |
+| Final stage and extraction | 4.3 | 3.1 | 3.2 |
+| ECO, three rounds | 37.6 | 23.7 | 28.4 |
+| Sign-off run (its DRC, beside the other checks, ends last) | 66.0 | 41.5 | 34.8 |
+| Own checks | 10.5 | 21.7 | 16.9 |
 
 Run 32's detailed route took 22 minutes for its first pass and then three
 antenna repair rounds (140, 16 and 1 violations), and its sign-off DRC took
@@ -203,8 +214,8 @@ optimism against the flat netlist with its parasitics, and `make views-check-sel
 comparisons failing on altered views. `make pictures` draws the routed
 layout and the units, and `make pin-nets` reports each macro's pin
 register nets. No view is committed. `doc/integration.rst` describes each
-one, and `runs/32_release.rst` and `runs/33_views.txt` give the read-back
-of runs 32 and 33.
+one, and `runs/32_release.rst`, `runs/33_views.txt` and
+`runs/34_views.txt` give the read-back of runs 32, 33 and 34.
 
 ## Power
 
