@@ -869,7 +869,7 @@ stay there (FIRM). After the global route's repairs, and in each ECO
 round, a diode that a repair buffer split from its pin goes back onto the
 pin's net, and the gates behind SRAM outputs get theirs on the free site
 nearest to them. A macro's 10 um keep-out and the row grid keep each
-diode at least 11 um from its pin, and the diodes of dense pins spread
+diode about 11 um or more from its pin, and the diodes of dense pins spread
 along the rows, hence the 25 um.
 
 The routed layout is finished by a scripted ECO stage on the routed
